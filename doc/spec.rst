@@ -1,0 +1,785 @@
+=====================================
+Redbud-THP Precoder: Specification
+=====================================
+
+Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane of a
+four-lane DMT optical DSP, built in ASAP7 at 1.125 GHz. It takes a 64-bit bit
+stream from the framer, splits every DMT symbol into 240 data tones of up to
+8 bits, maps each tone to a square QAM point, precodes it against its lower
+neighbor tone and against the same tone of the previous symbol, and delivers
+whole symbols to the IFFT as eight 32-bit tones per cycle. At full load the
+lane takes one symbol every 30 cycles.
+
+The design has two levels. Four identical slices (``thp_slice``), each a
+hardened partition with two precoder engines, stand in a row. The top
+(``thp_top``) holds the stream interface, the distributor, configuration,
+the realignment buffer, clock control, memory BIST and the IEEE 1149.1 TAP.
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Figures
+==========
+
+The main figures are listed below.
+
+=====================================  =========================================
+Figure                                 Value
+=====================================  =========================================
+Core clock ``clk``                     1.125 GHz (888.8 ps)
+Test clock ``jtag_tck``                50 MHz, asynchronous to ``clk``
+Tones per symbol                       240, numbered 0 to 239
+Bits per tone                          0, 2, 4, 6 or 8
+Engines                                8, two per slice, 30 tones each
+Symbol interval at full load           30 cycles
+Handoff latency between engines        L = 62 cycles
+Output                                 8 tones of 32 bits per cycle (256 bits)
+SRAM macros                            33
+=====================================  =========================================
+
+2. Data Formats
+===============
+
+2.1 Tones and Groups
+--------------------
+
+Tone t (0 to 239) belongs to engine e = t div 30, at engine tone index
+k = t mod 30. Tones are taken eight at a time in groups: group w (0 to 29)
+holds tones 8w to 8w+7, and tone 8w+i sits in lane i of the group.
+
+2.2 Bit Stream
+--------------
+
+Input words are consumed least significant bit first, so bit j of the i-th
+word of a packet is stream bit 64i+j. Tone 0 takes the first b(0) bits of the
+stream, tone 1 the next b(1) bits, and so on up to tone 239, where b(t) is the
+tone's loading in the bit-allocation table of the symbol's profile. The first
+bit that a tone takes is bit 0 of its 8-bit tone field, and the field bits
+above b(t) are zero. A data packet is the symbol's total bit count rounded up
+to whole words, and the bits after the last tone's are ignored.
+
+2.3 Loadings
+------------
+
+A loading is a 4-bit code. The codes 0, 2, 4, 6 and 8 give that many bits.
+Every other code is treated as 0, both by the distributor and by the engine.
+The bit-allocation table governs splitting and the coefficient row's loading
+governs mapping. Configuration must write them equal. Where they differ, the
+engine maps the tone field as the distributor filled it, with the row's
+loading.
+
+2.4 Mapping
+-----------
+
+For a loading of b bits, let m = b/2. The tone field f gives the in-phase
+index i_I = f[b-1:m] and the quadrature index i_Q = f[m-1:0], and each index
+gives the odd integer level 2i - (2^m - 1). The point a = (a_I, a_Q) lies in
+the unscaled constellation, whose modulo interval is [-2^m, 2^m) in each
+dimension. A tone with b = 0 has a = 0.
+
+2.5 Coefficient Row
+-------------------
+
+Each engine holds one 64-bit coefficient row per tone and profile. The fields
+are listed below. c1 and c2 are signed with 10 fraction bits (range -2 to
+just under 2), and the gain is unsigned with 8 fraction bits (0 to just
+under 16).
+
+==========  ========  ============================================
+Bits        Name      Content
+==========  ========  ============================================
+[11:0]      c1_re     inter-tone coefficient, real part
+[23:12]     c1_im     inter-tone coefficient, imaginary part
+[35:24]     c2_re     inter-symbol coefficient, real part
+[47:36]     c2_im     inter-symbol coefficient, imaginary part
+[59:48]     gain      tone gain g
+[63:60]     load      loading code used for mapping
+==========  ========  ============================================
+
+For a channel whose inter-tone weight on tone k is w1(k) and whose
+inter-symbol weight is w2(k), the configuration writes
+c1(k) = w1(k) g(k-1) / g(k) and c2(k) = w2(k) / g(k). The precoder then
+equals the gain-scaled precoder reduced modulo the scaled constellation.
+Tone 0 of engine 0 has no lower neighbor and its c1 is not used.
+
+2.6 Precoder Arithmetic
+-----------------------
+
+All values are two's complement. ``>>>`` is an arithmetic right shift, which
+rounds toward minus infinity, and a complex product (p ⊗ q) has the real part
+p_re q_re - p_im q_im and the imaginary part p_re q_im + p_im q_re, computed
+exactly. For tone k of a symbol the engine computes, in each dimension:
+
+==============================================  ===============================
+Step                                            Format
+==============================================  ===============================
+v = (a << 10) - ((c2 ⊗ h) >>> 14)               kept to 15 bits
+p = (c1 ⊗ u_prev) >>> 10                        kept to 15 bits
+x = v - p                                       15 bits
+u = sign-extension of x[m+10:0], or 0 if m = 0  15 bits, 10 fraction bits
+y = g × u                                       27 bits, 18 fraction bits
+h_next = y >>> 4                                23 bits, 14 fraction bits
+o = (y + 2^11) >>> 12                           16 bits, 6 fraction bits
+==============================================  ===============================
+
+Only bits [m+10:0] of x reach u, so v, p and x can be computed modulo 2^15
+without changing u. u_prev is the u of the tone below in the same symbol: of
+tone k-1 of the same engine, or, for k = 0, of tone 29 of the engine below.
+Engine 0 uses u_prev = 0 for tone 0. A tone with m = 0 gives u = 0, so it
+outputs zero and feeds zero forward.
+
+h is the history of the tone, the h_next that the same tone wrote in the
+previous grid slot (section 4). It is zero when that slot was empty or a
+configuration slot, and in the first slot after a core reset or a BIST run.
+Because the history holds the gain-scaled value, a profile switch between two
+symbols with different gains still subtracts the value that was sent.
+
+2.7 Output Word
+---------------
+
+Each tone is output as a 32-bit word with o_re in bits [15:0] and o_im in
+bits [31:16]. Beat b of a symbol (0 to 29) carries tones 8b to 8b+7, tone 8b+i
+in ``ifft_data[32i+31:32i]``. A pair word of 64 bits carries tone 2j in bits
+[31:0] and tone 2j+1 in bits [63:32].
+
+3. Packets
+==========
+
+3.1 Stream Handshake
+--------------------
+
+The framer stream is a valid/ready interface. A word transfers in a cycle in
+which ``in_valid`` and ``in_ready`` are both 1. ``in_last`` marks the last
+word of a packet. ``in_cfg`` on the first word of a packet makes it a
+configuration packet, and ``in_cfg`` on later words is ignored. A data packet
+carries one symbol and has no header.
+
+3.2 Configuration Packets
+-------------------------
+
+The first word of a configuration packet is its header, laid out as below.
+Bits not listed are ignored.
+
+==========  ========  ======================================================
+Bits        Name      Content
+==========  ========  ======================================================
+[63:60]     opcode    1 coefficient write, 2 bit-allocation write, 3 switch
+[57:56]     profile   profile written, or the new active profile
+[50:48]     engine    target engine of a coefficient write
+[29:0]      mask      row mask (coefficient write) or word mask (bit allocation)
+==========  ========  ======================================================
+
+The packets are listed below with their expected length in words, header
+included. n is the number of set bits in the mask.
+
+=====================  ======  ==============================================
+Packet                 Length  Body
+=====================  ======  ==============================================
+coefficient write      1 + n   one coefficient row per set mask bit k, in
+                               ascending k, for engine tone k of the engine
+bit-allocation write   1 + n   one word per set mask bit w, ascending, with
+                               the loading of tone 8w+i in bits [4i+3:4i]
+                               of [31:0]
+switch                 1       none
+=====================  ======  ==============================================
+
+A switch makes its profile the active profile. Every data symbol is stamped
+with the profile that is active when its first word is taken, and keeps it
+through the chain. A write goes to a profile that is not active, and is
+ordered exactly with the symbols before and after it in the stream.
+
+3.3 Errors
+----------
+
+Two sticky error flags are read through the TAP (section 8.3) and cleared by
+a core reset.
+
+=================================================  ==============  ===========
+Case                                               Outcome         Flag
+=================================================  ==============  ===========
+data packet ends before its computed length        missing bits    framing
+                                                   are zero
+data packet runs past its computed length          extra words     framing
+                                                   dropped up to
+                                                   ``in_last``
+configuration packet shorter than its length       missing words   framing
+                                                   are zero
+configuration packet longer than its length        extra words     framing
+                                                   dropped
+unknown opcode                                     packet dropped  config
+write to the active profile                        packet dropped  config
+=================================================  ==============  ===========
+
+A dropped packet has no effect beyond its flag, and its length is not
+checked. Whether a profile is active is decided when the header is taken.
+A short coefficient write still writes every row of its mask, the missing
+ones as zero. A switch to the profile that is already active changes
+nothing. Bits that a header's opcode does not use, and bits [63:32] of a
+bit-allocation word, are ignored. A profile whose loadings are all 0 gives
+data packets of one word, whose bits are ignored.
+
+4. Slot Grid and Schedule
+=========================
+
+4.1 Slot Grid
+-------------
+
+The lane runs on a fixed grid of symbol slots. Slot 0 starts in the first
+cycle in which the distributor is out of reset. Slot n starts in cycle
+
+   G(n) = 60 (n div 2) + 31 (n mod 2)
+
+so slots start alternately 31 and 29 cycles apart and every pair of slots
+takes 60 cycles. Nothing inside the chain stalls. A slot is a data slot, a
+configuration slot or an empty slot.
+
+A symbol, or a coefficient write, takes the first slot n after the last slot
+taken for which 30 n is at least t + 8, where t is the cycle in which its last
+item was on the ingress bus at the slices (section 5.2). Since G(n) is at
+least 30 n, every queue has the item 8 cycles before the slot starts. A slot
+that nothing takes is empty. A bit-allocation write and a switch take no
+slot.
+
+At full load every configuration word costs one input cycle, and every
+coefficient write costs one output symbol, since its slot carries no symbol.
+
+The distributor splits one group in every cycle while the bits are there,
+with no idle cycle at a symbol boundary, so symbols that follow each other
+with no gap in the stream complete exactly 30 cycles apart. Such a symbol
+always takes the slot right after the previous one: if 30 n is at least
+t + 8 for one symbol, 30 (n+1) is at least (t + 30) + 8 for the next. A
+symbol that completes 60 or more cycles after the last item that took a
+slot (a symbol or a coefficient write) always follows an empty slot. Whether a symbol follows its predecessor directly is
+seen at the IFFT bus, where read-outs of consecutive slots start exactly 30
+cycles apart.
+
+4.2 Engine Turns
+----------------
+
+Engine e processes slot n with its start token in its handoff input register
+in cycle S(e,n) = G(n) + 62e, and takes turn k of the slot (tone k) in cycle
+S(e,n) + 2 + 2k. An engine's two current slots therefore use opposite cycle
+parities, and the engine takes exactly one turn per cycle. Every engine takes
+every slot's 30 turns, whatever the slot's kind.
+
+4.3 Handoff
+-----------
+
+In the cycle after turn 29 of slot n, engine e puts the slot's start token,
+with its kind and profile, into its handoff output register, and the next
+engine's handoff input register holds it one cycle later, in cycle
+S(e+1,n). The u of tone 29 follows through the same two registers and
+reaches the next engine's loop entry in the same cycle as that engine's tone
+0. The handoff latency, loop entry to loop entry, is therefore
+L = 60 + 2 = 62 cycles whatever the depth P of the stages before the loop.
+Engine 7 takes the last turn of slot n in cycle G(n) + 494, and about 17
+symbols are in flight at full load.
+
+4.4 Tone Loop
+-------------
+
+The loop from one tone's u through the next tone's c1 product, subtraction
+and wrap is exactly two cycles. Tone k of an engine enters the loop in cycle
+S(e,n) + 2 + 2k + P and its u is registered two cycles later, in time for
+tone k+1. The two slots interleave in the loop, so no stage can be added to
+it. At the slow corner each of the two stages has about 800 ps of logic
+after the 27 ps uncertainty, the flops' own delays and 5% OCV.
+
+4.5 Result Path
+---------------
+
+Each engine pairs the tones of a slot as (2j, 2j+1), j = 0 to 14. The pair of
+engine e appears at the slice's result port in cycle S(e,n) + 4j + 16 and is
+written into the realignment buffer in cycle W(e,n,j) = S(e,n) + 4j + 17.
+Because L is 2 modulo 4 and the slot starts alternate between 0 and 3 modulo
+4, the two engines of a slice use complementary cycles, and each slice's
+result bus carries at most one pair per cycle. Every slice's result path has
+the same number of registers.
+
+4.6 Realignment
+---------------
+
+The realignment buffer has eight banks of 128 rows of 64 bits. A stripe is one
+row across the eight banks, and holds eight pairs. The buffer is split into
+one region per engine, each a whole number of stripes. Pair j of slot n of
+engine e has the position q = (15 n + j) mod (8 S_e) in its region of S_e
+stripes, and lies in bank q mod 8 at row B_e + q div 8, where B_e is the
+region's first row. Because a region is a whole number of stripes, the bank
+does not depend on the region, and any four consecutive pairs of a symbol lie
+in four different banks, also across an engine boundary (the local index
+jumps from 14 to 0, which is 6 to 0 modulo 8).
+
+Beat b of slot n is read in cycle R(n,b) = 30 n + b + 480 and appears on
+``ifft_data`` in cycle 30 n + b + 482. Read-outs start exactly 30 cycles
+apart, because slots that start 29 cycles apart could not each hold 30 beats
+at a fixed offset from their start. The last pair of slot n (engine 7, pair
+14) is written in cycle G(n) + 434 + 56 + 17 = G(n) + 507, and beat 29 is read
+in cycle 30 n + 509, which is at least one cycle later since G(n) ≤ 30 n + 1.
+A position may be written again only after it has been read, so a region's
+size is set by the span of positions in use, not by the number of pairs
+held. The reference model checks every write against the read of the
+position's previous content, over all slots at full load, and gives the
+least size of each region:
+
+=======  ========  =========  ===============
+Region   Stripes   First row  Storage
+=======  ========  =========  ===============
+0        29        0          banks
+1        25        29         banks
+2        22        54         banks
+3        18        76         banks
+4        14        94         banks
+5        11        108        banks
+6        7         119        banks
+7        3         --         flip-flops
+=======  ========  =========  ===============
+
+The eight regions need 129 stripes, one more than the banks hold, so region 7
+is built from flip-flops, organized as eight columns of three entries that
+stand beside the banks and follow the same bank and row rule. The banks then
+hold 126 stripes of their 128. In no cycle do two pairs meet on one bank,
+which an assertion in the realignment unit checks.
+
+A data slot's symbol goes out as 30 consecutive beats with ``ifft_first`` on
+the first. An empty or configuration slot leaves ``ifft_valid`` low for its 30
+cycles. ``ifft_data`` is zero whenever ``ifft_valid`` is low.
+
+4.7 Buffer Budgets
+------------------
+
+The buffer needs follow from L = 62 at full load. Each engine's input queue
+holds 512 tone fields. The reference model gives the peak need of engine 7's
+queue, the fullest, under the admission rule of section 4.1, and the
+sustained workload of the testbench measures the region peaks from the
+output schedule. Every added cycle of handoff latency would cost 28 tones of
+realignment space.
+
+5. Units and Internal Buses
+===========================
+
+5.1 Units
+---------
+
+The units are listed below with their planned sizes.
+
+=====  ====================  ====================================================  =======
+Level  Module                Function                                              Cells
+=====  ====================  ====================================================  =======
+top    ``thp_top``           top level, 4 slices, 9 macros                         14,000
+top    ``thp_ingress``       stream interface, packet framing, data or config      800
+top    ``thp_distributor``   bit-allocation lookup, tone splitting, slot grid      3,500
+top    ``thp_config``        header decode, profile state, errors                  1,500
+top    ``thp_realign``       8 banks, region 7 registers, read-out, IFFT bus       5,500
+top    ``thp_clock_ctrl``    root gate enables, parking, reset distribution        400
+top    ``thp_tap``           IEEE 1149.1 TAP and its data registers                1,000
+both   ``thp_mbist``         March C- controller                                   700
+slice  ``thp_slice``         two engines, slice BIST, root gate, port registers    22,000
+slice  ``thp_engine``        one engine of 30 tones, two interleaved slots         9,500
+=====  ====================  ====================================================  =======
+
+Each SRAM, clock gate and synchronizer sits behind a wrapper:
+``thp_sram_1p_128x64``, ``thp_sram_1p_256x32``, ``thp_sram_2p_32x46``,
+``thp_sram_2p_64x64``, ``thp_sram_2p_128x64``, ``thp_clock_gate``,
+``thp_sync`` and ``thp_reset_sync``.
+
+5.2 Ingress Bus
+---------------
+
+The distributor broadcasts one item per cycle to all slices on the ingress
+bus. Each engine picks what is addressed to it.
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+``ing_valid``      1      an item is on the bus
+``ing_cmd``        2      0 tone group, 1 configuration mask, 2 coefficient row
+``ing_group``      5      group index w of a tone group
+``ing_engine``     3      target engine of a mask or row
+``ing_data``       64     eight tone fields, field i in [8i+7:8i]; or a row
+``ing_credit``     2      from each slice: one queue row freed, per engine
+``ing_slice``      2      tie-off at the top: the slice's position s
+=================  =====  ===================================================
+
+An engine's input queue is a tone-granular FIFO of 8-bit fields, packed
+across symbol boundaries, 64 rows of eight fields. A tone group pushes the
+fields of the group's tones that the engine owns, in tone order. Each
+coefficient write gives every engine one mask item, which pushes eight fields:
+the header's mask for the target engine and zero for the others. Each row
+item pushes its eight fields (the row, least significant byte first) into the
+target engine's queue only. Every engine therefore holds, for each slot that
+carries content, either the slot's 30 tone fields or a mask and its rows.
+
+The distributor keeps a count of free fields for each engine, starting at 512
+after reset, lowers it by the fields it sends and raises it by eight for each
+credit pulse. It holds the stream while any engine has fewer than eight free
+fields.
+
+5.3 Slice Ports
+---------------
+
+Every functional slice port is registered on the slice side. The test
+controls are not registered. The slice's ports are listed below.
+
+=====================  ======  ===  =========================================
+Port                   Width   Dir  Meaning
+=====================  ======  ===  =========================================
+``clk``                1       in   core clock
+``rst_n``              1       in   synchronous reset, active low
+``clk_en``             1       in   root clock gate enable, registered inside
+``test_mode``          1       in   scan test mode, static
+``scan_en``            1       in   scan shift enable
+``scan_in``            6       in   scan chain inputs
+``scan_out``           6       out  scan chain outputs
+``ing_*``              bus     in   ingress bus of section 5.2
+``ing_credit``         2       out  queue row freed, per engine
+``bist_start``         1       in   start the slice's BIST run (level)
+``bist_done``          1       out  the run has ended
+``bist_fail``          6       out  failing macros of the slice
+``busy``               1       out  a queue holds fields or a slot is active
+``hin_valid``          1       in   start token of a slot
+``hin_kind``           2       in   0 empty, 1 data, 2 configuration
+``hin_profile``        2       in   the slot's profile
+``hin_u_re``           15      in   u of the tone below, real part
+``hin_u_im``           15      in   u of the tone below, imaginary part
+``hout_*``             bus     out  the same set, to the east
+``res_valid``          1       out  a pair is on the result bus
+``res_engine``         1       out  0 for engine 2s, 1 for engine 2s+1
+``res_parity``         1       out  n mod 2 of the pair's slot
+``res_pair``           4       out  pair index j
+``res_data``           64      out  the pair word
+=====================  ======  ===  =========================================
+
+``hin_u_*`` carries the engine's loop output every cycle, and the next
+engine takes it at its tone 0. The top ties slice 0's ``hin_u_*`` to zero and
+sends slice 0 the start token of every slot, so that it is in the slice's
+handoff input register in cycle G(n). Slice 3's ``hout_*`` is not used.
+
+5.4 Engine
+----------
+
+An engine holds two slots at a time and alternates turns between them. A
+data slot's turn k reads the coefficient row of the slot's profile and tone
+k and the tone's history, maps tone field k of the slot from the queue,
+forms v, enters the loop, and after the loop forms y, writes h_next into the
+history and rounds the output. A configuration slot's turn k writes the next
+row from the queue into the coefficient memory at the slot's profile and tone
+k if bit k of the slot's mask is set, and does nothing otherwise. An empty
+slot's turns do nothing. Rows therefore land in exactly the turns that order
+them with the symbols around them: slot n-1 reads tone k's row before slot n
+writes it, and slot n+1 reads it after.
+
+5.5 BIST Bus
+------------
+
+Each BIST controller drives one bus to all of its macros' wrappers and
+receives one error bit from each.
+
+=================  =====  ==================================================
+Signal             Width  Meaning
+=================  =====  ==================================================
+``bist_mode``      1      the wrappers take the bus in place of the function
+``bist_read``      1      read the word at ``bist_addr``
+``bist_write``     1      write the background to the word at ``bist_addr``
+``bist_addr``      8      word address; a wrapper ignores addresses beyond
+                          its macro's depth
+``bist_bg``        1      background bit, written to every bit of the word
+``bist_check``     1      compare the data of the read of the previous cycle
+``bist_expect``    1      expected value of every bit of that data
+``bist_error``     1      from each wrapper: a checked word differs
+=================  =====  ==================================================
+
+A single-port macro takes a read or a write in a cycle, and a two-port macro
+takes the read on its read port and the write on its write port. An element
+(r, w) of the March test reads an address in one cycle and writes it in the
+next.
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+The 33 macros are the kit's fake SRAMs, whose signal pins all lie on one
+edge on M4. The kit ships no usable simulation model for them, so the
+project writes its own, with one cycle of read latency.
+
+================  ======================  ===============  =====  ==========================
+Use               Macro                   Size (um)        Count  Address
+================  ======================  ===============  =====  ==========================
+coefficients      ``fakeram7_128x64``     16.72 x 21.60    8      profile × 32 + k
+history           ``fakeregfile_32x46``   6.08 x 16.80     8      k
+input queue       ``fakeregfile_64x64``   8.36 x 28.00     8      queue row
+bit allocation    ``fakeram7_256x32``     8.36 x 42.00     1      profile × 32 + w
+realignment       ``fakeregfile_128x64``  8.36 x 33.60     8      region row
+================  ======================  ===============  =====  ==========================
+
+A history word holds h_re in bits [22:0] and h_im in bits [45:23].
+
+A single-port macro reads or writes once per cycle. A two-port macro reads
+and writes once per cycle each, and a read of the address written in the same
+cycle returns the old word. Both clock pins of a two-port macro take ``clk``.
+In each wrapper the BIST controller's address, data and enables reach the
+macro through a multiplexer selected by the BIST mode, and the wrapper
+compares read data against the expected background for the controller.
+
+7. Clocks, Resets and Modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below. The constraints are written in picoseconds.
+
+=========================  =============  ========  =========================
+Clock                      Port           Period    Setup / hold uncertainty
+=========================  =============  ========  =========================
+``clk`` in func            ``clk``        888.8 ps  27 ps / 8 ps
+``clk`` in shift, capture  ``clk``        5.0 ns    150 ps / 8 ps
+``tck``                    ``jtag_tck``   20 ns     600 ps / 8 ps
+=========================  =============  ========  =========================
+
+``clk`` and ``tck`` are asynchronous. Every crossing between them goes
+through a two-flop synchronizer or is a bus qualified by one, and is bounded
+by a ``set_max_delay`` of one core period.
+
+7.2 Root Clock Gates
+--------------------
+
+A clock gate with a test enable sits at the root of each slice and of each
+top branch: ingress and distributor, realignment, and configuration. The
+always-on branch holds clock control, the reset synchronizer and the
+``in_ready`` register. Each gate's enable comes from a register clocked at the
+same root, ahead of the gate, and every enable passes through the same number
+of registers from clock control, so all gates open and close on the same
+edge and the whole lane stops and resumes as one. The gates pass the clock
+while ``test_mode`` is 1.
+
+7.3 Parking
+-----------
+
+The lane is quiet when no packet is open, the distributor holds no pending
+symbol or write, no slice reports ``busy``, and the last content slot has
+left the IFFT bus. After 16 quiet cycles with ``in_valid`` low, the lane
+parks: ``in_ready`` falls, and one cycle later every root gate closes except
+the always-on branch. ``in_valid`` at 1 wakes the lane: the gates open, and
+``in_ready`` rises only in a cycle in which they are open. No word is accepted
+while its branch has no clock. The grid stops with the lane and resumes
+where it stood.
+
+7.4 Resets
+----------
+
+Each reset and its effect are listed below. ``rst_n`` is asserted
+asynchronously and released through a two-flop synchronizer. All other core
+registers take a synchronous reset, because ASAP7's scan flops have none.
+
+================  ==================================================  ===========
+Reset             Effect                                              Minimum
+================  ==================================================  ===========
+``rst_n``         discards every symbol in flight, clears the         16 ``clk``
+                  queues, grid, errors and BIST state, holds          cycles
+                  ``in_ready`` low and forces every root gate on;
+                  keeps the SRAM contents, the active profile
+                  returns to 0; leaves the TAP alone
+``jtag_trst_n``   resets the TAP alone: ``test_mode`` and the BIST    20 ns
+                  request return to 0, so a BIST run stops and the
+                  lane resumes
+================  ==================================================  ===========
+
+The ``rst_n`` minimum covers the synchronizer (2 cycles), the reset
+registers of the top and the slices (2 cycles), the root gate enables
+(2 cycles) and the synchronous clear of every branch with margin. No port
+accepts a transfer while the logic behind it is in reset: ``in_ready`` is
+gated by the reset synchronizer's output, which falls with ``rst_n`` without
+waiting for a clock edge, so it is low from the moment ``rst_n`` falls until
+the internal reset of every branch has ended. The TAP ignores ``jtag_tms``
+while ``jtag_trst_n`` is low. A TAP access during a core reset completes, and
+reads the core's status as zero once the status has passed its two-flop
+synchronizers (two ``tck`` cycles). A core reset returns the ingress to the
+start of a packet, and a configuration write that it cuts leaves its
+profile partly written.
+
+7.5 Modes
+---------
+
+The modes are ``func``, ``shift`` (``scan_en`` = 1, test mode on) and
+``capture`` (``scan_en`` = 0, test mode on), at both levels. BIST runs at
+speed in ``func``. ``test_mode`` is the TAP's static scan-mode register. While
+it is 1, every root gate passes the clock and ``rst_n`` drives the internal
+reset directly, bypassing the synchronizer, so that scan patterns control
+both.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+Scan uses ASAP7's ``SDFHx1``, whose only output is QN, so chains invert.
+There are 24 chains. Each slice stitches six equal segments by placement.
+Chain 6s+j runs from ``scan_in[6s+j]`` through one top segment, a lockup latch
+on the top's clock where it enters slice s, and segment j of slice s, whose
+last flop drives ``scan_out[6s+j]``. ``scan_en`` and ``test_mode`` reach the
+slices unregistered, and ``test_mode`` stays out of the chains. The TAP's
+registers, clocked by ``tck``, are not in the chains.
+
+8.2 Memory BIST
+---------------
+
+One March C- controller sits in each slice and one at the top. A run writes
+and reads every word of every macro on each of its ports with solid
+backgrounds, in the order
+
+   ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)
+
+and records a fail bit for each macro whose read ever differs. All
+controllers run at once, and the run ends when the top's 256-word macro is
+done. A run is requested through the TAP, and a request that is still set when a
+core reset ends starts a new run. The lane then takes words up to
+the ``in_last`` of the packet that is open, holds ``in_ready`` low, waits
+until it is quiet, forces every root gate on, and runs. The done bit and the
+fail bits hold until the request is cleared, and the lane then resumes. A
+run leaves the macro contents undefined and the history zero, so the lane
+must be configured again. A framer that stops in the middle of a packet
+keeps the run waiting until a core reset.
+
+The fail bits are numbered as below.
+
+=========  =====================================================
+Bit        Macro
+=========  =====================================================
+6s+0       slice s, engine 2s, coefficients
+6s+1       slice s, engine 2s, history
+6s+2       slice s, engine 2s, input queue
+6s+3       slice s, engine 2s+1, coefficients
+6s+4       slice s, engine 2s+1, history
+6s+5       slice s, engine 2s+1, input queue
+24         bit allocation
+25 + i     realignment bank i, i = 0 to 7
+=========  =====================================================
+
+8.3 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0001, and a TAP reset, by ``jtag_trst_n`` or by five cycles of
+``jtag_tms`` at 1, selects ``IDCODE`` and clears ``test_mode`` and the BIST
+request. Update-IR and Update-DR act on the falling edge of ``jtag_tck``. ``jtag_tdo`` changes on the
+falling edge of ``jtag_tck`` and is 0 outside the shift states. The
+instructions are listed below. Every code not listed selects ``BYPASS``.
+
+=======  ================  ====  ==============================================
+Code     Instruction       Bits  Data register
+=======  ================  ====  ==============================================
+0001     ``IDCODE``        32    32'h10701001, read only
+0010     ``SCAN_MODE``     1     ``test_mode``, captured and loaded at Update-DR
+0011     ``MBIST_RUN``     1     BIST request, captured and loaded at Update-DR
+0100     ``MBIST_STATUS``  34    bit 0 done, bits 33:1 fail bits 0 to 32
+0101     ``LANE_STATUS``   4     bit 0 framing error, bit 1 configuration
+                                 error, bit 2 parked, bit 3 BIST active
+1111     ``BYPASS``        1     0 at Capture-DR
+=======  ================  ====  ==============================================
+
+The read-only registers capture at Capture-DR and shift out least significant
+bit first. ``MBIST_STATUS`` crosses as a bus qualified by the synchronized
+done bit, and the other status bits each pass a two-flop synchronizer.
+
+9. Ports
+========
+
+The top's ports are listed below by interface. Port budgets count from the
+mean clock arrival at the registers.
+
+==============  =========================================  ======  =============================
+Interface       Ports                                      Edge    Budget
+==============  =========================================  ======  =============================
+core clock      ``clk``, ``rst_n``                         north   none
+framer stream   ``in_valid``, ``in_data[63:0]``,           west    355 ps in and out
+                ``in_cfg``, ``in_last``, ``in_ready``
+IFFT bus        ``ifft_valid``, ``ifft_first``,            east    445 ps out
+                ``ifft_data[255:0]``
+scan            ``scan_en``, ``scan_in[23:0]``,            north   2.0 ns in shift and capture
+                ``scan_out[23:0]``
+TAP             ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``,  north   8 ns against ``tck``
+                ``jtag_tdo``, ``jtag_trst_n``
+==============  =========================================  ======  =============================
+
+Every input is taken by a register close to its pin and every output comes
+from a register, except ``in_ready``, which the reset also gates (section
+7.4), and ``jtag_tdo``, which comes from a falling-edge register.
+
+10. Floorplan
+=============
+
+The die is a 2:1 rectangle with the four slices in a row from west to east
+in engine order, all in the same orientation. The top's logic sits in a west
+region, an east region and channels of at most 12 um around and between the
+slices.
+
+=============  ===========================================================  ==============
+Region         Contents                                                     First size
+=============  ===========================================================  ==============
+west           ingress, distributor, configuration, bit-allocation macro,   35 x 174 um
+               TAP, top BIST
+slices 0 to 3  two engines each, engine 2s in the west half                 58 x 150 um
+channels       12 um between slices, 12 um north and south of the row       none
+east           realignment banks in two columns of four, pins facing a      45 x 174 um
+               shared logic column, output registers at the east edge
+die            2:1                                                          348 x 174 um
+=============  ===========================================================  ==============
+
+The slice size follows from 54% utilization of its cells and its six macros
+(about 1,395 um²), and is fixed from the first synthesis. Each engine's three
+macros stand against the slice's outer edge with their pins facing the
+engine's logic, clear of the handoff ports. The slice routes to M6. ASAP7's
+M7 is vertical and M8 carries power, so the top has no east-west routing over
+the slices, and the channels carry it on M4 and M6, about 437 tracks in
+12 um. The four result buses, about 260 wires beside slice 3, run east along
+the south channel, and the ingress bus, clock, enables, BIST and scan run
+along the north channel.
+
+11. Power
+=========
+
+The slices bring their supply pins out on M6. The top routes signals to M7
+and carries its mesh on M8 and M9, fed from bumps at a 50 um pitch for each
+rail, which sign-off models as sources on the M9 straps. Static IR drop at
+1.25 times full-load power is at most 3% per rail, shared as 2.5% for the top
+grid and 0.5% inside the slice, because the slice is fed over its whole area
+from directly above. Sign-off computes drop at the workload's power, so the
+limits are these shares divided by 1.25: 2.0% at the top and 0.4% in the
+slice, with a full-load workload in which every tone carries 8 bits. The
+east region is the densest load (eight banks at 2.2 mW in about
+45 x 174 um), so its straps are widened first. Macro power is added as the
+estimates below.
+
+==========================  =========
+Macro                       Power
+==========================  =========
+``fakeram7_128x64``         2.0 mW
+``fakeregfile_128x64``      2.2 mW
+``fakeregfile_32x46``       1.0 mW
+``fakeregfile_64x64``       1.2 mW
+``fakeram7_256x32``         1.5 mW
+==========================  =========
+
+Idle standard-cell power, on a parked window of the workload, is at most 15%
+of the full-load figure.
+
+12. Budgets
+===========
+
+The limits bind the figures below.
+
+=============================  ===========================================
+Figure                         Limit
+=============================  ===========================================
+slice cells                    44,000
+top's own cells                28,000
+cycles per symbol              at most 30 in the sustained workload
+SLVT share                     at most 35% of all placed cells
+scan chain lengths             within 2% of each other
+static IR drop                 2.0% at the top, 0.4% in the slice
+routing                        slice to M6, top to M7, supply to M9
+=============================  ===========================================
