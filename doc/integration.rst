@@ -1,0 +1,205 @@
+=====================================
+Redbud-THP Precoder: Integration
+=====================================
+
+Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
+chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
+partitions in a row and a top level around them, planned at about 102,000
+placed cells, and it holds 33 SRAM macros. It takes the framer stream on its west edge and
+drives the IFFT bus on its east edge. The ports, packets, registers and reset
+behaviour are specified in Redbud-THP Precoder: Interface.
+
+1. Block Outline
+================
+
+The physical figures are listed below. The outline is a first size and is
+fixed from the first synthesis.
+
+========================  ==================================================
+Figure                    Value
+========================  ==================================================
+outline                   2:1 rectangle, about 348 x 174 um
+routing layers            M1 to M7 for signals, M8 and M9 for power
+supply                    one domain, ``VDD`` and ``VSS``
+timing corners            SS, 0.63 V, 100 C with 5% OCV, and FF for hold
+========================  ==================================================
+
+The block uses every metal layer up to M9, so the chip routes nothing over
+it. The pins stand on the edges listed below.
+
+=====================  ==================================================  =====================
+Interface              Ports                                               Edge
+=====================  ==================================================  =====================
+core clock and reset   ``clk``, ``rst_n``                                  north, centre
+framer stream          ``in_valid``, ``in_data[63:0]``, ``in_cfg``,        west
+                       ``in_last``, ``in_ready``
+IFFT bus               ``ifft_valid``, ``ifft_first``,                     east
+                       ``ifft_data[255:0]``
+scan                   ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``  north
+TAP                    ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``,           north, west end
+                       ``jtag_tdo``, ``jtag_trst_n``
+=====================  ==================================================  =====================
+
+2. Supply
+=========
+
+The power mesh runs on M8 and M9 and is fed from bumps at a pitch of 50 um
+for each rail, which sign-off models as pads on the M9 straps. Static IR drop
+from the bumps is limited to 3% per rail at 1.25 times full-load power, where
+every tone carries 8 bits. The limit is divided into 2.5% for the top grid and
+0.5% inside each slice, which is 2.0% and 0.4% at the workload's own power.
+The chip's drop ahead of the bumps is not part of these figures. The lane has
+no power switch. A parked lane stops its clocks with root clock gates, and its
+idle standard-cell power must be at most 15% of full load.
+
+3. Clocks and Resets
+====================
+
+The block needs the clocks below. ``clk`` and ``jtag_tck`` are asynchronous
+to each other, and the uncertainty is the allowance for the chip's jitter and
+skew at the pin.
+
+==============  =====================  ============  =========================
+Clock           Use                    Period        Uncertainty, setup / hold
+==============  =====================  ============  =========================
+``clk``         functional and BIST    888.8 ps      27 ps / 8 ps
+``clk``         scan shift, capture    5.0 ns        150 ps / 8 ps
+``jtag_tck``    TAP                    20 ns         600 ps / 8 ps
+==============  =====================  ============  =========================
+
+The block needs the resets below. Both are active low, asserted
+asynchronously, and independent of each other.
+
+=================  ===========  ==============================================
+Reset              Minimum      Note
+=================  ===========  ==============================================
+``rst_n``          16 ``clk``   ``clk`` must run during the reset. It is
+                   cycles       released inside through a two-flop
+                                synchronizer.
+``jtag_trst_n``    20 ns        must be asserted at power-up, so that
+                                ``test_mode`` and the BIST request start at 0
+=================  ===========  ==============================================
+
+A core reset keeps the SRAM contents and returns the active profile to 0.
+The SRAM contents are undefined after power-up, and a write to the active
+profile is dropped, so the first configuration writes a profile other than 0
+and then switches to it.
+
+4. Port Timing
+==============
+
+The block is constrained with the external delays below, counted from the
+clock edge at its port registers. The chip must meet them on its side. Every
+input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``.
+
+=================  ====================  ===========  ===========  ========
+Ports              Modes                 Input        Output       Load
+=================  ====================  ===========  ===========  ========
+``in_*``           all                   355 ps       355 ps       5 fF
+``ifft_*``         all                                445 ps       5 fF
+``scan_*``         shift, capture        2.0 ns       2.0 ns       10 fF
+``jtag_*``         all                   8 ns         8 ns         10 fF
+other ports        all                                             5 fF
+=================  ====================  ===========  ===========  ========
+
+5. Modes and Constraints
+========================
+
+The block is timed in the three modes below, at both levels.
+
+==========  ===============  ===========  ===============  ===================
+Mode        ``clk`` period   ``scan_en``  ``test_mode``    Use
+==========  ===============  ===========  ===============  ===================
+func        888.8 ps         0            0                traffic and BIST
+shift       5.0 ns           1            1                scan load, unload
+capture     5.0 ns           0            1                scan capture
+==========  ===============  ===========  ===============  ===================
+
+Every crossing between ``clk`` and ``jtag_tck`` passes a two-flop
+synchronizer or is a bus qualified by one, and is bounded by a
+``set_max_delay`` of one core period instead of a false path. ``test_mode``
+is a static TAP register taken without a synchronizer under a written
+exception, and it is held by case analysis in ``shift`` and ``capture``.
+``scan_en`` must be held at 0 in functional operation.
+
+6. Hand-off Views
+=================
+
+The views below are written by ``make views`` from the routed databases of
+the slice and the top.
+
+=============================  ==========================================
+View                           Path
+=============================  ==========================================
+top GDS                        ``build/views/thp_top.gds``
+top abstract (LEF)             ``build/views/thp_top.lef``
+top Liberty, slow and fast     ``build/views/thp_top_slow.lib``,
+                               ``build/views/thp_top_fast.lib``
+top netlist                    ``build/views/thp_top.v``
+top parasitics (SPEF)          ``build/views/thp_top.spef``
+top constraints, by mode       ``build/views/thp_top_func.sdc``,
+                               ``build/views/thp_top_shift.sdc``,
+                               ``build/views/thp_top_capture.sdc``
+slice abstract (LEF)           ``build/views/thp_slice.lef``
+scan chain order               ``build/views/thp_top_chains.txt``
+IR and idle-power figures      ``build/signoff/thp_top/report.json``,
+                               ``build/signoff/thp_slice/report.json``
+=============================  ==========================================
+
+The TAP instruction list is section 4.2 of the interface document.
+
+7. Sign-off Status
+==================
+
+Sign-off has not run yet at either level, and the block is not signed off.
+No view in section 6 has been built. No timing, IR drop, DRC or LVS figure
+exists, and the scan and BIST simulations on the final netlist have not run.
+The slice port budgets are still to be derived from the first flat timing.
+
+The kit's SRAMs are abstract macros without a usable simulation model, so the
+project simulates its own models with one cycle of read latency. Their power
+is taken from the estimates of the requirements (2.0 mW per single-port
+128x64, 2.2 per two-port 128x64, 1.0 per 32x46, 1.2 per 64x64 and 1.5 per
+256x32). Every IR or power figure that includes them will be marked as an
+estimate.
+
+8. Test Through the TAP
+=======================
+
+8.1 Memory BIST
+---------------
+
+A BIST run tests every port of all 33 macros with March C- at speed, in mode
+``func``. It is run as follows:
+
+1. Load the instruction ``MBIST_RUN`` (0011), shift in 1 and pass
+   Update-DR. The lane finishes the packet that is open, holds ``in_ready``
+   at 0 and lets every symbol in flight leave the IFFT bus before it starts.
+2. Load ``MBIST_STATUS`` (0100) and read its 34 bits until bit 0 (done)
+   is 1. Bits 33:1 then give one fail bit per macro, numbered as in
+   section 4.3 of the interface document.
+3. Load ``MBIST_RUN``, shift in 0 and pass Update-DR. The lane resumes.
+4. Configure the lane again, since the run leaves the macro contents
+   undefined.
+
+A framer that stops in the middle of a packet keeps the run waiting until a
+core reset.
+
+8.2 Scan
+--------
+
+Scan uses 24 chains from ``scan_in[c]`` to ``scan_out[c]``, equal in length
+within 2%. Every chain inverts at each flop, and its order comes with the
+views. A scan test is run as follows:
+
+1. Load the instruction ``SCAN_MODE`` (0010), shift in 1 and pass
+   Update-DR, which sets ``test_mode``. Every root clock gate then passes the
+   clock, and ``rst_n`` drives the internal reset directly.
+2. Run ``clk`` at 5.0 ns and apply the patterns with ``scan_en`` at 1 to
+   shift and at 0 to capture.
+3. Load ``SCAN_MODE`` with 0 or assert ``jtag_trst_n``, then apply a core
+   reset and configure the lane again, since capture cycles may have
+   written the SRAMs.
+
+The TAP's registers are not in the chains, so ``test_mode`` holds through
+the whole test.

@@ -1,0 +1,65 @@
+# ============================================================================
+# asap7.mk : kit settings shared by every level
+# ============================================================================
+
+export PLATFORM = asap7
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT comes first, so flops, clock buffers and tap cells are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner, and every later stage times and repairs
+# at both corners. The SRAMs have one typical view, used at both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export SRAM_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
+export ADDITIONAL_LIBS = $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(foreach macro,$(THP_MACROS),$(SRAM_LEF_DIR)/$(macro).lef) $(THP_BLOCK_LEFS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_FAST_LIBS)
+
+# The fake register files have no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(THP_ROOT)/constraints/$(DESIGN_NAME).sdc
+export THP_SDC            = $(SDC_FILE)
+
+# The stock adder map and ABC's default mapping leave the multipliers short of
+# the period at this size. Flops map to DFFHQN, whose scan twin is SDFH.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       ?= 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export PRE_FLOORPLAN_TCL = $(THP_ROOT)/flow/common/scan_replace.tcl
+
+# ============================================================================
+# Placement and repair
+# ============================================================================
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing repair waits until the SDC is read again on the built tree, so that
+# port budgets count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(THP_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_REPORT_METRICS    ?= 0

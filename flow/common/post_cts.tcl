@@ -1,0 +1,16 @@
+# ============================================================================
+# post_cts.tcl : timing repair on the built clock tree
+# ============================================================================
+
+# The SDC is read again so that port budgets count from the mean arrival of
+# the built tree. The flow has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+read_sdc $::env(THP_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,47 @@
+# ============================================================================
+# config.mk : ORFS settings of the slice partition
+# ============================================================================
+
+export DESIGN_NAME     = thp_slice
+export DESIGN_NICKNAME = thp_slice
+export THP_ROOT       ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export THP_MACROS      = fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+include $(THP_ROOT)/flow/common/asap7.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export THP_RTL_FILES ?= $(sort $(wildcard $(THP_ROOT)/rtl/*.v))
+export VERILOG_FILES  = $(THP_RTL_FILES) $(foreach macro,$(THP_MACROS),$(THP_ROOT)/models/$(macro).v)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Cells and macros fill 54% of the core at the floorplan. The outline keeps
+# the plan's 58 x 150 um proportion, so the four slices and their channels
+# make a 2:1 die.
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 2.586
+export CORE_MARGIN       = 0.54
+
+export FOOTPRINT_TCL      = $(THP_ROOT)/flow/slice/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(THP_ROOT)/flow/slice/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.62
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals stay on M6 and below, so the top can cross the slice on M7.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,60 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level
+# ============================================================================
+
+export DESIGN_NAME     = thp_top
+export DESIGN_NICKNAME = thp_top
+export THP_ROOT       ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export THP_MACROS      = fakeram7_256x32 fakeregfile_128x64
+
+# The slice enters as its abstract, written from the placed slice.
+export THP_SLICE_DIR       = $(THP_ROOT)/build/flow/slice/results/asap7/thp_slice/base
+export THP_BLOCK_LEFS      = $(THP_SLICE_DIR)/thp_slice.lef
+export THP_BLOCK_SLOW_LIBS = $(THP_SLICE_DIR)/thp_slice_slow.lib
+export THP_BLOCK_FAST_LIBS = $(THP_SLICE_DIR)/thp_slice_fast.lib
+
+include $(THP_ROOT)/flow/common/asap7.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export THP_RTL_FILES ?= $(sort $(wildcard $(THP_ROOT)/rtl/*.v))
+export VERILOG_FILES  = $(THP_RTL_FILES) $(foreach macro,$(THP_MACROS),$(THP_ROOT)/models/$(macro).v)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The die is the slice row with a 12 um channel north and south, twice as
+# wide as it is tall. The floorplan script shares the width between the
+# west region, the slices with their channels and the east region.
+export THP_CHANNEL = 12.0
+THP_SLICE_SIZE    := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(THP_BLOCK_LEFS) 2>/dev/null)
+THP_DIE_HEIGHT    := $(shell echo $(THP_SLICE_SIZE) | awk '{printf "%.3f", $$2 + 2 * $(THP_CHANNEL)}')
+THP_DIE_WIDTH     := $(shell echo $(THP_DIE_HEIGHT) | awk '{printf "%.3f", 2 * $$1}')
+export DIE_AREA    = 0 0 $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT)
+export CORE_AREA   = 0.54 0.54 $(shell echo $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
+
+export FOOTPRINT_TCL     = $(THP_ROOT)/flow/top/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL           = $(THP_ROOT)/flow/top/pdn.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis in the final report.
+export PRE_FINAL_REPORT_TCL = $(THP_ROOT)/flow/top/layer_rc.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.50
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# M8 and M9 carry the power mesh alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

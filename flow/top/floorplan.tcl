@@ -1,0 +1,111 @@
+# ============================================================================
+# floorplan.tcl : top slices, macros, keep-outs and pins
+# ============================================================================
+
+source $::env(THP_ROOT)/flow/common/floorplan_util.tcl
+
+set block   [ord::get_db_block]
+set die     [$block getDieArea]
+set core    [$block getCoreArea]
+set die_x1  [thp_um [$die xMax]]
+set die_y1  [thp_um [$die yMax]]
+set core_x0 [thp_um [$core xMin]]
+set core_y0 [thp_um [$core yMin]]
+set core_x1 [thp_um [$core xMax]]
+set core_y1 [thp_um [$core yMax]]
+set channel $::env(THP_CHANNEL)
+set halo    1.0
+
+# ============================================================================
+# Slices
+# ============================================================================
+
+# Four slices in a row, west to east in engine order, all in the same
+# orientation, with a channel between each two. The width left over goes to
+# the west and east regions in the plan's proportion of 35 to 45.
+set slices [thp_macros_of thp_slice]
+if {[llength $slices] != 4} {
+    utl::error FLW 950 "top floorplan: expected four slices, found [llength $slices]"
+}
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width  [thp_um [$slice_master getWidth]]
+set slice_height [thp_um [$slice_master getHeight]]
+set row_width    [expr {4 * $slice_width + 3 * $channel}]
+set west_width   [expr {($die_x1 - $row_width) * 35.0 / 80.0}]
+set east_x0      [expr {$west_width + $row_width}]
+
+# Slice s is found by its position in the generate loop.
+foreach name $slices {
+    if {![regexp {g_slice\\?\[(\d+)\\?\]} $name -> position]} {
+        utl::error FLW 951 "top floorplan: no slice position in the name $name"
+    }
+    set slice_x [expr {$west_width + $position * ($slice_width + $channel)}]
+    thp_place_macro $name $slice_x $channel R0 $halo
+}
+
+# ============================================================================
+# West region
+# ============================================================================
+
+# The bit-allocation memory stands against the south part of the west edge,
+# mirrored so that its pins face the distributor. The framer pins use the
+# edge above it.
+set allocation [thp_macros_of fakeram7_256x32]
+set allocation_master [[$block findInst [lindex $allocation 0]] getMaster]
+set allocation_height [thp_um [$allocation_master getHeight]]
+thp_place_macro [lindex $allocation 0] $core_x0 [expr {$core_y0 + $channel}] MY $halo
+set allocation_top [expr {$core_y0 + $channel + $allocation_height + $halo}]
+
+# ============================================================================
+# East region
+# ============================================================================
+
+# Eight realignment banks in two columns of four. The west column is
+# mirrored and the east column is not, so both face a shared logic column
+# between them. The IFFT output registers take the strip at the east edge.
+set banks [thp_macros_of fakeregfile_128x64]
+if {[llength $banks] != 8} {
+    utl::error FLW 952 "top floorplan: expected eight realignment banks, found [llength $banks]"
+}
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width  [thp_um [$bank_master getWidth]]
+set bank_height [thp_um [$bank_master getHeight]]
+set output_strip 8.0
+set bank_gap [expr {($core_y1 - $core_y0 - 4 * $bank_height) / 5.0}]
+set column_x(0) [expr {$east_x0 + 2.0}]
+set column_x(1) [expr {$core_x1 - $output_strip - $bank_width}]
+
+# Bank i is found by its position in the generate loop.
+foreach name $banks {
+    if {![regexp {\\?\[(\d+)\\?\]} $name -> bank]} {
+        utl::error FLW 953 "top floorplan: no bank index in the name $name"
+    }
+    set column [expr {$bank / 4}]
+    set level  [expr {$bank % 4}]
+    set bank_y [expr {$core_y0 + $bank_gap + $level * ($bank_height + $bank_gap)}]
+    thp_place_macro $name $column_x($column) $bank_y [expr {$column == 0 ? "MY" : "R0"}] $halo
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Pins are snapped to the track grid, which is expected.
+suppress_message PPL 70
+
+# North: the TAP at the west end, scan inputs, the clock and reset in the
+# middle, scan outputs
+thp_place_edge_pins [thp_ports jtag_*] north M5 [expr {$core_x0 + 1.0}] [expr {0.08 * $die_x1}]
+thp_place_edge_pins [concat scan_en [thp_ports scan_in*]] north M5 [expr {0.15 * $die_x1}] [expr {0.45 * $die_x1}]
+thp_place_edge_pins {clk rst_n} north M5 [expr {0.49 * $die_x1}] [expr {0.51 * $die_x1}]
+thp_place_edge_pins [thp_ports scan_out*] north M5 [expr {0.55 * $die_x1}] [expr {0.85 * $die_x1}]
+
+# West: the framer stream above the bit-allocation memory
+set stream [concat in_valid in_cfg in_last [thp_ports in_data*] in_ready]
+thp_place_edge_pins $stream west M4 [expr {$allocation_top + 2.0}] [expr {$core_y1 - 2.0}]
+
+# East: the IFFT bus along the whole edge
+set ifft [concat ifft_valid ifft_first [thp_ports ifft_data*]]
+thp_place_edge_pins $ifft east M4 [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
+
+thp_check_pins_placed

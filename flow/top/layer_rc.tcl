@@ -1,0 +1,7 @@
+# ============================================================================
+# layer_rc.tcl : resistance of the power mesh layers
+# ============================================================================
+
+# Values from the kit's extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,50 @@
+# ============================================================================
+# pdn.tcl : top power mesh from M1 to M9
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Standard cells and mesh
+# ============================================================================
+
+# The top's own cells take the slice's M1 to M6 grid. M7 crosses the slices
+# to reach their M6 pins, and M8 and M9 form the mesh under the bumps, whose
+# straps are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 2.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default cut arrays break the deck's via spacing above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ============================================================================
+# Slices
+# ============================================================================
+
+# The slices' M6 pins meet the M7 straps that cross them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells thp_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ============================================================================
+# SRAM macros
+# ============================================================================
+
+# The macros' M4 rails meet the M5 straps that cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,129 @@
+// ============================================================================
+// thp_distributor_credit.v : free field counts of the input queues
+// ============================================================================
+
+module thp_distributor_credit (
+    input  wire       clk,
+    input  wire       rst,
+
+    // item issued by the sequencer
+    input  wire       issue,
+    input  wire [1:0] command,
+    input  wire [4:0] group,
+    input  wire [2:0] engine,
+
+    // one queue row freed, per engine
+    input  wire [7:0] ing_credit,
+
+    output wire       hold
+);
+
+localparam [1:0] COMMAND_GROUP = 2'd0;
+localparam [1:0] COMMAND_MASK  = 2'd1;
+
+localparam [9:0] QUEUE_FIELDS = 10'd512;
+
+// ============================================================================
+// Group span
+// ============================================================================
+
+// Group w covers tones 8w to 8w+7. The lower engine and the number of those
+// tones that it owns; the rest belong to the next engine.
+reg [6:0] span;
+
+always @(*) begin
+    case (group)
+        5'd3:    span = {3'd0, 4'd6};
+        5'd4:    span = {3'd1, 4'd8};
+        5'd5:    span = {3'd1, 4'd8};
+        5'd6:    span = {3'd1, 4'd8};
+        5'd7:    span = {3'd1, 4'd4};
+        5'd8:    span = {3'd2, 4'd8};
+        5'd9:    span = {3'd2, 4'd8};
+        5'd10:   span = {3'd2, 4'd8};
+        5'd11:   span = {3'd2, 4'd2};
+        5'd12:   span = {3'd3, 4'd8};
+        5'd13:   span = {3'd3, 4'd8};
+        5'd14:   span = {3'd3, 4'd8};
+        5'd15:   span = {3'd4, 4'd8};
+        5'd16:   span = {3'd4, 4'd8};
+        5'd17:   span = {3'd4, 4'd8};
+        5'd18:   span = {3'd4, 4'd6};
+        5'd19:   span = {3'd5, 4'd8};
+        5'd20:   span = {3'd5, 4'd8};
+        5'd21:   span = {3'd5, 4'd8};
+        5'd22:   span = {3'd5, 4'd4};
+        5'd23:   span = {3'd6, 4'd8};
+        5'd24:   span = {3'd6, 4'd8};
+        5'd25:   span = {3'd6, 4'd8};
+        5'd26:   span = {3'd6, 4'd2};
+        5'd27:   span = {3'd7, 4'd8};
+        5'd28:   span = {3'd7, 4'd8};
+        5'd29:   span = {3'd7, 4'd8};
+        default: span = {3'd0, 4'd8};
+    endcase
+end
+
+wire [2:0] lower_engine = span[6:4];
+wire [3:0] lower_count  = span[3:0];
+wire [2:0] upper_engine = lower_engine + 3'd1;
+wire [3:0] upper_count  = 4'd8 - lower_count;
+
+// ============================================================================
+// Free fields per engine
+// ============================================================================
+
+reg  [7:0] credit;
+reg  [9:0] free [0:7];
+wire [7:0] low;
+
+always @(posedge clk) begin
+    if (rst)
+        credit <= 8'd0;
+    else
+        credit <= ing_credit;
+end
+
+genvar e;
+generate
+    for (e = 0; e < 8; e = e + 1) begin : g_engine
+        reg [3:0] taken;
+
+        always @(*) begin
+            taken = 4'd0;
+            if (issue) begin
+                if (command == COMMAND_GROUP) begin
+                    if (lower_engine == e)
+                        taken = lower_count;
+                    else if (upper_engine == e)
+                        taken = upper_count;
+                end else if (command == COMMAND_MASK) begin
+                    taken = 4'd8;
+                end else if (engine == e) begin
+                    taken = 4'd8;
+                end
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst)
+                free[e] <= QUEUE_FIELDS;
+            else
+                free[e] <= free[e] - {6'd0, taken} + {6'd0, credit[e], 3'd0};
+        end
+
+        assign low[e] = free[e][9:3] == 7'd0;
+
+        always @(posedge clk) begin
+            if (!rst) begin
+                assert (free[e] >= {6'd0, taken});
+                assert (free[e] - {6'd0, taken} + {6'd0, credit[e], 3'd0} <= QUEUE_FIELDS);
+            end
+        end
+    end
+endgenerate
+
+// The stream holds while any queue could not take a whole item.
+assign hold = |low;
+
+endmodule
