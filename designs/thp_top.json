@@ -1,27 +1,105 @@
 {
   "top": "thp_top",
-  "files": [],
+  "files": [
+    "rtl/thp_clock_ctrl.v",
+    "rtl/thp_clock_gate.v",
+    "rtl/thp_config.v",
+    "rtl/thp_distributor.v",
+    "rtl/thp_distributor_credit.v",
+    "rtl/thp_distributor_grid.v",
+    "rtl/thp_distributor_split.v",
+    "rtl/thp_engine.v",
+    "rtl/thp_engine_cmac.v",
+    "rtl/thp_engine_loop.v",
+    "rtl/thp_engine_queue.v",
+    "rtl/thp_ingress.v",
+    "rtl/thp_mbist.v",
+    "rtl/thp_realign.v",
+    "rtl/thp_reset_sync.v",
+    "rtl/thp_slice.v",
+    "rtl/thp_sram_1p_128x64.v",
+    "rtl/thp_sram_1p_256x32.v",
+    "rtl/thp_sram_2p_128x64.v",
+    "rtl/thp_sram_2p_32x46.v",
+    "rtl/thp_sram_2p_64x64.v",
+    "rtl/thp_sync.v",
+    "rtl/thp_sync_tck.v",
+    "rtl/thp_tap.v",
+    "rtl/thp_top.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "jtag_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "thp_tb",
-    "files": ["tb/thp_tb.sv"],
+    "files": [
+      "tb/thp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=gaps",
+      "+test=reconfig",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=park",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=fakeram7_256x32 +fault_bit=24",
+      "+test=tap",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/thp_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_32x46", "fakeregfile_64x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/thp_top.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/thp_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

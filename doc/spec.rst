@@ -246,7 +246,9 @@ coefficient write costs one output symbol, since its slot carries no symbol.
 
 The distributor splits one group in every cycle while the bits are there,
 with no idle cycle at a symbol boundary, so symbols that follow each other
-with no gap in the stream complete exactly 30 cycles apart. Such a symbol
+with no gap in the stream complete exactly 30 cycles apart, as long as the
+distributor does not hold for queue space (section 5.2). A long coefficient
+write at full load can make it hold. Such a symbol
 always takes the slot right after the previous one: if 30 n is at least
 t + 8 for one symbol, 30 (n+1) is at least (t + 30) + 8 for the next. A
 symbol that completes 60 or more cycles after the last item that took a

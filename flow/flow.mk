@@ -7,6 +7,9 @@ FLOW_BUILD := $(FLOW_ROOT)/build/flow
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 
+# Database that the checks read: the globally placed one
+FLOW_CHECK_STAGE ?= 3_3_place_gp
+
 # The platform overwrites DONT_USE_CELLS from a design's config, so the list
 # goes on the command line. DFFHQx4 has no scan twin and is barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -56,10 +59,10 @@ slice-report:
 slice-check:
 	for mode in flow func shift capture; do \
 	    $(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=3_3_place_gp THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
 	done
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	    THP_STAGE=3_3_place_gp THP_LEVEL=slice RUN_LOG_NAME_STEM=check_floorplan
+	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=slice RUN_LOG_NAME_STEM=check_floorplan
 
 # ============================================================================
 # Top
@@ -81,10 +84,10 @@ top-report:
 top-check:
 	for mode in flow func shift capture; do \
 	    $(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=3_3_place_gp THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
 	done
 	$(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	    THP_STAGE=3_3_place_gp THP_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan
+	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan
 
 # ============================================================================
 # Continuous integration

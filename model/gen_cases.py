@@ -690,7 +690,10 @@ def run_reconfig():
     run.write_rows(2, 0, rewrite.rows[0], mask=0x2AAAAAAA)
     run.write_rows(2, 7, rewrite.rows[7], mask=(1 << 30) - 1)
     run.data()
-    run.data()
+    # Thirty rows fill engine 7's queue at full load, so the distributor may
+    # hold for queue space and this symbol may miss the next slot.
+    run.held_between = True
+    run.data(allow_ambiguous=True)
 
     # Switches between gains with the next symbol directly behind; two phases
     run.write_allocation(3, third)

@@ -11,6 +11,7 @@ module thp_config (
     input  wire [3:0]  word_opcode,
     input  wire [1:0]  word_profile,
     input  wire [29:0] word_mask,
+    input  wire        word_empty,
     input  wire        word_cfg,
     input  wire        word_first,
     input  wire        word_last,
@@ -49,41 +50,11 @@ localparam [2:0] STATE_EXTRA = 3'd3;
 localparam [2:0] STATE_DROP  = 3'd4;
 
 reg [2:0] state;
-reg [4:0] remaining;
 
-// ============================================================================
-// Header fields
-// ============================================================================
-
+// header fields
 wire [3:0]  opcode  = word_opcode;
 wire [1:0]  profile = word_profile;
 wire [29:0] mask    = word_mask;
-
-// mask population
-wire [1:0] pair_count [0:14];
-wire [2:0] quad_count [0:7];
-wire [3:0] octet_count [0:3];
-wire [4:0] half_count [0:1];
-
-genvar i;
-generate
-    for (i = 0; i < 15; i = i + 1) begin : g_pair
-        assign pair_count[i] = {1'b0, mask[2*i]} + {1'b0, mask[2*i+1]};
-    end
-    for (i = 0; i < 7; i = i + 1) begin : g_quad
-        assign quad_count[i] = {1'b0, pair_count[2*i]} + {1'b0, pair_count[2*i+1]};
-    end
-    for (i = 0; i < 4; i = i + 1) begin : g_octet
-        assign octet_count[i] = {1'b0, quad_count[2*i]} + {1'b0, quad_count[2*i+1]};
-    end
-    for (i = 0; i < 2; i = i + 1) begin : g_half
-        assign half_count[i] = {1'b0, octet_count[2*i]} + {1'b0, octet_count[2*i+1]};
-    end
-endgenerate
-
-assign quad_count[7] = {1'b0, pair_count[14]};
-
-wire [4:0] rows = half_count[0] + half_count[1];
 
 // ============================================================================
 // Packet decode
@@ -99,7 +70,33 @@ wire write_taken = header & is_write & ~to_active;
 wire rejected    = header & ~is_switch & ~(is_write & ~to_active);
 wire body_word   = follower & (state == STATE_BODY);
 wire data_word   = follower & (state == STATE_DATA);
-wire final_body  = remaining == 5'd1;
+
+// The mask bits of the body words due after the next one. The last body
+// word is then known straight from a register.
+reg  [29:0] remaining_rest;
+
+// Clears the lowest set bit. The search runs in two halves of 15 bits, so
+// the prefix OR stays short even where synthesis builds it as a chain.
+function [29:0] drop_lowest;
+    input [29:0] bits;
+    reg   [14:0] low_below;
+    reg   [14:0] high_below;
+    integer      shift;
+    begin
+        low_below  = {bits[13:0], 1'b0};
+        high_below = {bits[28:15], 1'b0};
+        for (shift = 1; shift < 15; shift = shift * 2) begin
+            low_below  = low_below | (low_below << shift);
+            high_below = high_below | (high_below << shift);
+        end
+        if (bits[14:0] != 15'd0)
+            drop_lowest = {bits[29:15], bits[14:0] & low_below};
+        else
+            drop_lowest = {bits[29:15] & high_below, bits[14:0]};
+    end
+endfunction
+
+wire final_body = remaining_rest == 30'd0;
 
 // A write with an empty mask is complete at its header, so its header
 // entry carries the last mark.
@@ -107,10 +104,10 @@ assign store         = data_head | write_taken | data_word | body_word;
 assign store_head    = word_first;
 assign store_kind    = ~word_cfg ? KIND_DATA : (opcode == OPCODE_COEF) ? KIND_COEF : KIND_TABLE;
 assign store_profile = word_cfg ? profile : active_profile;
-assign store_last    = word_last | (word_first & word_cfg & (rows == 5'd0)) | (body_word & final_body);
+assign store_last    = word_last | (word_first & word_cfg & word_empty) | (body_word & final_body);
 
 // length faults of configuration packets
-wire short_header = write_taken & word_last & (rows != 5'd0);
+wire short_header = write_taken & word_last & ~word_empty;
 wire short_body   = body_word & word_last & ~final_body;
 wire extra_word   = follower & (state == STATE_EXTRA);
 
@@ -120,8 +117,8 @@ wire extra_word   = follower & (state == STATE_EXTRA);
 
 always @(posedge clk) begin
     if (rst) begin
-        state     <= STATE_IDLE;
-        remaining <= 5'd0;
+        state          <= STATE_IDLE;
+        remaining_rest <= 30'd0;
     end else if (word_valid) begin
         if (word_first) begin
             if (word_last)
@@ -129,18 +126,18 @@ always @(posedge clk) begin
             else if (~word_cfg)
                 state <= STATE_DATA;
             else if (write_taken)
-                state <= (rows == 5'd0) ? STATE_EXTRA : STATE_BODY;
+                state <= word_empty ? STATE_EXTRA : STATE_BODY;
             else if (is_switch)
                 state <= STATE_EXTRA;
             else
                 state <= STATE_DROP;
-            remaining <= rows;
+            remaining_rest <= drop_lowest(mask);
         end else if (word_last) begin
             state <= STATE_IDLE;
         end else if (body_word) begin
             if (final_body)
                 state <= STATE_EXTRA;
-            remaining <= remaining - 5'd1;
+            remaining_rest <= drop_lowest(remaining_rest);
         end
     end
 end

@@ -16,6 +16,7 @@ module thp_distributor (
     input  wire [1:0]  scan_kind,
     input  wire [1:0]  scan_profile,
     input  wire [29:0] scan_mask,
+    input  wire        scan_empty,
     input  wire [2:0]  scan_engine,
     output wire        scan_next,
     input  wire        ingress_idle,
@@ -79,15 +80,40 @@ reg [29:0] unit_mask;
 reg [1:0]  unit_profile;
 reg [2:0]  unit_engine;
 
+// A unit issues its first item in the cycle it starts, so a symbol follows
+// the previous one with no idle cycle.
 wire       start_unit = ~unit_active & scan_valid & scan_head;
 
-// lowest remaining mask bit
-wire [29:0] mask_lowest = unit_mask & (~unit_mask + 30'd1);
-wire [29:0] mask_rest   = unit_mask & ~mask_lowest;
-wire        mask_single = mask_rest == 30'd0;
+// The mask without its lowest bit is kept beside the mask, one item ahead,
+// so the lowest bit and the last item come straight from registers.
+reg  [29:0] unit_rest;
 reg  [4:0]  mask_index;
 
 integer bit_number;
+
+// Clears the lowest set bit. The search runs in two halves of 15 bits, so
+// the prefix OR stays short even where synthesis builds it as a chain.
+function [29:0] drop_lowest;
+    input [29:0] bits;
+    reg   [14:0] low_below;
+    reg   [14:0] high_below;
+    integer      shift;
+    begin
+        low_below  = {bits[13:0], 1'b0};
+        high_below = {bits[28:15], 1'b0};
+        for (shift = 1; shift < 15; shift = shift * 2) begin
+            low_below  = low_below | (low_below << shift);
+            high_below = high_below | (high_below << shift);
+        end
+        if (bits[14:0] != 15'd0)
+            drop_lowest = {bits[29:15], bits[14:0] & low_below};
+        else
+            drop_lowest = {bits[29:15] & high_below, bits[14:0]};
+    end
+endfunction
+
+wire [29:0] mask_lowest = unit_mask & ~unit_rest;
+wire        mask_single = unit_rest == 30'd0;
 
 always @(*) begin
     mask_index = 5'd0;
@@ -119,7 +145,7 @@ always @(*) begin
         item_first   = 1'b1;
         if (scan_kind == KIND_COEF) begin
             item_kind = ITEM_MASK;
-            item_last = scan_mask == 30'd0;
+            item_last = scan_empty;
         end else if (scan_kind == KIND_TABLE) begin
             item_kind = ITEM_SKIP;
         end
@@ -144,9 +170,14 @@ reg  [2:0] table_busy;
 wire       credit_hold;
 wire       slots_full;
 
+// The lookup address and the credit table see the group index alone, to
+// keep the mask priority logic off the issue path.
+wire [4:0] item_group = start_unit ? 5'd0 : unit_group;
+
 wire bus_item   = ~item_kind[2] & (item_kind[1:0] != 2'd3);
 wire group_item = item_kind == ITEM_GROUP;
 wire table_item = item_kind == ITEM_TABLE;
+wire slot_item  = (item_kind == ITEM_GROUP) | (item_kind == ITEM_MASK);
 
 // A table write holds every later lookup until it has reached the memory,
 // because the single port takes one access per cycle and a later symbol may
@@ -154,7 +185,7 @@ wire table_item = item_kind == ITEM_TABLE;
 wire hold = inflight[2] |
             (bus_item & credit_hold) |
             (group_item & (table_busy != 3'd0)) |
-            (item_last & slots_full);
+            (item_first & slot_item & slots_full);
 
 wire issue = item_valid & ~hold;
 
@@ -166,20 +197,23 @@ always @(posedge clk) begin
         unit_kind    <= KIND_DATA;
         unit_group   <= 5'd0;
         unit_mask    <= 30'd0;
+        unit_rest    <= 30'd0;
         unit_profile <= 2'd0;
         unit_engine  <= 3'd0;
     end else if (issue) begin
         if (start_unit) begin
-            unit_active  <= (scan_kind == KIND_DATA) | (scan_mask != 30'd0);
+            unit_active  <= (scan_kind == KIND_DATA) | ~scan_empty;
             unit_kind    <= scan_kind;
             unit_group   <= 5'd1;
             unit_mask    <= scan_mask;
+            unit_rest    <= drop_lowest(scan_mask);
             unit_profile <= scan_profile;
             unit_engine  <= scan_engine;
         end else begin
             unit_active <= ~item_last & ~((unit_kind == KIND_TABLE) & mask_single);
             unit_group  <= unit_group + 5'd1;
-            unit_mask   <= mask_rest;
+            unit_mask   <= unit_rest;
+            unit_rest   <= drop_lowest(unit_rest);
         end
     end
 end
@@ -234,7 +268,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    ram_addr  <= table_write ? {1'b0, head_profile, head_index} : {1'b0, item_profile, item_index};
+    ram_addr  <= table_write ? {1'b0, head_profile, head_index} : {1'b0, item_profile, item_group};
     ram_wdata <= table_word;
 end
 
@@ -345,7 +379,9 @@ reg [5:0]   fill;
 reg [5:0]   pointer;
 reg         half;
 reg         ended;
+reg         took;
 reg         dropping;
+reg         spare;
 
 wire       head_group  = head_kind == ITEM_GROUP;
 wire       head_mask   = head_kind == ITEM_MASK;
@@ -354,6 +390,7 @@ wire [5:0] fill_now    = head_first ? 6'd0 : fill;
 wire [5:0] pointer_now = head_first ? 6'd0 : pointer;
 wire       half_now    = head_first ? 1'b0 : half;
 wire       ended_now   = head_first ? 1'b0 : ended;
+wire       took_now    = head_first ? 1'b0 : took;
 
 // Every item but a group takes exactly one word. A word missing after the
 // packet's last one reads as zero.
@@ -365,16 +402,22 @@ assign consume   = ~dropping & head_valid & (~take_word | queue_valid);
 assign queue_pop = dropping ? queue_valid : consume & take_word;
 
 wire ended_next = ended_now | (queue_pop & queue_last);
+wire took_next  = took_now | queue_pop;
 wire group_done = consume & head_group;
+wire unfinished = group_done & head_last & ~ended_next;
 
-// symbol length faults
+// Symbol length faults. A symbol with no bits still comes as one word, which
+// is dropped as a spare.
 wire short_fault = group_done & need & ended_now;
-wire long_fault  = group_done & head_last & ~ended_next;
+wire long_fault  = unfinished & took_next;
+wire spare_fault = dropping & spare & queue_valid & ~queue_last;
 
-// A mask or row passes through the low half with pointer zero.
+// A mask or row passes through the low half with pointer zero. The half
+// that a group would fill holds only consumed bits, so it is loaded whether
+// or not the group takes the word, which keeps the bit count off the enable.
 wire [63:0] fresh     = ended_now ? 64'd0 : head_mask ? {34'd0, queue_data[29:0]} : queue_data;
-wire        load_low  = consume & (head_group ? need & ~half_now : head_mask | head_row);
-wire        load_high = group_done & need & half_now;
+wire        load_low  = head_valid & (head_group ? ~half_now : head_mask | head_row);
+wire        load_high = head_valid & head_group & half_now;
 
 assign table_write = consume & (head_kind == ITEM_TABLE);
 assign table_word  = fresh[31:0];
@@ -392,11 +435,15 @@ always @(posedge clk) begin
         pointer     <= 6'd0;
         half        <= 1'b0;
         ended       <= 1'b0;
+        took        <= 1'b0;
         dropping    <= 1'b0;
+        spare       <= 1'b0;
         frame_fault <= 1'b0;
     end else begin
-        if (consume)
+        if (consume) begin
             ended <= ended_next;
+            took  <= took_next;
+        end
         if (group_done) begin
             fill    <= fill_now + {need, 5'd0} - head_total;
             pointer <= pointer_now + head_total;
@@ -405,10 +452,13 @@ always @(posedge clk) begin
         if (dropping) begin
             if (queue_valid & queue_last)
                 dropping <= 1'b0;
-        end else if (long_fault) begin
+            if (queue_valid)
+                spare <= 1'b0;
+        end else if (unfinished) begin
             dropping <= 1'b1;
+            spare    <= ~took_next;
         end
-        frame_fault <= short_fault | long_fault;
+        frame_fault <= short_fault | long_fault | spare_fault;
     end
 end
 
@@ -479,7 +529,7 @@ thp_distributor_credit u_credit (
     .rst        (rst),
     .issue      (issue & bus_item),
     .command    (item_kind[1:0]),
-    .group      (item_index),
+    .group      (item_group),
     .engine     (item_engine),
     .ing_credit (ing_credit),
     .hold       (credit_hold)
@@ -490,7 +540,7 @@ wire slots_empty;
 thp_distributor_grid u_grid (
     .clk          (clk),
     .rst          (rst),
-    .reserve      (issue & item_last),
+    .reserve      (issue & item_first & slot_item),
     .done         (done),
     .done_config  (done_config),
     .done_profile (done_profile),

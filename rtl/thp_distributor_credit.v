@@ -87,37 +87,39 @@ end
 genvar e;
 generate
     for (e = 0; e < 8; e = e + 1) begin : g_engine
-        reg [3:0] taken;
+        reg  [3:0] taken;
+        wire [9:0] returned = {6'd0, credit[e], 3'd0};
+        wire [9:0] kept     = free[e] + returned;
+        wire [9:0] spent    = kept - {6'd0, taken};
 
         always @(*) begin
             taken = 4'd0;
-            if (issue) begin
-                if (command == COMMAND_GROUP) begin
-                    if (lower_engine == e)
-                        taken = lower_count;
-                    else if (upper_engine == e)
-                        taken = upper_count;
-                end else if (command == COMMAND_MASK) begin
-                    taken = 4'd8;
-                end else if (engine == e) begin
-                    taken = 4'd8;
-                end
+            if (command == COMMAND_GROUP) begin
+                if (lower_engine == e)
+                    taken = lower_count;
+                else if (upper_engine == e)
+                    taken = upper_count;
+            end else if (command == COMMAND_MASK) begin
+                taken = 4'd8;
+            end else if (engine == e) begin
+                taken = 4'd8;
             end
         end
 
+        // Both sums are formed ahead of the late issue decision.
         always @(posedge clk) begin
             if (rst)
                 free[e] <= QUEUE_FIELDS;
             else
-                free[e] <= free[e] - {6'd0, taken} + {6'd0, credit[e], 3'd0};
+                free[e] <= issue ? spent : kept;
         end
 
         assign low[e] = free[e][9:3] == 7'd0;
 
         always @(posedge clk) begin
             if (!rst) begin
-                assert (free[e] >= {6'd0, taken});
-                assert (free[e] - {6'd0, taken} + {6'd0, credit[e], 3'd0} <= QUEUE_FIELDS);
+                assert (!issue || free[e] >= {6'd0, taken});
+                assert ((issue ? spent : kept) <= QUEUE_FIELDS);
             end
         end
     end

@@ -6,7 +6,7 @@ module thp_distributor_grid (
     input  wire       clk,
     input  wire       rst,
 
-    // a symbol or coefficient write has issued its last item
+    // a symbol or coefficient write has issued its first item
     input  wire       reserve,
 
     // that last item enters the ingress bus register
@@ -56,8 +56,9 @@ end
 // ============================================================================
 
 // An item in the bus register in cycle d is at the slices in d+1. Its unit
-// may take a slot that starts at d+9 or later, which is decided at d+7, so
-// the unit becomes eligible after seven stages.
+// may take slot n once 30n is d+9 or later. The slot is decided at G(n)-2,
+// so a unit is eligible from d+7 for an even slot and from d+8 for an odd
+// one, whose start lies one cycle past 30n.
 localparam DELAY = 7;
 
 reg [DELAY-1:0]   delay_valid;
@@ -86,8 +87,12 @@ reg [2:0] ready_write;
 reg [2:0] ready_read;
 reg [2:0] reserved;
 
-wire arrive = delay_valid[DELAY-1];
-wire admit  = decide & (ready_write != ready_read);
+reg  arrived;
+
+wire       arrive   = delay_valid[DELAY-1];
+wire [2:0] waiting  = ready_write - ready_read;
+wire       eligible = (waiting > 3'd1) | ((waiting == 3'd1) & ~(arrived & phase[0]));
+wire       admit    = decide & eligible;
 
 always @(posedge clk) begin
     if (arrive) begin
@@ -101,7 +106,9 @@ always @(posedge clk) begin
         ready_write <= 3'd0;
         ready_read  <= 3'd0;
         reserved    <= 3'd0;
+        arrived     <= 1'b0;
     end else begin
+        arrived <= arrive;
         if (arrive)
             ready_write <= ready_write + 3'd1;
         if (admit)
@@ -146,8 +153,8 @@ end
 always @(posedge clk) begin
     if (!rst) begin
         assert (!reserve || !slots_full);
-        assert (!arrive || (ready_write - ready_read) < 3'd4 || admit);
-        assert (reserved >= ready_write - ready_read);
+        assert (!arrive || waiting < 3'd4 || admit);
+        assert (reserved >= waiting);
     end
 end
 

@@ -20,7 +20,11 @@ module thp_engine_queue (
     input  wire [1:0]  own,
     input  wire [1:0]  start_kind,
 
-    // Take, two cycles after the turn
+    // Take, two cycles after the turn, announced one cycle ahead
+    input  wire        next_take,
+    input  wire        next_ctx,
+    input  wire [1:0]  next_kind,
+    input  wire [4:0]  next_tone,
     input  wire        take,
     input  wire        take_ctx,
     input  wire [1:0]  take_kind,
@@ -216,7 +220,6 @@ module thp_engine_queue (
     // fetch_left more rows from fetch_row, and goes negative when a
     // configuration slot has read past its rows before its mask was known.
     reg  [9:0] alloc;
-    reg  [9:0] base        [0:1];
     reg  [6:0] fetch_row   [0:1];
     reg  [6:0] fetch_left  [0:1];
     reg  [6:0] mask_origin [0:1];
@@ -323,23 +326,59 @@ module thp_engine_queue (
     assign pop[0] = take & ~tc ? take_pop : 3'd0;
     assign pop[1] = take & tc ? take_pop : 3'd0;
 
-    // The read arbitration sees the pops without the mask of a first take,
-    // which comes late from the window, and so counts one row too many then.
-    reg  [2:0] early_pop;
+    // The read arbitration sees the pops of a take one cycle ahead, without
+    // the mask bit of a first take, so it may count one row too many then.
+    // Reads and pops of the other stream in between change none of them.
+    wire       next_first  = next_tone == 5'd0;
+    wire       next_last   = next_tone == 5'd29;
+    wire       next_data   = next_take & (next_kind == KIND_DATA);
+    wire       next_config = next_take & (next_kind == KIND_CONFIG);
+    wire [2:0] next_rot    = next_first ? fetch_rot[next_ctx] : cons_rot[next_ctx];
+    wire       next_gen    = next_first ? fetch_gen[next_ctx] : cons_gen[next_ctx];
+    wire [1:0] next_head   = win_head[next_ctx];
+    wire [2:0] next_lanes  = next_rot + next_tone[2:0];
+
+    reg  [2:0] next_entries;
+    integer    next_entry;
 
     always @(*) begin
-        early_pop = 3'd0;
-        if ((take_data | take_config) & take_last)
-            early_pop = slot_entries;
-        else if (take_data)
-            early_pop = {2'd0, lane_sum == 3'd7};
-        else if (take_config)
-            early_pop = {2'd0, take_first | cons_mask[tc][take_tone]};
+        next_entries = 3'd0;
+        for (next_entry = 0; next_entry < 4; next_entry = next_entry + 1) begin
+            if ((next_entry[1:0] - next_head) < win_count[next_ctx][1:0] || win_count[next_ctx][2]) begin
+                if (win_tag[{next_ctx, next_entry[1:0]}] == next_gen)
+                    next_entries = next_entries + 3'd1;
+            end
+        end
+    end
+
+    reg  [2:0] next_pop;
+
+    always @(*) begin
+        next_pop = 3'd0;
+        if ((next_data | next_config) & next_last)
+            next_pop = next_entries;
+        else if (next_data)
+            next_pop = {2'd0, next_lanes == 3'd7};
+        else if (next_config)
+            next_pop = {2'd0, next_first | cons_mask[next_ctx][next_tone]};
+    end
+
+    reg [2:0] early_pop [0:1];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            early_pop[0] <= 3'd0;
+            early_pop[1] <= 3'd0;
+        end
+        else begin
+            early_pop[0] <= next_ctx ? 3'd0 : next_pop;
+            early_pop[1] <= next_ctx ? next_pop : 3'd0;
+        end
     end
 
     wire [2:0] stock [0:1];
-    assign stock[0] = win_count[0] - (take & ~tc ? early_pop : 3'd0);
-    assign stock[1] = win_count[1] - (take & tc ? early_pop : 3'd0);
+    assign stock[0] = win_count[0] - early_pop[0];
+    assign stock[1] = win_count[1] - early_pop[1];
 
     always @(posedge clk) begin
         if (rst)
@@ -363,7 +402,7 @@ module thp_engine_queue (
     reg        trim_ctx;
     wire [4:0] mask_rows = popcount30(cons_mask[mask_ctx]);
     wire [6:0] mask_end  = mask_origin[mask_ctx] + {2'd0, mask_rows};
-    wire [6:0] trim_rows = 7'd0 - fetch_left[trim_ctx];
+    wire [2:0] trim_rows = 3'd0 - fetch_left[trim_ctx][2:0];
     wire       trim      = trim_new & fetch_left[trim_ctx][6];
     wire [1:0] trim_hit  = {trim & trim_ctx, trim & ~trim_ctx};
     wire [1:0] mask_hold = {mask_new & mask_ctx, mask_new & ~mask_ctx};
@@ -459,7 +498,6 @@ module thp_engine_queue (
             trim_ctx <= 1'b0;
             win_tag <= 8'd0;
             for (s = 0; s < 2; s = s + 1) begin
-                base[s] <= 10'd0;
                 fetch_row[s] <= 7'd0;
                 fetch_left[s] <= 7'd0;
                 mask_origin[s] <= 7'd0;
@@ -480,7 +518,6 @@ module thp_engine_queue (
 
             for (s = 0; s < 2; s = s + 1) begin
                 if (start_hit[s]) begin
-                    base[s] <= alloc;
                     mask_origin[s] <= alloc[9:3] + 7'd1 + {6'd0, alloc[2:0] != 3'd0};
                     fetch_rot[s] <= alloc[2:0];
                     fetch_gen[s] <= ~fetch_gen[s];
@@ -498,7 +535,7 @@ module thp_engine_queue (
                     win_tag[{s[0], win_tail[s]}] <= eff_gen[s];
                 win_head[s] <= win_head[s] + pop[s][1:0];
                 win_tail[s] <= win_tail[s] + {1'b0, grant[s]} - (trim_hit[s] ? trim_rows[1:0] : 2'd0);
-                win_count[s] <= win_count[s] + {2'd0, grant[s]} - pop[s] - (trim_hit[s] ? trim_rows[2:0] : 3'd0);
+                win_count[s] <= win_count[s] + {2'd0, grant[s]} - pop[s] - (trim_hit[s] ? trim_rows : 3'd0);
             end
 
             if (take & take_first & (take_data | take_config)) begin
@@ -511,70 +548,36 @@ module thp_engine_queue (
     end
 
     // ========================================================================
-    // Claims, retire pointer and credits
+    // Claims and credits
     // ========================================================================
-
-    reg  [1:0] live;
-    reg  [1:0] live_gen;
-    reg  [9:0] live_ptr [0:1];
-    reg        oldest;
-
-    wire       take_live = (take_data | take_config) & live[tc] & (live_gen[tc] == take_gen);
-    reg  [9:0] take_step;
-
-    always @(*) begin
-        if (take_data)
-            take_step = 10'd1;
-        else
-            take_step = {5'd0, take_first & write_bit, 4'd0} + {6'd0, take_first ^ write_bit, 3'd0};
-    end
 
     wire [9:0] mask_step  = {2'd0, mask_rows, 3'd0};
     wire [9:0] start_step = start_data ? 10'd30 : (start_config ? 10'd8 : 10'd0);
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             alloc <= 10'd0;
-            live <= 2'd0;
-            live_gen <= 2'd0;
-            live_ptr[0] <= 10'd0;
-            live_ptr[1] <= 10'd0;
-            oldest <= 1'b0;
-        end
-        else begin
-            alloc <= alloc + (mask_new ? mask_step : start_step);
-
-            if (take_live) begin
-                live_ptr[tc] <= live_ptr[tc] + take_step;
-                if (take_last)
-                    live[tc] <= 1'b0;
-            end
-
-            if (start_data | start_config) begin
-                live[start_ctx] <= 1'b1;
-                live_gen[start_ctx] <= ~fetch_gen[start_ctx];
-                live_ptr[start_ctx] <= alloc;
-                oldest <= live[~start_ctx] ? ~start_ctx : start_ctx;
-            end
-        end
-    end
-
-    // Every field below the oldest live slot's position has been taken.
-    reg [6:0] retire_row;
-
-    always @(*) begin
-        if (live[0] & live[1])
-            retire_row = live_ptr[oldest][9:3];
-        else if (live[0])
-            retire_row = live_ptr[0][9:3];
-        else if (live[1])
-            retire_row = live_ptr[1][9:3];
         else
-            retire_row = alloc[9:3];
+            alloc <= alloc + (mask_new ? mask_step : start_step);
     end
 
+    // A row is free once every slot that holds fields in it has read it into
+    // its window, which is never later than the turn of its last field. Rows
+    // from the first unclaimed field on stay held.
     reg  [6:0] credit_row;
-    wire       credit_due = credit_row != retire_row;
+    wire [6:0] claim_gap = alloc[9:3] - credit_row;
+    wire [6:0] fetch_gap [0:1];
+    wire [1:0] fetch_busy;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_gap
+            assign fetch_busy[c] = (fetch_left[c] != 7'd0) & ~fetch_left[c][6];
+            assign fetch_gap[c]  = fetch_busy[c] ? fetch_row[c] - credit_row : claim_gap;
+        end
+    endgenerate
+
+    wire [6:0] low_gap    = (fetch_gap[0] < fetch_gap[1]) ? fetch_gap[0] : fetch_gap[1];
+    wire       credit_due = (low_gap < claim_gap ? low_gap : claim_gap) != 7'd0;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -587,7 +590,7 @@ module thp_engine_queue (
         end
     end
 
-    assign busy = (|live) | (alloc != write_ptr) | credit_due | (push_count != 4'd0);
+    assign busy = (|fetch_busy) | (alloc != write_ptr) | credit_due | (push_count != 4'd0);
 
     // ========================================================================
     // Checks

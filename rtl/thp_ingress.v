@@ -20,6 +20,7 @@ module thp_ingress (
     output wire [3:0]  word_opcode,
     output wire [1:0]  word_profile,
     output wire [29:0] word_mask,
+    output reg         word_empty,
     output reg         word_cfg,
     output reg         word_first,
     output reg         word_last,
@@ -43,6 +44,7 @@ module thp_ingress (
     output wire [1:0]  scan_kind,
     output wire [1:0]  scan_profile,
     output wire [29:0] scan_mask,
+    output wire        scan_empty,
     output wire [2:0]  scan_engine,
     input  wire        scan_next,
 
@@ -68,8 +70,11 @@ end
 
 reg [63:0] word_data;
 
+// The empty-mask flag is formed from the pins, because the header decode
+// has no time left for a 30-bit test after the register.
 always @(posedge clk) begin
     word_data  <= in_data;
+    word_empty <= in_data[29:0] == 30'd0;
     word_cfg   <= in_cfg;
     word_last  <= in_last;
     word_first <= ~packet_open;
@@ -94,6 +99,7 @@ reg        entry_head    [0:7];
 reg [1:0]  entry_kind    [0:7];
 reg [1:0]  entry_profile [0:7];
 reg        entry_last    [0:7];
+reg        entry_empty   [0:7];
 
 reg  [3:0] write_pointer;
 reg  [3:0] read_pointer;
@@ -107,6 +113,7 @@ always @(posedge clk) begin
         entry_kind[write_pointer[2:0]]    <= store_kind;
         entry_profile[write_pointer[2:0]] <= store_profile;
         entry_last[write_pointer[2:0]]    <= store_last;
+        entry_empty[write_pointer[2:0]]   <= word_empty;
     end
 end
 
@@ -136,6 +143,7 @@ assign scan_head    = entry_head[scan_pointer[2:0]];
 assign scan_kind    = entry_kind[scan_pointer[2:0]];
 assign scan_profile = entry_profile[scan_pointer[2:0]];
 assign scan_mask    = entry_data[scan_pointer[2:0]][29:0];
+assign scan_empty   = entry_empty[scan_pointer[2:0]];
 assign scan_engine  = entry_data[scan_pointer[2:0]][50:48];
 
 // ============================================================================

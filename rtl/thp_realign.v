@@ -100,10 +100,10 @@ endfunction
 // Grid phase
 // ----------------------------------------------------------------------------
 
-// Every counter of the unit holds its reset value until the first slot
-// start and runs from there, so cycle 0 below is the start of slot 0. The
-// grid phase is the cycle modulo 60. Slot 2m starts at phase 0 and slot 2m+1
-// at phase 31.
+// The distributor may start the grid a few cycles after reset, so every
+// counter of the unit holds its reset value until the first slot start and
+// runs from there. Cycle 0 below is the start of slot 0. The grid phase is
+// the cycle modulo 60, slot 2m starting at phase 0 and slot 2m+1 at 31.
 reg       grid_started;
 reg [5:0] grid_phase;
 wire      grid_run = grid_started | grid_start;
@@ -690,7 +690,7 @@ always @(posedge clk) begin
         busy <= 1'b0;
     end
     else begin
-        busy <= (|slot_is_data) | read_data_2 | read_data_1 | read_data_0 | read_data_late | ifft_valid;
+        busy <= (|slot_is_data) | read_data_3 | read_data_2 | read_data_1 | read_data_0 | read_data_late | ifft_valid;
     end
 end
 

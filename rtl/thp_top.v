@@ -144,6 +144,7 @@ wire [29:0] word_mask;
 wire        word_cfg;
 wire        word_first;
 wire        word_last;
+wire        word_empty;
 wire        store;
 wire        store_head;
 wire [1:0]  store_kind;
@@ -160,6 +161,7 @@ wire [1:0]  scan_profile;
 wire [29:0] scan_mask;
 wire [2:0]  scan_engine;
 wire        scan_next;
+wire        scan_empty;
 wire        ingress_idle;
 wire        frame_fault;
 wire        framing_error;
@@ -182,6 +184,7 @@ thp_ingress u_ingress (
     .word_cfg      (word_cfg),
     .word_first    (word_first),
     .word_last     (word_last),
+    .word_empty    (word_empty),
     .store         (store),
     .store_head    (store_head),
     .store_kind    (store_kind),
@@ -198,6 +201,7 @@ thp_ingress u_ingress (
     .scan_mask     (scan_mask),
     .scan_engine   (scan_engine),
     .scan_next     (scan_next),
+    .scan_empty    (scan_empty),
     .ingress_idle  (ingress_idle)
 );
 
@@ -211,6 +215,7 @@ thp_config u_config (
     .word_cfg       (word_cfg),
     .word_first     (word_first),
     .word_last      (word_last),
+    .word_empty     (word_empty),
     .store          (store),
     .store_head     (store_head),
     .store_kind     (store_kind),
@@ -271,6 +276,7 @@ thp_distributor u_distributor (
     .scan_mask    (scan_mask),
     .scan_engine  (scan_engine),
     .scan_next    (scan_next),
+    .scan_empty   (scan_empty),
     .ingress_idle (ingress_idle),
     .frame_fault  (frame_fault),
     .lane_idle    (lane_idle),
@@ -358,8 +364,8 @@ assign scan_out = 24'd0;
 // ----------------------------------------------------------------------------
 
 // Engine 2s+2 starts every slot exactly 2L = 124 cycles after engine 2s, so
-// each token reaches slice s+1 124 cycles after it reached slice s. The
-// delay lines feed this check alone.
+// each token reaches slice s+1 124 cycles after it reached slice s. Slice 3's
+// output is held to the same rule. The delay lines feed this check alone.
 reg [123:0] token_delay [0:3];
 integer     hop;
 

@@ -19,8 +19,9 @@ every path.
 Synthesis ran Yosys 0.69 with these steps: ``read_slang``,
 ``synth -flatten -booth -run :fine``, carry chains mapped with the
 Han-Carlson choice, flops mapped to ``SDFHx1``, and ABC with the flow's speed
-script (``abc_speed.script``), ``-D 888``, a ``BUFx2`` driver and the SS
-libraries of the threshold-voltage classes listed in the table. The cells
+script (``abc_speed.script``), a ``BUFx2`` driver and the SS libraries of
+the threshold-voltage classes listed in the table. The script maps for delay
+without a target, so the ``-D 888`` given with it has no effect. The cells
 ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*`` were excluded from ABC. OpenSTA
 3.1.0 timed the netlist with the following constraints:
 
@@ -44,67 +45,69 @@ and a 25-bit carry-propagate adder per dimension, and left the shift, the
 subtraction from v and the wrap to stage 2. Stage 1 missed by 783 ps, since
 the partial-product tree and its final adder do not fit in one cycle.
 
-The loop now builds the radix-4 Booth rows of c1 and u by hand and adds v
-into the same carry-save tree, so that stage 1 ends with a sum and a carry
-word and stage 2 holds the only carry-propagate adder. Two identities keep
-the result exact. The v row carries 1023 in its low ten bits, because bits
-[24:10] of v·2^10 + 1023 − c1 ⊗ u equal v − ⌊c1 ⊗ u / 2^10⌋ in every case.
-Each Booth row has its sign bit inverted instead of extended, and the
-resulting constant, together with the +1 of the two top negated rows, is
-added to v before the tree. Thirteen rows then reduce to two in five levels
-of 3:2 adders. The structure was checked against the arithmetic of the
-specification (section 2.6) on 20,000 random and extreme input cycles, with
-no mismatch.
+The loop now builds the radix-4 Booth rows of c1 and u by hand
+(``thp_engine_cmac``) and adds v into the same carry-save tree, so that
+stage 1 ends with a sum and a carry word and stage 2 holds the only
+carry-propagate adder. Two identities keep the result exact. The v row
+carries 1023 in its low ten bits, because bits [24:10] of
+v·2^10 + 1023 − c1 ⊗ u equal v − ⌊c1 ⊗ u / 2^10⌋ in every case. Each Booth
+row has its sign bit inverted instead of extended, and the resulting
+constant, together with the +1 of the two top negated rows, is added to the
+v row before it joins the tree. Thirteen rows then reduce to two in five
+levels of 3:2 adders. The structure was checked against the arithmetic of
+the specification (section 2.6) on 20,000 random and extreme input cycles,
+with no mismatch.
 
 3. Results
 ==========
 
 The slack of each stage and the cell count of the trial are listed below.
 The counts include the wrapper's 88 input registers, so the loop itself is
-about 4,060 cells, of which 125 are flops.
+about 4,300 cells, of which 125 are flops.
 
 =========================  =================  ========  ========  =====  =====
 RTL                        Cells allowed      Stage 1   Stage 2   Cells  SLVT
                                               (ps)      (ps)
 =========================  =================  ========  ========  =====  =====
 product, then subtraction  RVT                −782.9    −53.7     5,340  0
-carry-save tree            RVT                −32.1     +42.1     4,149  0
-carry-save tree, repaired  RVT, VT swap       +9.8      +42.1     4,149  1
-carry-save tree            RVT, LVT           +150.0    +208.2    4,148  0
-carry-save tree            RVT, LVT, SLVT     +248.3    +288.5    4,148  2,300
+carry-save tree            RVT                −55.7     +54.1     4,404  0
+carry-save tree, repaired  RVT, VT swap       +0.7      +54.1     4,404  2
+carry-save tree            RVT, LVT           +133.1    +219.2    4,404  0
+carry-save tree            RVT, LVT, SLVT     +232.5    +276.4    4,403  2,211
 =========================  =================  ========  ========  =====  =====
 
 The worst RVT path of stage 1 starts at the tone-0 select register, which
 drives the 30 multiplexers in front of the Booth rows. The worst path from
-the u register itself has +33.3 ps. OpenSTA reported for the RVT netlist:
+the u register itself has +26.0 ps. OpenSTA reported for the RVT netlist:
 
 .. code-block:: text
 
    Startpoint: r_first_reg (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_loop.sum_im[6]_reg (rising edge-triggered flip-flop clocked by clk)
-        5  105.2  105.2 v r_first_reg/QN (SDFHx1_ASAP7_75t_R)
-                  851.9   data arrival time
+   Endpoint: u_loop.sum_re[12]_reg (rising edge-triggered flip-flop clocked by clk)
+        4  120.6  120.6 v r_first_reg/QN (SDFHx1_ASAP7_75t_R)
+                  875.4   data arrival time
            -42.0  819.8   library setup time
-                  -32.1   slack (VIOLATED)
+                  -55.7   slack (VIOLATED)
 
-   Startpoint: u_loop.carry_im[16]_reg
+   Startpoint: u_loop.carry_im[12]_reg
    Endpoint: u_loop.u_im[14]_reg (rising edge-triggered flip-flop clocked by clk)
-                  778.1   data arrival time
-                   42.1   slack (MET)
+                  785.1   data arrival time
+                   54.1   slack (MET)
 
-OpenROAD closed the RVT netlist with a single threshold-voltage swap:
+OpenROAD closed the RVT netlist by moving two cells, the select register and
+its buffer, to SLVT:
 
 .. code-block:: text
 
-   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
-   worst slack max 9.83
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   worst slack max 0.66
 
 4. Conclusion
 =============
 
 The loop meets 888.8 ps at the slow corner with RVT and LVT cells alone, with
-150 ps left in stage 1 and 208 ps in stage 2 for wires and clock skew. ABC
-picks SLVT cells freely when they are offered (2,300 of 4,148 cells) although
+133 ps left in stage 1 and 219 ps in stage 2 for wires and clock skew. ABC
+picks SLVT cells freely when they are offered (2,211 of 4,403 cells) although
 they are not needed, so the slice flow should map to RVT and leave
 threshold-voltage swaps to timing repair, which keeps the loop far below the
 35% SLVT limit.

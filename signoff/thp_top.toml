@@ -5,9 +5,9 @@ include = "signoff/thp_top.limits.toml"
 design = "designs/thp_top.json"
 
 [files]
-synth = "build/flow/top/results/synth.v"
-odb = "build/flow/top/results/final.odb"
-gds = "build/flow/top/results/final.gds"
+synth = "build/flow/top/results/asap7/thp_top/base/1_synth.v"
+odb = "build/flow/top/results/asap7/thp_top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/thp_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -16,3 +16,15 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]

@@ -79,6 +79,36 @@ foreach inst $macros {
     }
 }
 
+# Every signal pin of a macro lies on a routing track of its layer, across
+# the layer's preferred direction.
+set on_track {}
+foreach inst $macros {
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        set layer_name [$layer getName]
+        if {![dict exists $on_track $layer_name]} {
+            set grid [$block findTrackGrid $layer]
+            set coordinates [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+            dict set on_track $layer_name [dict create {*}[concat {*}[lmap value $coordinates {list $value 1}]]]
+        }
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {![dict exists [dict get $on_track $layer_name] $centre]} {
+            incr off_track
+        }
+    }
+    if {$off_track} {
+        lappend failures "macro [$inst getName]: $off_track signal pins off the routing tracks"
+    }
+}
+
 # The legalizer's own check, with the standard cells left out because global
 # placement has not legalized them yet
 set unplaced {}

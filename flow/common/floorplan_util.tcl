@@ -78,3 +78,31 @@ proc thp_check_pins_placed {} {
         utl::error FLW 911 "ports without a place: [lrange $missing 0 9]"
     }
 }
+
+# The longest stretch of a west or east core edge, in um, that no macro and
+# its halo touches
+proc thp_free_stretch {edge} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set covered {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box  [$inst getBBox]
+        set halo [$inst getHalo]
+        set margin [expr {$halo eq "NULL" ? 0 : [$halo yMin]}]
+        if {($edge eq "west" && [$box xMin] <= [$core xMin] + $margin) ||
+            ($edge eq "east" && [$box xMax] >= [$core xMax] - $margin)} {
+            lappend covered [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set best {}
+    set from [$core yMin]
+    foreach span [concat [lsort -integer -index 0 $covered] [list [list [$core yMax] [$core yMax]]]] {
+        lassign $span low high
+        if {![llength $best] || $low - $from > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $from $low]
+        }
+        set from [expr {max($from, $high)}]
+    }
+    return [list [thp_um [lindex $best 0]] [thp_um [lindex $best 1]]]
+}

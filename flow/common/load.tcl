@@ -5,6 +5,7 @@
 # Reads the libraries of every corner in CORNERS, the stage's database and
 # the constraints as written, and returns what read_sdc printed.
 proc thp_load_stage {stage} {
+    source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(PLATFORM_TCL)
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/$stage.odb

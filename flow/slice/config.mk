@@ -28,6 +28,7 @@ export CORE_ASPECT_RATIO = 2.586
 export CORE_MARGIN       = 0.54
 
 export FOOTPRINT_TCL      = $(THP_ROOT)/flow/slice/floorplan.tcl
+export POST_IO_PLACEMENT_TCL = $(THP_ROOT)/flow/slice/pins.tcl
 export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(THP_ROOT)/flow/slice/pdn.tcl

@@ -33,8 +33,6 @@ if {[llength $queues] != 2 || [llength $coefficients] != 2 || [llength $historie
         [llength $histories] history memories"
 }
 
-set middle_y0 0.0
-set middle_y1 0.0
 foreach engine {0 1} orientation {MY R0} {
     foreach name [list [lindex $queues $engine] [lindex $coefficients $engine] [lindex $histories $engine]] {
         set master [[$block findInst $name] getMaster]
@@ -55,42 +53,11 @@ foreach engine {0 1} orientation {MY R0} {
     thp_place_macro $queue       $x($queue)       $queue_y       $orientation $halo
     thp_place_macro $coefficient $x($coefficient) $coefficient_y $orientation $halo
     thp_place_macro $history     $x($history)     $history_y     $orientation $halo
-
-    set middle_y0 [expr {max($middle_y0, $history_y + $height($history) + $halo)}]
-    set middle_y1 [expr {$engine == 0 ? $queue_y - $halo : min($middle_y1, $queue_y - $halo)}]
 }
 
 # ============================================================================
 # Pins
 # ============================================================================
 
-# Pins are snapped to the track grid, which is expected.
-suppress_message PPL 70
-
-# North: test controls, ingress bus and status, with the clock in the middle
-# of the edge. M5 carries the north and south pins, M4 the west and east.
-set ingress_data [thp_ports ing_data*]
-set north [concat \
-    [thp_ports scan_in*] scan_en test_mode rst_n clk_en bist_start \
-    ing_valid [thp_ports ing_cmd*] [thp_ports ing_group*] [thp_ports ing_engine*] [thp_ports ing_slice*] \
-    [lrange $ingress_data 0 31] clk [lrange $ingress_data 32 end] \
-    [thp_ports ing_credit*] busy bist_done [thp_ports bist_fail*] [thp_ports scan_out*]]
-thp_place_edge_pins $north north M5 [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}]
-
-# South: the result bus
-set south [concat res_valid res_engine res_parity [thp_ports res_pair*] [thp_ports res_data*]]
-thp_place_edge_pins $south south M5 [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}]
-
-# West and east: the handoff, in the same order on both edges so that each
-# hout bit lines up with the next slice's hin bit across the channel
-set handoff_fields {valid kind* profile* u_re* u_im*}
-set west {}
-set east {}
-foreach field $handoff_fields {
-    lappend west {*}[thp_ports hin_$field]
-    lappend east {*}[thp_ports hout_$field]
-}
-thp_place_edge_pins $west west M4 [expr {$middle_y0 + 2.0}] [expr {$middle_y1 - 2.0}]
-thp_place_edge_pins $east east M4 [expr {$middle_y0 + 2.0}] [expr {$middle_y1 - 2.0}]
-
-thp_check_pins_placed
+# The same script runs again after the flow's own pin placement.
+source $::env(THP_ROOT)/flow/slice/pins.tcl

@@ -37,6 +37,7 @@ export DIE_AREA    = 0 0 $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT)
 export CORE_AREA   = 0.54 0.54 $(shell echo $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
 
 export FOOTPRINT_TCL     = $(THP_ROOT)/flow/top/floorplan.tcl
+export POST_IO_PLACEMENT_TCL = $(THP_ROOT)/flow/top/pins.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(THP_ROOT)/flow/top/pdn.tcl

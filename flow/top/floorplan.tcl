@@ -51,10 +51,7 @@ foreach name $slices {
 # mirrored so that its pins face the distributor. The framer pins use the
 # edge above it.
 set allocation [thp_macros_of fakeram7_256x32]
-set allocation_master [[$block findInst [lindex $allocation 0]] getMaster]
-set allocation_height [thp_um [$allocation_master getHeight]]
 thp_place_macro [lindex $allocation 0] $core_x0 [expr {$core_y0 + $channel}] MY $halo
-set allocation_top [expr {$core_y0 + $channel + $allocation_height + $halo}]
 
 # ============================================================================
 # East region
@@ -90,22 +87,5 @@ foreach name $banks {
 # Pins
 # ============================================================================
 
-# Pins are snapped to the track grid, which is expected.
-suppress_message PPL 70
-
-# North: the TAP at the west end, scan inputs, the clock and reset in the
-# middle, scan outputs
-thp_place_edge_pins [thp_ports jtag_*] north M5 [expr {$core_x0 + 1.0}] [expr {0.08 * $die_x1}]
-thp_place_edge_pins [concat scan_en [thp_ports scan_in*]] north M5 [expr {0.15 * $die_x1}] [expr {0.45 * $die_x1}]
-thp_place_edge_pins {clk rst_n} north M5 [expr {0.49 * $die_x1}] [expr {0.51 * $die_x1}]
-thp_place_edge_pins [thp_ports scan_out*] north M5 [expr {0.55 * $die_x1}] [expr {0.85 * $die_x1}]
-
-# West: the framer stream above the bit-allocation memory
-set stream [concat in_valid in_cfg in_last [thp_ports in_data*] in_ready]
-thp_place_edge_pins $stream west M4 [expr {$allocation_top + 2.0}] [expr {$core_y1 - 2.0}]
-
-# East: the IFFT bus along the whole edge
-set ifft [concat ifft_valid ifft_first [thp_ports ifft_data*]]
-thp_place_edge_pins $ifft east M4 [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
-
-thp_check_pins_placed
+# The same script runs again after the flow's own pin placement.
+source $::env(THP_ROOT)/flow/top/pins.tcl
