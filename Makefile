@@ -48,7 +48,7 @@ bench: build/bench/Vthp_tb
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    extra=""; \
-	    if [ $$run = mbist_fault ]; then extra="+sram_fault=fakeram7_256x32 +fault_bit=24"; fi; \
+	    if [ $$run = mbist_fault ]; then extra="+sram_fault=fakeram7_128x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +fault_mask=1ffffffff"; fi; \
 	    build/bench/Vthp_tb +test=$$run $$extra +period_ns=0.8889 >build/bench/$$run.log 2>&1; \
 	    if [ "$$(grep -v "^- " build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
 	        pass=$$((pass+1)); echo "pass  $$run"; \
@@ -64,3 +64,54 @@ lint:
 
 clean:
 	rm -rf build/bench build/cases build/signoff
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Every step runs; the summary line counts them and the target fails on any
+# failed step. The early sign-off of the slice reads its globally placed
+# database, that of the top its synthesized netlist.
+CI_STEPS := ci-lock ci-cases ci-bench-top ci-bench-slice ci-mutants ci-flow-slice ci-early-slice ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p build/ci; rm -f build/ci/*.status; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step >build/ci/$$step.log 2>&1; then \
+	        echo pass >build/ci/$$step.status; echo "pass  $$step"; \
+	    else \
+	        echo fail >build/ci/$$step.status; echo "FAIL  $$step"; tail -25 build/ci/$$step.log; \
+	    fi; \
+	done; \
+	pass=$$(grep -l pass build/ci/*.status | wc -l); fail=$$(grep -l fail build/ci/*.status | wc -l); \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+ci-lock:
+	signoff lock
+
+ci-cases: cases-check
+	$(PYTHON) model/thp_schedule.py
+
+ci-bench-top:
+	signoff run signoff/thp_top.toml --only lock,design,bench --out build/signoff/ci_bench_top -j $(SIGNOFF_J)
+
+ci-bench-slice:
+	signoff run signoff/thp_slice.toml --only lock,design,bench --out build/signoff/ci_bench_slice -j $(SIGNOFF_J)
+
+ci-mutants:
+	signoff run signoff/thp_top.toml --only mutants --out build/signoff/ci_mutants -j $(SIGNOFF_J)
+
+ci-flow-slice: ci-flow
+
+ci-early-slice:
+	signoff run signoff/thp_slice.toml --early $(slice_results)/3_3_place_gp.odb --out build/signoff/ci_early_slice -j $(SIGNOFF_J)
+
+ci-early-top: top-synth-early
+	signoff run signoff/thp_top.toml --early $(top_results)/1_synth.v --out build/signoff/ci_early_top -j $(SIGNOFF_J)
+
+.PHONY: top-synth-early
+top-synth-early: top-synth

@@ -62,7 +62,7 @@
       "+test=reset_tap",
       "+test=park",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=fakeram7_256x32 +fault_bit=24",
+      "+test=mbist_fault +sram_fault=fakeram7_128x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +fault_mask=1ffffffff",
       "+test=tap",
       "+test=random"
     ]

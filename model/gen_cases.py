@@ -46,7 +46,9 @@ events.hex, one line per bench action, in order, 320 bits:
                       still low
     KIND_TAP_SCAN     arg[3:0] loaded into the IR unless arg[8]; a data scan
                       of length bits shifts din in, and the captured bits
-                      under mask must equal value
+                      under mask must equal value. flags[0]: both scans
+                      stop in the Pause state halfway and resume through
+                      Exit2
     KIND_WAIT_PARKED  waits for the lane to park (in_ready falls while
                       in_valid is low), then arg cycles. flags[0]: the idle
                       power window starts here
@@ -54,9 +56,9 @@ events.hex, one line per bench action, in order, 320 bits:
                       were discarded by a reset, then arg cycles. flags[0]:
                       waits only for the first beat of symbol value
     KIND_POLL_MBIST   reads MBIST_STATUS until done, at most arg times, and
-                      compares under mask with value. flags[0]: the fail bit
-                      named by +fault_bit is added to value, and the run
-                      needs +sram_fault
+                      compares under mask with value, twice. flags[0]: the
+                      fail bits named by +fault_bit and +fault_mask are
+                      added to value, and the run needs +sram_fault
     KIND_POLL_LANE    reads LANE_STATUS until the bits under mask equal
                       value, at most arg times
     KIND_WAIT_CYCLES  waits delay cycles
@@ -69,6 +71,10 @@ events.hex, one line per bench action, in order, 320 bits:
     KIND_BOTH_RESET   rst_n for arg cycles and jtag_trst_n together, resume
                       at word value, then IDCODE read right after
     KIND_TMS_RESET    five TCK cycles with TMS high, then Run-Test/Idle
+    KIND_MODE_RESET   rst_n low for arg cycles, resuming at word value, and
+                      counts the cycles from its release to in_ready. flags[0]:
+                      test_mode is 1, and the count must be two cycles less
+                      than the last one with flags[0] at 0
 
 meta.hex, 32-bit words:
     0  stream words             1  data symbols
@@ -104,6 +110,7 @@ KIND_TAP_ABORT = 8
 KIND_XFER_RESET = 9
 KIND_BOTH_RESET = 10
 KIND_TMS_RESET = 11
+KIND_MODE_RESET = 12
 
 IR_IDCODE = 0x1
 IR_SCAN_MODE = 0x2
@@ -433,9 +440,9 @@ class Run:
         """Waits until the given symbol's first beat has left, then beats cycles."""
         self.event(KIND_WAIT_DRAIN, hold=False, flags=1, arg=beats, value=symbol)
 
-    def tap_scan(self, ir, length, din=0, mask=0, value=0, hold=True):
-        self.event(KIND_TAP_SCAN, hold=hold, arg=ir, length=length, din=din,
-                   mask=mask, value=value)
+    def tap_scan(self, ir, length, din=0, mask=0, value=0, hold=True, pause=False):
+        self.event(KIND_TAP_SCAN, hold=hold, flags=1 if pause else 0, arg=ir,
+                   length=length, din=din, mask=mask, value=value)
 
     def tap_write(self, ir, length, value, hold=True):
         self.tap_scan(ir, length, din=value, hold=hold)
@@ -460,6 +467,12 @@ class Run:
         self.event(KIND_CORE_RESET, hold=len(self.words), flags=flags, delay=trigger_delay,
                    arg=cycles, value=len(self.words))
         self.after_core_reset(keep_tables)
+
+    def mode_reset(self, test_mode):
+        """Core reset whose release-to-ready count is checked."""
+        self.event(KIND_MODE_RESET, hold=len(self.words), flags=1 if test_mode else 0,
+                   arg=RESET_CYCLES, value=len(self.words))
+        self.after_core_reset(keep_tables=True)
 
     def after_core_reset(self, keep_tables):
         self.lane.core_reset(keep_tables)
@@ -627,6 +640,35 @@ def run_partial():
     run.switch(2)
     run.data()
     run.data()
+
+    # Symbols that skip one or two all-zero groups, then row writes to
+    # several engines in a row and two whole profiles
+    for skipped in (1, 2):
+        loads = full_loads()
+        for tone in range(40, 40 + 8 * skipped):
+            loads[tone] = 0
+        setup(run, {0: Profile(loads, rng)}, active=0)
+        for _ in range(12):
+            run.data(idles=[120] + [0] * (run.packet_words() - 1))
+        for engine in (4, 5, 3, 4, 4, 6, 4, 2, 4, 4):
+            run.write_rows(1, engine, mixed.rows[engine])
+        run.configure(3, light)
+        run.configure(1, mixed)
+        run.switch(1)
+        for _ in range(3):
+            run.data()
+        run.switch(3)
+        run.data()
+
+    # Symbols that load one engine alone arrive far faster than their
+    # slots, so its input queue fills up and the stream holds on credit
+    for engine in (4, 1):
+        loads = [0] * TONES
+        for tone in range(30 * engine, 30 * engine + 30):
+            loads[tone] = 2
+        setup(run, {2: Profile(loads, rng)}, active=2)
+        for _ in range(30):
+            run.data()
     return run
 
 
@@ -857,6 +899,17 @@ def run_reset_core():
     run.core_reset(keep_tables=True)
     for _ in range(3):
         run.data()
+
+    # In test mode the reset bypasses the synchronizer, then the lane runs
+    # again in func mode
+    run.drain(extra=50)
+    run.mode_reset(test_mode=False)
+    run.tap_write(IR_SCAN_MODE, 1, 1)
+    run.mode_reset(test_mode=True)
+    run.tap_write(IR_SCAN_MODE, 1, 0)
+    run.switch(1)
+    for _ in range(3):
+        run.data()
     return run
 
 
@@ -956,6 +1009,7 @@ def bist_from_parked(run, flags=0):
     run.lane_status(0xF, LANE_PARKED)
     run.tap_write(IR_MBIST_RUN, 1, 1)
     run.lane_status(LANE_BIST | LANE_FRAMING | LANE_CONFIG, LANE_BIST)
+    run.tap_scan(IR_MBIST_STATUS, 34, mask=1, value=0)
     run.poll_mbist(flags=flags)
     run.tap_write(IR_MBIST_RUN, 1, 0)
     run.poll_lane(LANE_BIST, 0)
@@ -1018,6 +1072,10 @@ def run_tap():
     run.tap_scan(IR_SCAN_MODE, 1, din=1, mask=1, value=0)
     run.tap_scan(IR_SCAN_MODE, 1, din=0, mask=1, value=1)
     run.tap_scan(IR_SCAN_MODE, 1, din=0, mask=1, value=0)
+    run.tap_scan(IR_IDCODE, 32, mask=0xFFFFFFFF, value=IDCODE, pause=True)
+    run.tap_scan(IR_BYPASS, 16, din=pattern, mask=0xFFFF, value=bypass, pause=True)
+    run.tap_scan(IR_SCAN_MODE, 1, din=1, mask=1, value=0, pause=True)
+    run.tap_scan(IR_SCAN_MODE, 2, din=0, mask=3, value=1, pause=True)
     run.tap_scan(IR_LANE_STATUS, 4, mask=LANE_FRAMING | LANE_CONFIG | LANE_BIST, value=0)
     run.tap_scan(IR_MBIST_STATUS, 34, mask=(1 << 34) - 1, value=0)
     run.event(KIND_TMS_RESET)

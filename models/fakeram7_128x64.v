@@ -13,15 +13,25 @@ module fakeram7_128x64 (
 
 reg [63:0] mem [0:127];
 
-// Fault injection for the BIST test: +sram_fault=fakeram7_128x64 reads bit 0 of
-// word 5 of every instance of this macro as 0.
+// Fault injection for the BIST test: bit 0 of word 5 of every instance reads
+// as 0 when +sram_fault= names this macro in its comma-separated list.
 reg fault_on;
-string fault_macro;
+string fault_list;
+integer fault_start;
+integer fault_index;
 
 initial begin
     fault_on = 1'b0;
-    if ($value$plusargs("sram_fault=%s", fault_macro))
-        fault_on = (fault_macro == "fakeram7_128x64");
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+        fault_start = 0;
+        for (fault_index = 0; fault_index <= fault_list.len(); fault_index = fault_index + 1) begin
+            if (fault_index == fault_list.len() || fault_list.substr(fault_index, fault_index) == ",") begin
+                if (fault_list.substr(fault_start, fault_index - 1) == "fakeram7_128x64")
+                    fault_on = 1'b1;
+                fault_start = fault_index + 1;
+            end
+        end
+    end
 end
 
 function [63:0] fault_mask;

@@ -26,6 +26,7 @@ localparam int KIND_TAP_ABORT   = 8;
 localparam int KIND_XFER_RESET  = 9;
 localparam int KIND_BOTH_RESET  = 10;
 localparam int KIND_TMS_RESET   = 11;
+localparam int KIND_MODE_RESET  = 12;
 
 localparam logic [3:0] IR_MBIST_RUN    = 4'b0011;
 localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
@@ -120,6 +121,7 @@ int     window_first;
 int     window_symbols;
 longint watchdog_cycles;
 int     fault_bit;
+logic [32:0] fault_mask;
 logic   fault_expected;
 
 // Per-symbol decode of chain.hex
@@ -637,6 +639,77 @@ task automatic check_idcode_after_reset;
         fail($sformatf("IDCODE after TAP reset reads %h", dout[31:0]));
 endtask
 
+// Instruction scan that stops in Pause-IR after two bits and resumes
+// through Exit2-IR.
+task automatic tap_ir_paused(input logic [3:0] code);
+    logic       tdo;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+        tap_step(i == 1 || i == 3, code[i], tdo);
+        captured[i] = tdo;
+        if (i == 1) begin
+            tap_step(1'b0, 1'b0, tdo);
+            tap_step(1'b0, 1'b0, tdo);
+            tap_step(1'b1, 1'b0, tdo);
+            tap_step(1'b0, 1'b0, tdo);
+        end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured !== 4'b0001)
+        fail($sformatf("Capture-IR gave %b through Pause-IR, 0001 expected", captured));
+endtask
+
+// Data scan that stops in Pause-DR halfway and resumes through Exit2-DR;
+// a single-bit scan goes from Exit2-DR to Update-DR.
+task automatic tap_dr_paused(input int length, input logic [63:0] din, output logic [63:0] dout);
+    logic tdo;
+    int   split;
+    split = (length > 1) ? length / 2 : 1;
+    dout  = 64'd0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+        tap_step(i == split - 1 || i == length - 1, din[i], tdo);
+        dout[i] = tdo;
+        if (i == split - 1) begin
+            tap_step(1'b0, 1'b0, tdo);
+            tap_step(1'b0, 1'b0, tdo);
+            tap_step(1'b1, 1'b0, tdo);
+            if (i == length - 1)
+                break;
+            tap_step(1'b0, 1'b0, tdo);
+        end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+endtask
+
+// ============================================================================
+// Reset release
+// ============================================================================
+
+// Cycles from the release of rst_n to the first cycle with in_ready high
+int ready_latency = -1;
+int ready_count   = 0;
+int func_latency  = -1;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        ready_latency = -1;
+        ready_count   = 0;
+    end else if (ready_latency < 0) begin
+        ready_count++;
+        if (in_ready)
+            ready_latency = ready_count;
+    end
+end
+
 // ============================================================================
 // Sequencer
 // ============================================================================
@@ -705,6 +778,13 @@ task automatic poll_register(input int e, input logic [3:0] code, input int leng
     end
     if (until_done && (dout & mask) != value)
         fail($sformatf("event %0d: MBIST_STATUS reads %h, expected %h", e, dout & mask, value));
+
+    // Done and the fail bits hold while the request stays set.
+    if (until_done) begin
+        tap_dr(length, 64'd0, dout);
+        if ((dout & mask) != value)
+            fail($sformatf("event %0d: MBIST_STATUS read again gives %h, expected %h", e, dout & mask, value));
+    end
 endtask
 
 task automatic run_event(input int e);
@@ -726,9 +806,14 @@ task automatic run_event(input int e);
         end
 
         KIND_TAP_SCAN: begin
-            if (!arg[8])
+            if (!arg[8] && flags[0])
+                tap_ir_paused(arg[3:0]);
+            else if (!arg[8])
                 tap_ir(arg[3:0]);
-            tap_dr(event_length(e), event_din(e), dout);
+            if (flags[0])
+                tap_dr_paused(event_length(e), event_din(e), dout);
+            else
+                tap_dr(event_length(e), event_din(e), dout);
             if ((dout & event_mask(e)) !== event_value(e))
                 fail($sformatf("event %0d: IR %b captured %h, expected %h under %h",
                                e, arg[3:0], dout & event_mask(e), event_value(e), event_mask(e)));
@@ -767,7 +852,7 @@ task automatic run_event(input int e);
             logic [63:0] value;
             value = event_value(e);
             if (flags[0])
-                value = value | (64'd1 << (fault_bit + 1));
+                value = value | {30'd0, fault_mask, 1'b0};
             poll_register(e, IR_MBIST_STATUS, 34, event_mask(e), value, 1'b1, event_arg(e));
         end
 
@@ -829,6 +914,27 @@ task automatic run_event(input int e);
             for (int i = 0; i < 5; i++)
                 tap_step(1'b1, 1'b0, tdo);
             tap_step(1'b0, 1'b0, tdo);
+        end
+
+        KIND_MODE_RESET: begin
+            int waited;
+            request_core_reset(e, event_arg(e), int'(event_value(e)), 1'b0, 1'b0);
+            while (!event_done[e]) @(posedge clk);
+            waited = 0;
+            while (ready_latency < 0) begin
+                @(posedge clk);
+                waited++;
+                if (waited > 200)
+                    fail($sformatf("event %0d: in_ready did not rise after the reset", e));
+            end
+            $display("reset release to in_ready: %0d cycles, test_mode %0d", ready_latency, flags[0]);
+            if (!flags[0])
+                func_latency = ready_latency;
+            else if (func_latency < 0)
+                fail($sformatf("event %0d: no func-mode reset to compare with", e));
+            else if (func_latency - ready_latency != 2)
+                fail($sformatf("event %0d: in_ready rose %0d cycles after the reset in test mode and %0d in func mode, two apart expected",
+                               e, ready_latency, func_latency));
         end
 
         default:
@@ -958,6 +1064,11 @@ initial begin : main
     end
     if ($value$plusargs("fault_bit=%d", fault_bit)) begin
     end
+    fault_mask = 33'd0;
+    if ($value$plusargs("fault_mask=%h", fault_mask)) begin
+    end
+    if (fault_bit >= 0 && fault_bit <= 32)
+        fault_mask[fault_bit] = 1'b1;
     trace = $test$plusargs("trace");
     for (int e = 0; e < MAX_EVENTS; e++)
         event_done[e] = 1'b0;
@@ -971,8 +1082,8 @@ initial begin : main
         sram_fault_given = $test$plusargs("sram_fault=");
         if (!sram_fault_given)
             fail("this run needs +sram_fault=<macro>");
-        if (fault_bit < 0 || fault_bit > 32)
-            fail("this run needs +fault_bit=<0 to 32>");
+        if (fault_mask == 33'd0)
+            fail("this run needs +fault_bit=<0 to 32> or +fault_mask=<33-bit hex>");
     end
 
     // Both resets from time zero; the driver releases rst_n and the framer

@@ -51,6 +51,7 @@ export PRE_FLOORPLAN_TCL = $(THP_ROOT)/flow/common/scan_replace.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(THP_ROOT)/flow/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
 
 # ============================================================================

@@ -109,25 +109,6 @@ foreach inst $macros {
     }
 }
 
-# The legalizer's own check, with the standard cells left out because global
-# placement has not legalized them yet
-set unplaced {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus NONE
-        lappend unplaced $inst
-    }
-}
-utl::teeStringBegin
-set placement_faults [catch {check_placement -verbose} placement_message]
-set placement_log [utl::teeStringEnd]
-if {$placement_faults} {
-    lappend failures "check_placement: $placement_message"
-}
-foreach inst $unplaced {
-    $inst setPlacementStatus PLACED
-}
-
 # ============================================================================
 # Supplies
 # ============================================================================
@@ -151,7 +132,19 @@ if {$floating > 10} {
     lappend failures "supply: [expr {$floating - 10}] more unconnected supply pins"
 }
 
-# Each supply net reaches its pins through the grid.
+# The legalizer's check and the grid check then run on the macros, taps and
+# grid alone, because global placement has not legalized the standard cells.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![string match ENDCAP* [$master getType]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "check_placement on the macros: $message"
+}
+
+# Each supply net reaches the macros' and taps' pins through the grid.
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {

@@ -60,7 +60,7 @@ proc thp_place_edge_pins {names edge layer from to} {
             west  {set location [list [thp_um [$die xMin]] $along]; set size [list $depth $layer_width]}
             east  {set location [list [thp_um [$die xMax]] $along]; set size [list $depth $layer_width]}
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

@@ -13,8 +13,10 @@ include $(THP_ROOT)/flow/common/asap7.mk
 # Synthesis
 # ============================================================================
 
-export THP_RTL_FILES ?= $(sort $(wildcard $(THP_ROOT)/rtl/*.v))
-export VERILOG_FILES  = $(THP_RTL_FILES) $(foreach macro,$(THP_MACROS),$(THP_ROOT)/models/$(macro).v)
+# The RTL files are those of the design's own description.
+THP_DESIGN_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(THP_ROOT)/designs/thp_slice.json'))['files']))")
+export THP_RTL_FILES ?= $(addprefix $(THP_ROOT)/,$(THP_DESIGN_FILES))
+export VERILOG_FILES  = $(THP_RTL_FILES) $(sort $(wildcard $(THP_ROOT)/models/*.v))
 
 # ============================================================================
 # Floorplan
@@ -28,7 +30,6 @@ export CORE_ASPECT_RATIO = 2.586
 export CORE_MARGIN       = 0.54
 
 export FOOTPRINT_TCL      = $(THP_ROOT)/flow/slice/floorplan.tcl
-export POST_IO_PLACEMENT_TCL = $(THP_ROOT)/flow/slice/pins.tcl
 export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(THP_ROOT)/flow/slice/pdn.tcl

@@ -59,5 +59,5 @@ foreach engine {0 1} orientation {MY R0} {
 # Pins
 # ============================================================================
 
-# The same script runs again after the flow's own pin placement.
+# Pins are fixed, so the flow's own pin placement leaves them.
 source $::env(THP_ROOT)/flow/slice/pins.tcl

@@ -19,8 +19,10 @@ include $(THP_ROOT)/flow/common/asap7.mk
 # Synthesis
 # ============================================================================
 
-export THP_RTL_FILES ?= $(sort $(wildcard $(THP_ROOT)/rtl/*.v))
-export VERILOG_FILES  = $(THP_RTL_FILES) $(foreach macro,$(THP_MACROS),$(THP_ROOT)/models/$(macro).v)
+# The RTL files are those of the design's own description.
+THP_DESIGN_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(THP_ROOT)/designs/thp_top.json'))['files']))")
+export THP_RTL_FILES ?= $(addprefix $(THP_ROOT)/,$(THP_DESIGN_FILES))
+export VERILOG_FILES  = $(THP_RTL_FILES) $(sort $(wildcard $(THP_ROOT)/models/*.v))
 
 # ============================================================================
 # Floorplan
@@ -37,7 +39,6 @@ export DIE_AREA    = 0 0 $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT)
 export CORE_AREA   = 0.54 0.54 $(shell echo $(THP_DIE_WIDTH) $(THP_DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
 
 export FOOTPRINT_TCL     = $(THP_ROOT)/flow/top/floorplan.tcl
-export POST_IO_PLACEMENT_TCL = $(THP_ROOT)/flow/top/pins.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(THP_ROOT)/flow/top/pdn.tcl

@@ -87,5 +87,5 @@ foreach name $banks {
 # Pins
 # ============================================================================
 
-# The same script runs again after the flow's own pin placement.
+# Pins are fixed, so the flow's own pin placement leaves them.
 source $::env(THP_ROOT)/flow/top/pins.tcl
