@@ -111,7 +111,7 @@ ci-early-slice:
 	signoff run signoff/thp_slice.toml --early $(slice_results)/3_3_place_gp.odb --out build/signoff/ci_early_slice -j $(SIGNOFF_J)
 
 ci-early-top: top-synth-early
-	signoff run signoff/thp_top.toml --early $(top_results)/1_synth.v --out build/signoff/ci_early_top -j $(SIGNOFF_J)
+	signoff run signoff/thp_top.toml --early $(top_results)/1_2_yosys.v --out build/signoff/ci_early_top -j $(SIGNOFF_J)
 
 .PHONY: top-synth-early
 top-synth-early: top-synth

@@ -100,8 +100,11 @@ set_output_delay {*}$outside -min 0.0   $functional_outputs
 # ============================================================================
 
 # Budgets scale with the period: 2.5 ns and 3.0 ns of the 5 ns shift cycle.
-# The chain enters from a lockup latch that opens half a cycle early.
-set_input_delay  {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_en test_mode}]
+# The chain enters from a lockup latch that opens half a cycle early. The
+# flow times scan_en and test_mode at the functional period, where their
+# trees get the whole cycle, because they only switch between patterns.
+set control_share [expr {$mode eq "flow" ? 0.0 : 0.5}]
+set_input_delay  {*}$outside -max [expr {$control_share * $period}] [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside -min 0.0                   [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside -max [expr {0.6 * $period}] [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0                   [get_ports scan_in*]

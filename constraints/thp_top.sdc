@@ -59,7 +59,7 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # test_mode is the TAP's scan-mode register. Its flop drives QN on ASAP7, so
 # the held value is inverted when the query finds that pin.
-set scan_mode_register [get_cells u_tap.test_mode*]
+set scan_mode_register [get_cells -filter "ref_name =~ DFF*" u_tap.test_mode*]
 if {[llength $scan_mode_register] != 1} {
     error "thp_top.sdc: expected one scan-mode register, found [llength $scan_mode_register]"
 }
@@ -132,8 +132,12 @@ set_output_delay {*}$outside -min 0.0   [get_ports ifft_*]
 # Scan
 # ============================================================================
 
-# 2.0 ns of the 5 ns shift cycle outside, the same share in the other modes
-set_input_delay  {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_en scan_in*}]
+# 2.0 ns of the 5 ns shift cycle outside, the same share in the other modes.
+# The flow times scan_en at the functional period, where its tree gets the
+# whole cycle, because it only switches between patterns.
+set enable_share [expr {$mode eq "flow" ? 0.0 : 0.4}]
+set_input_delay  {*}$outside -max [expr {$enable_share * $period}] [get_ports scan_en]
+set_input_delay  {*}$outside -max [expr {0.4 * $period}] [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0                   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0                   [get_ports scan_out*]

@@ -5,9 +5,60 @@ include = "signoff/thp_slice.limits.toml"
 design = "designs/thp_slice.json"
 
 [files]
-synth = "build/flow/slice/results/asap7/thp_slice/base/1_synth.v"
+synth = "build/flow/slice/results/asap7/thp_slice/base/1_2_yosys.v"
 odb = "build/flow/slice/results/asap7/thp_slice/base/6_final.odb"
 gds = "build/flow/slice/results/asap7/thp_slice/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/thp_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/thp_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/thp_slice.sdc"]
+
+# ============================================================================
+# Port budgets of the slice, derived in the specification
+# ============================================================================
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.66]
+output_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -5,9 +5,36 @@ include = "signoff/thp_top.limits.toml"
 design = "designs/thp_top.json"
 
 [files]
-synth = "build/flow/top/results/asap7/thp_top/base/1_synth.v"
+synth = "build/flow/top/results/asap7/thp_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/thp_top/base/6_final.odb"
 gds = "build/flow/top/results/asap7/thp_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/thp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/thp_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/thp_top.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The slice is a black box with its placed LEF until its timing views are
+# written at every corner, typical included, from the routed slice.
+[[macro]]
+name = "thp_slice"
+lef = "build/flow/slice/results/asap7/thp_slice/base/thp_slice.lef"
+gds = "build/flow/slice/results/asap7/thp_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

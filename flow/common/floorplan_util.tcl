@@ -106,3 +106,31 @@ proc thp_free_stretch {edge} {
     }
     return [list [thp_um [lindex $best 0]] [thp_um [lindex $best 1]]]
 }
+
+# The first of the named instance groups that a port's fanout reaches,
+# searched breadth first through at most four levels of cells
+proc thp_first_reached {port groups} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    for {set level 0} {$level < 4} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name [[$iterm getInst] getName]
+                foreach group $groups {
+                    if {[string match "$group.*" $name]} {
+                        return $group
+                    }
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}

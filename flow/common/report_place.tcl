@@ -69,6 +69,10 @@ foreach scene {slow fast} {
 }
 close $out
 
+# Port paths, for the budgets
+report_checks -path_delay max -scenes slow -from [all_inputs] -format end -group_path_count 3 >> $report
+report_checks -path_delay max -scenes slow -to [all_outputs] -format end -group_path_count 3 >> $report
+
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} \
     > $::env(REPORTS_DIR)/thp_$::env(THP_STAGE)_slow_paths.rpt
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end \

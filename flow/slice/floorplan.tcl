@@ -24,13 +24,30 @@ set edge_gap  5.0
 set macro_gap 3.0
 set halo      1.0
 
-set queues       [thp_macros_of fakeregfile_64x64]
-set coefficients [thp_macros_of fakeram7_128x64]
-set histories    [thp_macros_of fakeregfile_32x46]
-if {[llength $queues] != 2 || [llength $coefficients] != 2 || [llength $histories] != 2} {
-    utl::error FLW 920 "slice floorplan: expected two of each macro, found\
-        [llength $queues] queues, [llength $coefficients] coefficient and\
-        [llength $histories] history memories"
+# The engine that takes the handoff from the slice's west edge is engine
+# 2s. Each macro belongs to the engine whose instance name leads its own.
+set engine_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend engine_names [lindex [split [$inst getName] .] 0]
+    }
+}
+set engine_names [lsort -unique $engine_names]
+set west_engine [thp_first_reached [lindex [thp_ports hin_u_re*] 0] $engine_names]
+if {[llength $engine_names] != 2 || $west_engine eq ""} {
+    utl::error FLW 920 "slice floorplan: expected two engines with macros, one fed by hin_u_re,\
+        found $engine_names"
+}
+set east_engine [lindex [lsearch -all -inline -not -exact $engine_names $west_engine] 0]
+
+foreach engine {0 1} engine_name [list $west_engine $east_engine] {
+    foreach master {fakeregfile_64x64 fakeram7_128x64 fakeregfile_32x46} role {queues coefficients histories} {
+        set found [lsearch -all -inline -glob [thp_macros_of $master] "$engine_name.*"]
+        if {[llength $found] != 1} {
+            utl::error FLW 921 "slice floorplan: engine $engine_name has [llength $found] $master macros"
+        }
+        lappend $role [lindex $found 0]
+    }
 }
 
 foreach engine {0 1} orientation {MY R0} {
