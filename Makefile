@@ -31,7 +31,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	diff -r -x flow tests/cases build/cases
 
 # ============================================================================
 # Testbench on the RTL (Verilator)

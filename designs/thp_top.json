@@ -85,7 +85,8 @@
     "fakeregfile_32x46",
     "fakeregfile_64x64",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "thp_slice"
   ],
   "platform": "asap7",
   "flow": {

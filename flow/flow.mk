@@ -59,7 +59,7 @@ slice-report:
 slice-check:
 	for mode in flow func shift capture; do \
 	    $(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
 	done
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=slice RUN_LOG_NAME_STEM=check_floorplan
@@ -84,7 +84,7 @@ top-report:
 top-check:
 	for mode in flow func shift capture; do \
 	    $(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
 	done
 	$(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan

@@ -55,3 +55,24 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Port budgets outside the specification's modes
+# ============================================================================
+
+# In func the scan inputs are plain inputs beside the framer stream.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3555]
+output_ns = [0.0, 0.3555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In the test modes rst_n drives the reset directly, timed like a scan pin.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

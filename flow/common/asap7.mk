@@ -63,4 +63,4 @@ export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
-export SKIP_REPORT_METRICS    ?= 0
+export SKIP_REPORT_METRICS    ?= 1
