@@ -14,7 +14,8 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 **Status: not signed off.** The design is at its trial netlist: full RTL,
 reference model, testbench and both levels placed. Clock trees, routing,
 GDS, scan stitching and the full `signoff` run are not done yet. Figures
-below are from commit c1d5f8c and the runs named.
+below are from commit f3ed91e and the runs named. `signoff run --early`
+passes on the placed slice and the synthesized top in all three modes.
 
 ## Targets
 
