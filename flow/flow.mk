@@ -10,21 +10,30 @@ FLOW_CORES ?= 8
 # Database that the checks read: the globally placed one
 FLOW_CHECK_STAGE ?= 3_3_place_gp
 
+# Slice database that the top's views come from. The placed slice serves the
+# top's own runs, the globally placed one a quick synthesis of the top, whose
+# results then go to a variant of their own.
+FLOW_ABSTRACT_STAGE ?= 3_place
+
 # The platform overwrites DONT_USE_CELLS from a design's config, so the list
 # goes on the command line. DFFHQx4 has no scan twin and is barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# ORFS on one level: $(call orfs,LEVEL) TARGET
+slice_views   = $(FLOW_BUILD)/slice/views/$(FLOW_ABSTRACT_STAGE)
+slice_target  = $(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),place,$(FLOW_ABSTRACT_STAGE))
+top_variant   = $(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),base,$(FLOW_ABSTRACT_STAGE))
+slice_results = $(FLOW_BUILD)/slice/results/asap7/thp_slice/base
+top_results   = $(FLOW_BUILD)/top/results/asap7/thp_top/$(top_variant)
+
+# ORFS on one level: $(call orfs,LEVEL,VARIANT,CORES) TARGET
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
     WORK_HOME=$(FLOW_BUILD)/$(1) \
-    FLOW_VARIANT=base \
-    NUM_CORES=$(FLOW_CORES) \
+    FLOW_VARIANT=$(if $(2),$(2),base) \
+    NUM_CORES=$(if $(3),$(3),$(FLOW_CORES)) \
     THP_ROOT=$(FLOW_ROOT) \
+    THP_SLICE_VIEWS=$(slice_views) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
-slice_results = $(FLOW_BUILD)/slice/results/asap7/thp_slice/base
-top_results   = $(FLOW_BUILD)/top/results/asap7/thp_top/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-check
 .PHONY: top-synth top-floorplan top-place top-report top-check
@@ -43,25 +52,37 @@ slice-floorplan:
 slice-place:
 	$(call orfs,slice) place
 
-# Views for the top, one corner a session, from the placed slice
-slice-abstract: slice-place
+# Views for the top, one corner a session, rewritten only when the slice
+# database or its constraints change
+slice-abstract:
+	$(call orfs,slice) $(slice_target)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(slice_views)/thp_slice_fast.lib
+
+$(slice_views)/thp_slice_fast.lib: $(slice_results)/$(FLOW_ABSTRACT_STAGE).odb $(FLOW_ROOT)/constraints/thp_slice.sdc
+	mkdir -p $(slice_views)
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
-	    CORNERS=slow THP_ABSTRACT=1 THP_STAGE=3_place RUN_LOG_NAME_STEM=abstract_slow
+	    CORNERS=slow THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_slow
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
-	    CORNERS=fast THP_ABSTRACT=1 THP_STAGE=3_place RUN_LOG_NAME_STEM=abstract_fast
+	    CORNERS=fast THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_fast
 
 slice-report:
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl \
 	    THP_STAGE=3_place RUN_LOG_NAME_STEM=report_place THP_PICTURE=$(FLOW_BUILD)/pictures/slice_place.png
 
-# Constraint, macro and supply checks on the globally placed slice, one
-# session for each mode, then the floorplan targets
+# Constraint, macro and supply checks on the globally placed slice, four
+# sessions of two threads at once, one for each mode, then the floorplan
+# targets
 slice-check:
+	status=0; pids=""; \
 	for mode in flow func shift capture; do \
-	    $(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
-	done
-	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	    $(call orfs,slice,,2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode \
+	        >/dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "FAIL\|FLW-093" $(foreach mode,flow func shift capture,$(FLOW_BUILD)/slice/logs/asap7/thp_slice/base/check_$(mode).log); \
+	[ $$status -eq 0 ]
+	$(call orfs,slice,) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=slice RUN_LOG_NAME_STEM=check_floorplan
 
 # ============================================================================
@@ -69,24 +90,29 @@ slice-check:
 # ============================================================================
 
 top-synth: slice-abstract
-	$(call orfs,top) synth
+	$(call orfs,top,$(top_variant)) synth
 
 top-floorplan: top-synth
-	$(call orfs,top) floorplan
+	$(call orfs,top,$(top_variant)) floorplan
 
 top-place: top-synth
-	$(call orfs,top) place
+	$(call orfs,top,$(top_variant)) place
 
 top-report:
-	$(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl \
+	$(call orfs,top,$(top_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl \
 	    THP_STAGE=3_place RUN_LOG_NAME_STEM=report_place THP_PICTURE=$(FLOW_BUILD)/pictures/top_place.png
 
 top-check:
+	status=0; pids=""; \
 	for mode in flow func shift capture; do \
-	    $(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
-	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
-	done
-	$(call orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	    $(call orfs,top,$(top_variant),2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_flow.tcl \
+	        THP_STAGE=$(FLOW_CHECK_STAGE) THP_CHECK_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=check_$$mode \
+	        >/dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "FAIL\|FLW-093" $(foreach mode,flow func shift capture,$(FLOW_BUILD)/top/logs/asap7/thp_top/$(top_variant)/check_$(mode).log); \
+	[ $$status -eq 0 ]
+	$(call orfs,top,$(top_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan
 
 # ============================================================================

@@ -116,6 +116,9 @@ foreach inst $macros {
 
     # Orientation: the edge that carries the signal pins must face logic,
     # so a strip of 4 um beyond it lies in the core and on no other macro.
+    # A block with pins on several edges, a slice at the top, is left to its
+    # own level's pin sides.
+    set pin_edges {}
     set pin_x0 {}
     set pin_y0 {}
     set pin_x1 {}
@@ -123,29 +126,28 @@ foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set pin [$iterm getBBox]
+        set distances [list \
+            west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+            south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+        set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        dict incr pin_edges $nearest
         lappend pin_x0 [$pin xMin]
         lappend pin_y0 [$pin yMin]
         lappend pin_x1 [$pin xMax]
         lappend pin_y1 [$pin yMax]
     }
+    if {[dict size $pin_edges] != 1} continue
+    set pin_edge [lindex [dict keys $pin_edges] 0]
     set pin_x0 [tcl::mathfunc::min {*}$pin_x0]
     set pin_y0 [tcl::mathfunc::min {*}$pin_y0]
     set pin_x1 [tcl::mathfunc::max {*}$pin_x1]
     set pin_y1 [tcl::mathfunc::max {*}$pin_y1]
     set strip [expr {round(4.0 * $dbu)}]
-    if {$pin_x1 - $pin_x0 < $pin_y1 - $pin_y0} {
-        # pins on a vertical edge
-        if {abs($pin_x0 - [$box xMin]) < abs([$box xMax] - $pin_x1)} {
-            set facing [list [expr {[$box xMin] - $strip}] $pin_y0 [$box xMin] $pin_y1]
-        } else {
-            set facing [list [$box xMax] $pin_y0 [expr {[$box xMax] + $strip}] $pin_y1]
-        }
-    } else {
-        if {abs($pin_y0 - [$box yMin]) < abs([$box yMax] - $pin_y1)} {
-            set facing [list $pin_x0 [expr {[$box yMin] - $strip}] $pin_x1 [$box yMin]]
-        } else {
-            set facing [list $pin_x0 [$box yMax] $pin_x1 [expr {[$box yMax] + $strip}]]
-        }
+    switch $pin_edge {
+        west  {set facing [list [expr {[$box xMin] - $strip}] $pin_y0 [$box xMin] $pin_y1]}
+        east  {set facing [list [$box xMax] $pin_y0 [expr {[$box xMax] + $strip}] $pin_y1]}
+        south {set facing [list $pin_x0 [expr {[$box yMin] - $strip}] $pin_x1 [$box yMin]]}
+        north {set facing [list $pin_x0 [$box yMax] $pin_x1 [expr {[$box yMax] + $strip}]]}
     }
     lassign $facing fx0 fy0 fx1 fy1
     if {$fx0 < [$core xMin] || $fy0 < [$core yMin] || $fx1 > [$core xMax] || $fy1 > [$core yMax]} {

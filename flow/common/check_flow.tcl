@@ -14,6 +14,17 @@ set sdc_log [thp_load_stage $::env(THP_STAGE)]
 set block [ord::get_db_block]
 set failures {}
 
+proc thp_verdict {failures mode} {
+    foreach failure $failures {
+        puts "FAIL $failure"
+    }
+    if {[llength $failures]} {
+        utl::error FLW 930 "check_flow ($mode, $::env(THP_STAGE)): [llength $failures] faults"
+    }
+    utl::info FLW 931 "check_flow ($mode, $::env(THP_STAGE)): clean"
+    exit
+}
+
 # ============================================================================
 # Constraints
 # ============================================================================
@@ -38,6 +49,12 @@ if {$mode in {flow func}} {
             lappend failures "check_setup ($mode): $line"
         }
     }
+}
+
+# Macros and supplies do not depend on the mode, so only the flow
+# session checks them.
+if {$mode ne "flow"} {
+    thp_verdict $failures $mode
 }
 
 # ============================================================================
@@ -160,10 +177,4 @@ foreach net_name {VDD VSS} {
 # Verdict
 # ============================================================================
 
-foreach failure $failures {
-    puts "FAIL $failure"
-}
-if {[llength $failures]} {
-    utl::error FLW 930 "check_flow ($mode, $::env(THP_STAGE)): [llength $failures] faults"
-}
-utl::info FLW 931 "check_flow ($mode, $::env(THP_STAGE)): [llength $macros] macros, constraints and supplies clean"
+thp_verdict $failures $mode

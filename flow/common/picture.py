@@ -32,7 +32,7 @@ for instance in top.each_inst():
     box = instance.bbox()
     if child.name.startswith("fake") or child.name.startswith("thp_"):
         canvas.shapes(layers["macro"]).insert(box)
-    elif not child.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    elif "_ASAP7_75t_" in child.name and not child.name.startswith(("TAPCELL", "FILLER", "DECAP")):
         canvas.shapes(layers["cell"]).insert(box)
 
 for layer_info in placed.layer_infos():

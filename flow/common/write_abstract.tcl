@@ -15,6 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+write_abstract_lef -bloat_occupied_layers $::env(THP_SLICE_VIEWS)/$::env(DESIGN_NAME).lef
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    $::env(THP_SLICE_VIEWS)/$::env(DESIGN_NAME)_$corner.lib

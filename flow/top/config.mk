@@ -8,10 +8,10 @@ export THP_ROOT       ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export THP_MACROS      = fakeram7_256x32 fakeregfile_128x64
 
 # The slice enters as its abstract, written from the placed slice.
-export THP_SLICE_DIR       = $(THP_ROOT)/build/flow/slice/results/asap7/thp_slice/base
-export THP_BLOCK_LEFS      = $(THP_SLICE_DIR)/thp_slice.lef
-export THP_BLOCK_SLOW_LIBS = $(THP_SLICE_DIR)/thp_slice_slow.lib
-export THP_BLOCK_FAST_LIBS = $(THP_SLICE_DIR)/thp_slice_fast.lib
+export THP_SLICE_VIEWS     ?= $(THP_ROOT)/build/flow/slice/views/3_place
+export THP_BLOCK_LEFS      = $(THP_SLICE_VIEWS)/thp_slice.lef
+export THP_BLOCK_SLOW_LIBS = $(THP_SLICE_VIEWS)/thp_slice_slow.lib
+export THP_BLOCK_FAST_LIBS = $(THP_SLICE_VIEWS)/thp_slice_fast.lib
 
 include $(THP_ROOT)/flow/common/asap7.mk
 
