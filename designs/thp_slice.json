@@ -35,6 +35,7 @@
       "rtl/thp_distributor_grid.v",
       "rtl/thp_distributor_split.v",
       "rtl/thp_ingress.v",
+      "rtl/thp_lockup.v",
       "rtl/thp_realign.v",
       "rtl/thp_reset_sync.v",
       "rtl/thp_sram_1p_256x32.v",

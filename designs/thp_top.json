@@ -13,6 +13,7 @@
     "rtl/thp_engine_loop.v",
     "rtl/thp_engine_queue.v",
     "rtl/thp_ingress.v",
+    "rtl/thp_lockup.v",
     "rtl/thp_mbist.v",
     "rtl/thp_realign.v",
     "rtl/thp_reset_sync.v",

@@ -313,6 +313,26 @@ wire [15:0]  res_pair;
 wire [255:0] res_data;
 wire [23:0]  slice_bist_fail;
 
+// ----------------------------------------------------------------------------
+// Scan entry into the slices
+// ----------------------------------------------------------------------------
+
+// Chain 6s+j runs through a top segment, stitched ahead of its lockup latch
+// after placement, into segment j of slice s. The latch holds the top's
+// last bit for half a cycle, so a slice whose tree runs late still takes it.
+wire [23:0] slice_scan_in;
+
+genvar chain;
+generate
+    for (chain = 0; chain < 24; chain = chain + 1) begin : g_chain
+        thp_lockup u_lockup (
+            .clk (clk),
+            .d   (scan_in[chain]),
+            .q   (slice_scan_in[chain])
+        );
+    end
+endgenerate
+
 genvar slice;
 generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : g_slice
@@ -324,8 +344,8 @@ generate
             .clk_en       (lane_enable),
             .test_mode    (test_mode),
             .scan_en      (scan_en),
-            .scan_in      (scan_in[6*slice +: 6]),
-            .scan_out     (),
+            .scan_in      (slice_scan_in[6*slice +: 6]),
+            .scan_out     (scan_out[6*slice +: 6]),
             .ing_valid    (ing_valid),
             .ing_cmd      (ing_cmd),
             .ing_group    (ing_group),
@@ -355,9 +375,6 @@ generate
         );
     end
 endgenerate
-
-// Scan chains are stitched after synthesis.
-assign scan_out = 24'd0;
 
 // ----------------------------------------------------------------------------
 // Handoff check
