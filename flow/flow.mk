@@ -10,18 +10,18 @@ FLOW_CORES ?= 8
 # Database that the checks read: the globally placed one
 FLOW_CHECK_STAGE ?= 3_3_place_gp
 
-# Slice database that the top's views come from. The placed slice serves the
-# top's own runs, the globally placed one a quick synthesis of the top, whose
-# results then go to a variant of their own.
-FLOW_ABSTRACT_STAGE ?= 3_place
+# Slice database that the top's views come from. The routed slice serves the
+# top's own runs; an earlier stage serves a quick synthesis of the top, whose
+# results then go to a variant of its own.
+FLOW_ABSTRACT_STAGE ?= 6_final
 
 # The platform overwrites DONT_USE_CELLS from a design's config, so the list
 # goes on the command line. DFFHQx4 has no scan twin and is barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 slice_views   = $(FLOW_BUILD)/slice/views/$(FLOW_ABSTRACT_STAGE)
-slice_target  = $(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),place,$(FLOW_ABSTRACT_STAGE))
-top_variant   = $(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),base,$(FLOW_ABSTRACT_STAGE))
+slice_target  = $(or $(if $(filter 6_final,$(FLOW_ABSTRACT_STAGE)),finish),$(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),place),$(slice_results)/$(FLOW_ABSTRACT_STAGE).odb)
+top_variant   = $(if $(filter 6_final,$(FLOW_ABSTRACT_STAGE)),base,$(FLOW_ABSTRACT_STAGE))
 slice_results = $(FLOW_BUILD)/slice/results/asap7/thp_slice/base
 top_results   = $(FLOW_BUILD)/top/results/asap7/thp_top/$(top_variant)
 
@@ -33,10 +33,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     NUM_CORES=$(if $(3),$(3),$(FLOW_CORES)) \
     THP_ROOT=$(FLOW_ROOT) \
     THP_SLICE_VIEWS=$(slice_views) \
+    SET_RC_TCL=$(FLOW_ROOT)/flow/common/set_rc.tcl \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-check
-.PHONY: top-synth top-floorplan top-place top-report top-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-check views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -52,6 +53,15 @@ slice-floorplan:
 slice-place:
 	$(call orfs,slice) place
 
+slice-cts:
+	$(call orfs,slice) cts
+
+slice-route:
+	$(call orfs,slice) route
+
+slice-final:
+	$(call orfs,slice) finish
+
 # Views for the top, one corner a session, rewritten only when the slice
 # database or its constraints change
 slice-abstract:
@@ -62,6 +72,8 @@ $(slice_views)/thp_slice_fast.lib: $(slice_results)/$(FLOW_ABSTRACT_STAGE).odb $
 	mkdir -p $(slice_views)
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
 	    CORNERS=slow THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
+	    CORNERS=typical THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_typical
 	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
 	    CORNERS=fast THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_fast
 
@@ -97,6 +109,35 @@ top-floorplan: top-synth
 
 top-place: top-synth
 	$(call orfs,top,$(top_variant)) place
+
+top-cts: top-synth
+	$(call orfs,top,$(top_variant)) cts
+
+top-route: top-synth
+	$(call orfs,top,$(top_variant)) route
+
+top-final: top-synth
+	$(call orfs,top,$(top_variant)) finish
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The top's GDS, the slice's abstract and each level's netlist, parasitics
+# and constraints, gathered in build/views
+VIEWS := $(FLOW_ROOT)/build/views
+
+views: top-final
+	mkdir -p $(VIEWS)
+	cp $(top_results)/6_final.gds $(VIEWS)/thp_top.gds
+	cp $(top_results)/6_final.v $(VIEWS)/thp_top.v
+	cp $(top_results)/6_final.spef $(VIEWS)/thp_top.spef
+	cp $(slice_results)/6_final.gds $(VIEWS)/thp_slice.gds
+	cp $(slice_results)/6_final.v $(VIEWS)/thp_slice.v
+	cp $(slice_results)/6_final.spef $(VIEWS)/thp_slice.spef
+	cp $(slice_views)/thp_slice.lef $(slice_views)/thp_slice_*.lib $(VIEWS)/
+	cp $(FLOW_ROOT)/constraints/thp_top.sdc $(FLOW_ROOT)/constraints/thp_slice.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 top-report:
 	$(call orfs,top,$(top_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl \

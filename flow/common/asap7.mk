@@ -22,6 +22,9 @@ export ADDITIONAL_LEFS = $(foreach macro,$(THP_MACROS),$(SRAM_LEF_DIR)/$(macro).
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_FAST_LIBS)
 
+# The typical corner serves only the block views that sign-off needs at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach macro,$(THP_MACROS),$(SRAM_LIB_DIR)/$(macro).lib) $(THP_BLOCK_TYPICAL_LIBS)
+
 # The fake register files have no layout.
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -54,6 +57,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(THP_ROOT)/flow/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
 
+# Gate cloning would copy a root clock gate to split its load, which gives
+# one branch two gates and two enables to balance.
+export SKIP_GATE_CLONING      = 1
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -64,3 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_REPORT_METRICS    ?= 1
+export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
+
+# A tree of BUFx12 on M5 keeps insertion near 300 ps at this size.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L

@@ -1,7 +1,11 @@
 # ============================================================================
-# global_place_post.tcl : supply pins of cells added during placement
+# global_place_post.tcl : scan stitching and supply pins after placement
 # ============================================================================
 
-# Port buffers and timing-driven repair add cells after the power grid, and
-# their supply pins stay floating until they are connected again.
+# Chains follow the global placement, ahead of resizing and legalization.
+source $::env(THP_ROOT)/flow/common/scan_stitch.tcl
+
+# Port buffers, scan output buffers and timing-driven repair add cells after
+# the power grid, and their supply pins stay floating until they are
+# connected again.
 global_connect

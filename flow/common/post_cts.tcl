@@ -1,5 +1,19 @@
 # ============================================================================
-# post_cts.tcl : timing repair on the built clock tree
+# post_cts.tcl : SRAM clocks on the register tree, then timing repair
+# ============================================================================
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+foreach entry $::thp_sram_clocks {
+    lassign $entry iterm partner
+    $iterm connect [$partner getNet]
+}
+utl::info FLW 942 "post_cts: [llength $::thp_sram_clocks] SRAM clock pins on register leaf nets"
+
+# ============================================================================
+# Timing repair
 # ============================================================================
 
 # The SDC is read again so that port budgets count from the mean arrival of

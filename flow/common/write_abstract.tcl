@@ -1,15 +1,22 @@
 # ============================================================================
-# write_abstract.tcl : LEF and one corner's Liberty of a placed block
+# write_abstract.tcl : LEF and one corner's Liberty of a block
 # ============================================================================
 
 # The flow runs this once for each corner, with only that corner's libraries
 # loaded, because with several loaded every view takes the slow corner's
-# clock-to-output.
+# clock-to-output. The SDC is read without driving cells (THP_ABSTRACT).
 source $::env(THP_ROOT)/flow/common/load.tcl
 thp_load_stage $::env(THP_STAGE)
 set corner [lindex $::env(CORNERS) 0]
 
-estimate_parasitics -placement
+# A routed block is timed on its extracted parasitics, a placed one on
+# estimates.
+set spef $::env(RESULTS_DIR)/$::env(THP_STAGE).spef
+if {[string match 6_* $::env(THP_STAGE)] && [file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

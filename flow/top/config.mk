@@ -7,11 +7,13 @@ export DESIGN_NICKNAME = thp_top
 export THP_ROOT       ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export THP_MACROS      = fakeram7_256x32 fakeregfile_128x64
 
-# The slice enters as its abstract, written from the placed slice.
-export THP_SLICE_VIEWS     ?= $(THP_ROOT)/build/flow/slice/views/3_place
-export THP_BLOCK_LEFS      = $(THP_SLICE_VIEWS)/thp_slice.lef
-export THP_BLOCK_SLOW_LIBS = $(THP_SLICE_VIEWS)/thp_slice_slow.lib
-export THP_BLOCK_FAST_LIBS = $(THP_SLICE_VIEWS)/thp_slice_fast.lib
+# The slice enters as its abstract, and its layout joins the top's GDS.
+export THP_SLICE_VIEWS        ?= $(THP_ROOT)/build/flow/slice/views/6_final
+export THP_BLOCK_LEFS          = $(THP_SLICE_VIEWS)/thp_slice.lef
+export THP_BLOCK_SLOW_LIBS     = $(THP_SLICE_VIEWS)/thp_slice_slow.lib
+export THP_BLOCK_TYPICAL_LIBS  = $(THP_SLICE_VIEWS)/thp_slice_typical.lib
+export THP_BLOCK_FAST_LIBS     = $(THP_SLICE_VIEWS)/thp_slice_fast.lib
+export ADDITIONAL_GDS          = $(THP_ROOT)/build/flow/slice/results/asap7/thp_slice/base/6_final.gds
 
 include $(THP_ROOT)/flow/common/asap7.mk
 
