@@ -13,7 +13,7 @@ BENCH_RUNS  := workload partial gaps reconfig errors reset_core reset_tap park m
 
 include flow/flow.mk
 
-.PHONY: all model cases cases-check bench lint ci signoff signoff-slice signoff-top clean
+.PHONY: all model cases cases-check bench bench-negative lint ci signoff signoff-slice signoff-top clean
 
 all: bench
 
@@ -27,11 +27,15 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The committed vectors must be what the generator writes now.
+# The committed vectors must be what the generator writes now. Folders of
+# tests/cases that hold no vectors (no meta.hex) are other checks' inputs.
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x flow tests/cases build/cases
+	for case in tests/cases/*/meta.hex build/cases/*/meta.hex; do \
+	    name=$$(basename $$(dirname $$case)); \
+	    diff -r tests/cases/$$name build/cases/$$name || exit 1; \
+	done
 
 # ============================================================================
 # Testbench on the RTL (Verilator)
@@ -59,11 +63,29 @@ bench: build/bench/Vthp_tb
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
+# The bench must fail on a TAP sequence that breaks the protocol.
+bench-negative: build/bench/Vthp_tb
+	build/bench/Vthp_tb +test=tap_negative +period_ns=0.8889 | grep -q "^BENCH FAIL event"
+
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module thp_top $(RTL_FILES) $(MODEL_FILES) tb/cells/*.v
 
 clean:
 	rm -rf build/bench build/cases build/signoff
+
+# ============================================================================
+# Sign-off of every level from a clean checkout
+# ============================================================================
+
+# The slice is signed off first, since the top's check of levels reads its
+# report. A verdict of OPEN exits 0; FAIL stops the target.
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-abstract
+	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J)
+
+signoff-top: top-final
+	signoff run signoff/thp_top.toml -j $(SIGNOFF_J)
 
 # ============================================================================
 # Continuous integration
@@ -110,8 +132,8 @@ ci-flow-slice: ci-flow
 ci-early-slice:
 	signoff run signoff/thp_slice.toml --early $(slice_results)/3_3_place_gp.odb --out build/signoff/ci_early_slice -j $(SIGNOFF_J)
 
-ci-early-top: top-synth-early
-	signoff run signoff/thp_top.toml --early $(top_results)/1_2_yosys.v --out build/signoff/ci_early_top -j $(SIGNOFF_J)
-
-.PHONY: top-synth-early
-top-synth-early: top-synth
+# The top is synthesized against the views of the globally placed slice.
+ci-early-top:
+	$(MAKE) --no-print-directory top-synth FLOW_ABSTRACT_STAGE=3_3_place_gp
+	signoff run signoff/thp_top.toml --early $(FLOW_BUILD)/top/results/asap7/thp_top/3_3_place_gp/1_2_yosys.v \
+	    -D slice_views=build/flow/slice/views/3_3_place_gp --out build/signoff/ci_early_top -j $(SIGNOFF_J)

@@ -46,9 +46,11 @@ events.hex, one line per bench action, in order, 320 bits:
                       still low
     KIND_TAP_SCAN     arg[3:0] loaded into the IR unless arg[8]; a data scan
                       of length bits shifts din in, and the captured bits
-                      under mask must equal value. flags[0]: both scans
-                      stop in the Pause state halfway and resume through
-                      Exit2
+                      under mask must equal value. arg[9]: the IR scan goes
+                      from Capture-IR to Exit1-IR with no shift. A length of
+                      0 goes from Capture-DR to Exit1-DR. flags[0]: both
+                      scans stop in the Pause state halfway and resume
+                      through Exit2
     KIND_WAIT_PARKED  waits for the lane to park (in_ready falls while
                       in_valid is low), then arg cycles. flags[0]: the idle
                       power window starts here
@@ -119,6 +121,7 @@ IR_MBIST_STATUS = 0x4
 IR_LANE_STATUS = 0x5
 IR_BYPASS = 0xF
 IR_KEEP = 0x100
+IR_CAPTURED = 0x200
 IDCODE = 0x10701001
 
 LANE_FRAMING = 0x1
@@ -661,7 +664,10 @@ def run_partial():
         run.data()
 
     # Symbols that load one engine alone arrive far faster than their
-    # slots, so its input queue fills up and the stream holds on credit
+    # slots, so its input queue fills up and the stream holds on credit. The
+    # free field counts start from a quiet reset.
+    run.drain(extra=50)
+    run.core_reset(keep_tables=True)
     for engine in (4, 1):
         loads = [0] * TONES
         for tone in range(30 * engine, 30 * engine + 30):
@@ -669,6 +675,13 @@ def run_partial():
         setup(run, {2: Profile(loads, rng)}, active=2)
         for _ in range(30):
             run.data()
+
+        # Whole-row writes to the loaded engine between its symbols keep its
+        # queue at the limit while items of every size meet the credit count
+        if engine == 4:
+            for _ in range(12):
+                run.write_rows(1, engine, mixed.rows[engine])
+                run.data()
     return run
 
 
@@ -749,6 +762,20 @@ def run_reconfig():
         run.data(allow_ambiguous=True)
         run.data()
         run.data()
+
+    # Two whole-engine writes in a row, so that both slots of an engine take
+    # a row in every turn, then symbols on each written profile
+    fourth = Profile(full_loads(), rng)
+    fifth = Profile(full_loads(), rng)
+    for engine in range(ENGINES):
+        run.write_rows(3, engine, fourth.rows[engine])
+        run.write_rows(1, engine, fifth.rows[engine])
+    run.switch(3)
+    run.data()
+    run.data()
+    run.switch(1)
+    run.data()
+    run.data()
     return run
 
 
@@ -758,7 +785,8 @@ def run_errors():
     first = Profile(random_loads(rng), rng)
     zero = Profile(random_loads(rng), rng)
     spare = Profile(random_loads(rng), rng)
-    setup(run, {1: first, 0: zero})
+    rolloff = Profile(random_loads(rng, 0.0)[:200] + [0] * 40, rng)
+    setup(run, {1: first, 0: zero, 3: rolloff})
     run.data()
     run.data()
     run.lane_status(LANE_FRAMING | LANE_CONFIG | LANE_BIST, 0)
@@ -780,11 +808,22 @@ def run_errors():
     run.data()
     settle_and_check(LANE_FRAMING)
 
-    # Long data packet, after a reset that clears the flags; profile 0 is active
+    # Long data packet, after a reset that clears the flags; profile 0 is
+    # active, and the extra words come late and with gaps
     quiet_reset()
     run.lane_status(LANE_FRAMING | LANE_CONFIG | LANE_BIST, 0)
     words = run.symbol_words()
-    run.data(words=words, length=len(words) + 4)
+    run.data(words=words, length=len(words) + 4, idles=[0] * len(words) + [40, 0, 2, 3])
+    run.drain()
+    run.data()
+    settle_and_check(LANE_FRAMING)
+
+    # One extra word only, which is also the packet's in_last, in a profile
+    # whose top tones carry no bits
+    quiet_reset()
+    run.switch(3)
+    words = run.symbol_words()
+    run.data(words=words, length=len(words) + 1)
     run.drain()
     run.data()
     settle_and_check(LANE_FRAMING)
@@ -824,6 +863,26 @@ def run_errors():
     run.switch(2)
     run.drain()
     run.data()
+    run.data()
+    settle_and_check(LANE_FRAMING)
+
+    # A switch with one word too many still switches
+    quiet_reset()
+    run.configuration([run.header(3, 1), rng.getrandbits(64)])
+    run.drain()
+    run.data()
+    settle_and_check(LANE_FRAMING)
+
+    # Writes with an empty mask are one word long; the coefficient write
+    # still takes its slot
+    quiet_reset()
+    run.configuration([run.header(1, 3, 6, 0), rng.getrandbits(64)])
+    run.drain()
+    run.data()
+    settle_and_check(LANE_FRAMING)
+    quiet_reset()
+    run.configuration([run.header(2, 3, 0, 0), rng.getrandbits(64)])
+    run.drain()
     run.data()
     settle_and_check(LANE_FRAMING)
 
@@ -1080,6 +1139,14 @@ def run_tap():
     run.tap_scan(IR_MBIST_STATUS, 34, mask=(1 << 34) - 1, value=0)
     run.event(KIND_TMS_RESET)
     run.tap_scan(IR_KEEP, 32, mask=0xFFFFFFFF, value=IDCODE)
+
+    # Scans that leave Capture through Exit1 with no shift: a data register
+    # is loaded with what it captured, and the instruction becomes 0001
+    run.tap_scan(IR_SCAN_MODE, 1, din=1, mask=1, value=0)
+    run.tap_scan(IR_KEEP, 0)
+    run.tap_scan(IR_KEEP, 1, din=0, mask=1, value=1)
+    run.tap_scan(IR_BYPASS, 8, din=0x5A, mask=0xFF, value=0xB4)
+    run.tap_scan(IR_CAPTURED, 32, mask=0xFFFFFFFF, value=IDCODE)
     run.tap_scan(IR_BYPASS, 40, din=0xF0F0_1234_5, mask=(1 << 40) - 1,
                  value=(0xF0F0_1234_5 << 1) & ((1 << 40) - 1))
     return run
@@ -1122,9 +1189,20 @@ def run_random():
     return run
 
 
+def run_tap_negative():
+    """The tap run with one wrong expectation, which the bench must fail:
+    after the IR scan with no shift it expects zero in place of IDCODE."""
+    run = run_tap()
+    run.name = "tap_negative"
+    for index, event in enumerate(run.events):
+        if event[3] == KIND_TAP_SCAN and event[6] == IR_CAPTURED:
+            run.events[index] = event[:9] + (0,)
+    return run
+
+
 RUNS = [run_workload, run_partial, run_gaps, run_reconfig, run_errors,
         run_reset_core, run_reset_tap, run_park, run_mbist, run_mbist_fault,
-        run_tap, run_random]
+        run_tap, run_random, run_tap_negative]
 
 
 def main():

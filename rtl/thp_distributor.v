@@ -566,9 +566,20 @@ always @(posedge clk) begin
                      ~split_item_valid & ~split_busy & slots_empty & ~ram_ce;
 end
 
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
+always @(posedge clk) begin
+    if (rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
 // pipeline checks
 always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
         assert (!read_valid || (item_write - item_read) < 3'd4 || consume);
         assert (!(issue & group_item & table_write));
         assert (inflight <= 3'd4);

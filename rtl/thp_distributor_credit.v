@@ -85,6 +85,17 @@ always @(posedge clk) begin
 end
 
 genvar e;
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
+always @(posedge clk) begin
+    if (rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
 generate
     for (e = 0; e < 8; e = e + 1) begin : g_engine
         reg  [3:0] taken;
@@ -117,7 +128,7 @@ generate
         assign low[e] = free[e][9:3] == 7'd0;
 
         always @(posedge clk) begin
-            if (!rst) begin
+            if (checks_on) begin
                 assert (!issue || free[e] >= {6'd0, taken});
                 assert ((issue ? spent : kept) <= QUEUE_FIELDS);
             end

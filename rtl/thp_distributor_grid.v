@@ -149,9 +149,20 @@ always @(posedge clk) begin
     end
 end
 
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
+always @(posedge clk) begin
+    if (rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
 // grid checks
 always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
         assert (!reserve || !slots_full);
         assert (!arrive || waiting < 3'd4 || admit);
         assert (reserved >= waiting);

@@ -523,8 +523,19 @@ module thp_engine (
     // Checks
     // ========================================================================
 
+    // Checks start once this unit has seen its reset. The 16-bit pattern keeps
+    // a random power-up state from passing for a reset in simulation.
+    reg [15:0] checks_armed;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst)
+            checks_armed <= 16'hA5C3;
+    end
+
+    wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
+    always @(posedge clk) begin
+        if (checks_on) begin
             assert (issue != 2'b11);
             assert (!(token_valid && ctx_run[ctx_next] && !(issue[ctx_next] && ctx_tone[ctx_next] == 5'd29)));
         end

@@ -611,9 +611,20 @@ module thp_engine_queue (
             needed = 3'd1 + {2'd0, unaligned};
     end
 
+    // Checks start once this unit has seen its reset. The 16-bit pattern keeps
+    // a random power-up state from passing for a reset in simulation.
+    reg [15:0] checks_armed;
+
+    always @(posedge clk) begin
+        if (rst)
+            checks_armed <= 16'hA5C3;
+    end
+
+    wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
     // A mask and a start never meet, since starts are 29 cycles apart.
     always @(posedge clk) begin
-        if (!rst) begin
+        if (checks_on) begin
             if (take_data || take_config)
                 assert (needed <= landed);
             assert (!(mask_new && start));

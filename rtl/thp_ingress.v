@@ -161,9 +161,20 @@ end
 
 assign ingress_idle = ~packet_open & ~word_valid & (occupancy == 4'd0);
 
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
+always @(posedge clk) begin
+    if (rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
 // queue checks
 always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
         assert (!store || occupancy < 4'd8);
         assert (!queue_pop || queue_valid);
         assert (!scan_next || scan_valid);

@@ -5,7 +5,7 @@
 module thp_realign (
     input  wire         clk,
     input  wire         rst,
-    input  wire         test_mode,
+    input  wire         scan_en,
 
     input  wire         grid_start,
     input  wire         grid_parity,
@@ -97,6 +97,21 @@ function automatic integer read_base_reset;
 endfunction
 
 // ----------------------------------------------------------------------------
+// Check arming
+// ----------------------------------------------------------------------------
+
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
+always @(posedge clk) begin
+    if (rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
+// ----------------------------------------------------------------------------
 // Grid phase
 // ----------------------------------------------------------------------------
 
@@ -123,10 +138,10 @@ wire phase_even_start = grid_run & (grid_phase == 6'd0);
 wire phase_odd_start  = grid_run & (grid_phase == 6'd31);
 
 always @(posedge clk) begin
-    if (~rst & grid_started) begin
+    if (checks_on & grid_started) begin
         assert (grid_start == (phase_even_start | phase_odd_start));
     end
-    if (~rst & grid_start) begin
+    if (checks_on & grid_start) begin
         assert (grid_parity == phase_odd_start);
     end
 end
@@ -308,7 +323,7 @@ generate
 
         // The slice's tags must match the grid's turn.
         always @(posedge clk) begin
-            if (~rst & res_valid[slice]) begin
+            if (checks_on & res_valid[slice]) begin
                 assert (res_engine[slice] == write_odd);
                 assert (res_parity[slice] == write_parity);
                 assert (res_pair[4*slice +: 4] == write_pair);
@@ -520,7 +535,7 @@ generate
 
         // No two pairs may meet on one bank.
         always @(posedge clk) begin
-            if (~rst) begin
+            if (checks_on) begin
                 assert ((write_select & (write_select - 4'd1)) == 4'd0);
             end
         end
@@ -565,7 +580,7 @@ generate
 
         // The four pairs of a beat lie in four banks.
         always @(posedge clk) begin
-            if (~rst & read_data_1) begin
+            if (checks_on & read_data_1) begin
                 assert ((read_select & (read_select - 4'd1)) == 4'd0);
             end
         end
@@ -614,7 +629,8 @@ generate
         // would. It is read in cycle R+1, after the bank read, because no
         // position of region 7 is rewritten within four cycles of its read.
         // Each entry has its own clock gate, which replaces a hold
-        // multiplexer on every bit.
+        // multiplexer on every bit. Its test enable is scan_en, so in capture
+        // the entry loads only when the function loads it.
         wire [63:0] tail_store [0:2];
 
         genvar entry;
@@ -625,7 +641,7 @@ generate
             thp_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (tail_load[entry]),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gclk        (tail_clock)
             );
 

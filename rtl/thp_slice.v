@@ -260,8 +260,19 @@ module thp_slice (
             token_delay <= {token_delay[60:0], hin_valid};
     end
 
+    // Checks start once this unit has seen its reset. The 16-bit pattern keeps
+    // a random power-up state from passing for a reset in simulation.
+    reg [15:0] checks_armed;
+
     always @(posedge gclk) begin
-        if (!rst) begin
+        if (rst)
+            checks_armed <= 16'hA5C3;
+    end
+
+    wire checks_on = ~rst & (checks_armed == 16'hA5C3);
+
+    always @(posedge gclk) begin
+        if (checks_on) begin
             assert (!(west_res_valid && east_res_valid));
             assert (west_hout_valid == token_delay[61]);
         end

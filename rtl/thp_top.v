@@ -397,8 +397,19 @@ always @(posedge clk_ingress) begin
     end
 end
 
+// Checks start once this unit has seen its reset. The 16-bit pattern keeps
+// a random power-up state from passing for a reset in simulation.
+reg [15:0] checks_armed;
+
 always @(posedge clk_ingress) begin
-    if (~ingress_rst) begin
+    if (ingress_rst)
+        checks_armed <= 16'hA5C3;
+end
+
+wire checks_on = ~ingress_rst & (checks_armed == 16'hA5C3);
+
+always @(posedge clk_ingress) begin
+    if (checks_on) begin
         for (hop = 0; hop < 4; hop = hop + 1) begin
             assert (hand_valid[hop + 1] == token_delay[hop][123]);
         end
@@ -412,7 +423,7 @@ end
 thp_realign u_realign (
     .clk         (clk_realign),
     .rst         (realign_rst),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .grid_start  (grid_start),
     .grid_parity (grid_parity),
     .grid_kind   (grid_kind),

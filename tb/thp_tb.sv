@@ -61,7 +61,7 @@ localparam int TAP_UPDATE_IR = 15;
 // ============================================================================
 
 logic         clk         = 1'b0;
-logic         rst_n       = 1'b0;
+logic         rst_n       = 1'b1;
 logic         in_valid    = 1'b0;
 logic [63:0]  in_data     = 64'd0;
 logic         in_cfg      = 1'b0;
@@ -76,7 +76,7 @@ wire  [23:0]  scan_out;
 logic         jtag_tck    = 1'b0;
 logic         jtag_tms    = 1'b1;
 logic         jtag_tdi    = 1'b0;
-logic         jtag_trst_n = 1'b0;
+logic         jtag_trst_n = 1'b1;
 wire          jtag_tdo;
 
 thp_top dut (
@@ -592,7 +592,7 @@ task automatic tap_dr_shift(input int length, input logic [63:0] din, output log
     dout = 64'd0;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_step(length == 0, 1'b0, tdo);
     for (int i = 0; i < length; i++) begin
         tap_step(i == length - 1, din[i], tdo);
         dout[i] = tdo;
@@ -637,6 +637,18 @@ task automatic check_idcode_after_reset;
     tap_dr(32, 64'd0, dout);
     if (dout[31:0] !== IDCODE)
         fail($sformatf("IDCODE after TAP reset reads %h", dout[31:0]));
+endtask
+
+// Instruction scan from Capture-IR straight to Exit1-IR, so that Update-IR
+// loads the captured 0001.
+task automatic tap_ir_captured;
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
 endtask
 
 // Instruction scan that stops in Pause-IR after two bits and resumes
@@ -806,7 +818,9 @@ task automatic run_event(input int e);
         end
 
         KIND_TAP_SCAN: begin
-            if (!arg[8] && flags[0])
+            if (arg[9])
+                tap_ir_captured();
+            else if (!arg[8] && flags[0])
                 tap_ir_paused(arg[3:0]);
             else if (!arg[8])
                 tap_ir(arg[3:0]);
@@ -1086,8 +1100,12 @@ initial begin : main
             fail("this run needs +fault_bit=<0 to 32> or +fault_mask=<33-bit hex>");
     end
 
-    // Both resets from time zero; the driver releases rst_n and the framer
-    // offers word 0 in the first cycle after it.
+    // Both resets from the first picosecond; the driver releases rst_n and
+    // the framer offers word 0 in the first cycle after it. The resets fall
+    // after time zero because a four-state simulator applies an asynchronous
+    // clear only on an edge, and test_mode would stay unknown until the
+    // first falling TCK edge.
+    #0.001;
     rst_n        = 1'b0;
     jtag_trst_n  = 1'b0;
     reset_event  = -1;
