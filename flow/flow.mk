@@ -36,7 +36,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SET_RC_TCL=$(FLOW_ROOT)/flow/common/set_rc.tcl \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-check slice-scan-check
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-check views
 .PHONY: ci-flow flow-clean
 
@@ -96,6 +96,25 @@ slice-check:
 	[ $$status -eq 0 ]
 	$(call orfs,slice,) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    THP_STAGE=$(FLOW_CHECK_STAGE) THP_LEVEL=slice RUN_LOG_NAME_STEM=check_floorplan
+
+# The stitch on the slice before global placement, clean and then with each
+# bad input of tests/cases/scan, which must stop with its own message
+SCAN_CASES = no_scan_en:FLW-0960 no_scan_flops:FLW-0962 unstitched_flop:FLW-0980
+
+slice-scan-check:
+	$(call orfs,slice,,2) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/scan/stitch_run.tcl THP_STAGE=3_2_place_iop \
+	    CORNERS=slow THP_SCAN_OUT=$(FLOW_BUILD)/scan_check/clean RUN_LOG_NAME_STEM=scan_clean
+	for case in $(SCAN_CASES); do \
+	    name=$${case%%:*}; message=$${case##*:}; \
+	    hook=THP_SCAN_BEFORE; [ $$name = unstitched_flop ] && hook=THP_SCAN_AFTER; \
+	    if $(call orfs,slice,,2) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/scan/stitch_run.tcl THP_STAGE=3_2_place_iop \
+	        CORNERS=slow THP_SCAN_OUT=$(FLOW_BUILD)/scan_check/$$name $$hook=$(FLOW_ROOT)/tests/cases/scan/$$name.tcl \
+	        RUN_LOG_NAME_STEM=scan_$$name >$(FLOW_BUILD)/scan_check_$$name.log 2>&1; then \
+	        echo "FAIL $$name: the stitch passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q $$message $(FLOW_BUILD)/scan_check_$$name.log || { echo "FAIL $$name: no $$message"; exit 1; }; \
+	    echo "pass  $$name stops with $$message"; \
+	done
 
 # ============================================================================
 # Top

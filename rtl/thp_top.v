@@ -94,13 +94,27 @@ reg realign_rst;
 reg config_rst;
 reg top_bist_start;
 
+// Synthesis would merge these equal registers into one that drives every
+// branch from a single place, so each branch's pair is kept apart.
+(* keep *)
 always @(posedge clk) begin
     ingress_enable <= lane_enable;
-    realign_enable <= lane_enable;
-    config_enable <= lane_enable;
     ingress_rst <= branch_rst;
+end
+
+(* keep *)
+always @(posedge clk) begin
+    realign_enable <= lane_enable;
     realign_rst <= branch_rst;
+end
+
+(* keep *)
+always @(posedge clk) begin
+    config_enable <= lane_enable;
     config_rst <= branch_rst;
+end
+
+always @(posedge clk) begin
     top_bist_start <= bist_start;
 end
 

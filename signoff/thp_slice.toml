@@ -4,10 +4,14 @@
 include = "signoff/thp_slice.limits.toml"
 design = "designs/thp_slice.json"
 
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/slice/results/asap7/thp_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/thp_slice/base/6_final.odb"
-gds = "build/flow/slice/results/asap7/thp_slice/base/6_final.gds"
+synth = "build/flow/slice/results/asap7/thp_slice/$variant/1_2_yosys.v"
+odb = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.odb"
+gds = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -79,3 +83,23 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Full-load window of the workload run, every tone at 8 bits
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

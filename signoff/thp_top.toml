@@ -4,6 +4,11 @@
 include = "signoff/thp_top.limits.toml"
 design = "designs/thp_top.json"
 
+# Slice views: the routed slice's, or an earlier stage's for a quick check
+# (-D slice_views=...)
+[vars]
+slice_views = "build/flow/slice/views/6_final"
+
 [files]
 synth = "build/flow/top/results/asap7/thp_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/thp_top/base/6_final.odb"
@@ -29,12 +34,13 @@ sdc = ["constraints/thp_top.sdc"]
 # Macros
 # ============================================================================
 
-# The slice is a black box with its placed LEF until its timing views are
-# written at every corner, typical included, from the routed slice.
+# The slice's views are written from its routed database, one corner a
+# session, from an SDC without driving cells.
 [[macro]]
 name = "thp_slice"
-lef = "build/flow/slice/results/asap7/thp_slice/base/thp_slice.lef"
+lef = "$slice_views/thp_slice.lef"
 gds = "build/flow/slice/results/asap7/thp_slice/base/6_final.gds"
+lib = { slow = "$slice_views/thp_slice_slow.lib", typical = "$slice_views/thp_slice_typical.lib", fast = "$slice_views/thp_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -76,3 +82,29 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains are stitched after placement. The lockup latches stand in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+[[allow]]
+what = "latch"
+names = ["g_chain*u_lockup*"]
+reason = "each chain enters its slice through a lockup latch on the top's clock"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Full-load window of the workload run, every tone at 8 bits
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

@@ -57,8 +57,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(THP_ROOT)/flow/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
 
-# Gate cloning would copy a root clock gate to split its load, which gives
-# one branch two gates and two enables to balance.
+# Timing repair resizes and buffers, but clones no gate.
 export SKIP_GATE_CLONING      = 1
 
 # ============================================================================

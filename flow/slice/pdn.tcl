@@ -27,7 +27,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM macros
 # ============================================================================
 
-# The macros' M4 rails meet the M5 straps that cross them.
+# Each macro takes its current through its M4 rails. Dense M5 straps over
+# it carry that current to the M6 mesh on short, parallel paths, since the
+# core mesh alone left one thin strap to a macro and 18 mV of drop there.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -36,4 +38,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
     -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -55,6 +55,10 @@ export PRE_FINAL_REPORT_TCL = $(THP_ROOT)/flow/top/layer_rc.tcl
 
 export PLACE_DENSITY = 0.50
 
+# Wires between buffers stay under 100 um, since the BIST and ingress nets
+# cross the die.
+export THP_MAX_WIRE_LENGTH = 100
+
 # ============================================================================
 # Routing
 # ============================================================================

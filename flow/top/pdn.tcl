@@ -44,7 +44,11 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAM macros
 # ============================================================================
 
-# The macros' M4 rails meet the M5 straps that cross them.
+# Each macro takes its current through its M4 rails. Dense M5 straps over
+# it carry that current to the M6 mesh on short, parallel paths, since the
+# core mesh alone left one thin strap to a macro and 18 mV of drop there.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
     -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
