@@ -12,6 +12,7 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS  := workload partial gaps reconfig errors reset_core reset_tap park mbist mbist_fault tap random
 
 include flow/flow.mk
+include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: all model cases cases-check bench bench-negative lint ci signoff signoff-slice signoff-top clean
 
@@ -71,7 +72,7 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module thp_top $(RTL_FILES) $(MODEL_FILES) tb/cells/*.v
 
 clean:
-	rm -rf build/bench build/cases build/signoff
+	rm -rf build/bench build/cases build/signoff build/netlist_sim
 
 # ============================================================================
 # Sign-off of every level from a clean checkout
