@@ -13,6 +13,7 @@ BENCH_RUNS  := workload partial gaps reconfig errors reset_core reset_tap park m
 
 include flow/flow.mk
 include scripts/netlist_sim/netlist_sim.mk
+include scripts/figures/figures.mk
 
 .PHONY: all model cases cases-check bench bench-negative lint ci signoff signoff-slice signoff-top clean
 
@@ -72,7 +73,7 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module thp_top $(RTL_FILES) $(MODEL_FILES) tb/cells/*.v
 
 clean:
-	rm -rf build/bench build/cases build/signoff build/netlist_sim
+	rm -rf build/bench build/cases build/signoff build/netlist_sim build/figures
 
 # ============================================================================
 # Sign-off of every level from a clean checkout
@@ -81,6 +82,8 @@ clean:
 # The slice is signed off first, since the top's check of levels reads its
 # report. A verdict of OPEN exits 0; FAIL stops the target.
 signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory netlist-sim
+	$(MAKE) --no-print-directory figures
 
 signoff-slice: slice-abstract
 	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J)

@@ -6,6 +6,7 @@
     "rtl/thp_engine_cmac.v",
     "rtl/thp_engine_loop.v",
     "rtl/thp_engine_queue.v",
+    "rtl/thp_prefix_adder.v",
     "rtl/thp_sram_1p_128x64.v",
     "rtl/thp_sram_2p_32x46.v",
     "rtl/thp_sram_2p_64x64.v",

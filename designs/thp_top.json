@@ -15,6 +15,7 @@
     "rtl/thp_ingress.v",
     "rtl/thp_lockup.v",
     "rtl/thp_mbist.v",
+    "rtl/thp_prefix_adder.v",
     "rtl/thp_realign.v",
     "rtl/thp_reset_sync.v",
     "rtl/thp_slice.v",

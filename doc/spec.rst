@@ -555,7 +555,9 @@ always-on branch holds clock control, the reset synchronizer and the
 same root, ahead of the gate, and every enable passes through the same number
 of registers from clock control, so all gates open and close on the same
 edge and the whole lane stops and resumes as one. The gates pass the clock
-while ``test_mode`` is 1.
+while ``test_mode`` is 1. The three top branches have equal enable
+registers, which synthesis keeps apart so that each can be placed beside its
+own gate.
 
 7.3 Parking
 -----------
@@ -624,7 +626,29 @@ Chain 6s+j runs from ``scan_in[6s+j]`` through one top segment, a lockup latch
 on the top's clock where it enters slice s, and segment j of slice s, whose
 last flop drives ``scan_out[6s+j]``. ``scan_en`` and ``test_mode`` reach the
 slices unregistered, and ``test_mode`` stays out of the chains. The TAP's
-registers, clocked by ``tck``, are not in the chains.
+registers, clocked by ``tck``, are not in the chains, and neither are the two
+flops of the reset synchronizer, which have an asynchronous reset.
+
+The lockup latches stand in the top's RTL (``thp_lockup``, a ``DLLx1``
+transparent while ``clk`` is low), between ``scan_in[k]`` and the slice's scan
+input. After global placement the stitch inserts the top segment ahead of
+the latch. Flops are swapped for scan flops before the floorplan and
+stitched after global placement, ordered by a serpentine through bands of
+the level, one band to a segment. A synchronizer's first stage is always
+followed in its chain by its own second stage, and no segment ends on a
+synchronizer stage. The chain lengths are listed below.
+
+=================  ==========================  ==========================
+Part of a chain    Slice                       Top
+=================  ==========================  ==========================
+scan flops         3,844 in 6 segments         4,687 in 24 segments
+segment length     640 or 641                  195 or 196
+chain length       835 to 837 with the latch   spread 0.24%
+=================  ==========================  ==========================
+
+The region-7 entry clock gates of the realignment take ``scan_en`` as their
+test enable, so in capture an entry loads only when the function loads it.
+The root gates take ``test_mode``, so in both test modes every branch runs.
 
 8.2 Memory BIST
 ---------------

@@ -402,10 +402,28 @@ module thp_engine (
     // v, six cycles after the turn
     // ========================================================================
 
-    wire [28:0] v_sum_re = sum_t6_re + carry_t6_re;
-    wire [28:0] v_sum_im = sum_t6_im + carry_t6_im;
-    wire [14:0] v_re     = v_sum_re[28:14];
-    wire [14:0] v_im     = v_sum_im[28:14];
+    // The carry word's two low bits are always zero, so the adder starts at
+    // bit 2. Bits 2 to 13 only carry into v.
+    wire [14:0] v_re;
+    wire [14:0] v_im;
+
+    thp_prefix_adder #(
+        .WIDTH (27),
+        .LOW   (12)
+    ) u_v_sum_re (
+        .a   (sum_t6_re[28:2]),
+        .b   (carry_t6_re[28:2]),
+        .sum (v_re)
+    );
+
+    thp_prefix_adder #(
+        .WIDTH (27),
+        .LOW   (12)
+    ) u_v_sum_im (
+        .a   (sum_t6_im[28:2]),
+        .b   (carry_t6_im[28:2]),
+        .sum (v_im)
+    );
 
     reg [14:0] loop_v_re;
     reg [14:0] loop_v_im;

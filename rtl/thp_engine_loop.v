@@ -68,11 +68,28 @@ module thp_engine_loop (
     // Stage 2: final addition and modulo wrap
     // ------------------------------------------------------------------------
 
-    // The low ten bits only carry into x.
-    wire [24:0] q_re = sum_re + carry_re;
-    wire [24:0] q_im = sum_im + carry_im;
-    wire [14:0] x_re = q_re[24:10];
-    wire [14:0] x_im = q_im[24:10];
+    // The carry word's two low bits are always zero, so the adder starts at
+    // bit 2. Bits 2 to 9 only carry into x.
+    wire [14:0] x_re;
+    wire [14:0] x_im;
+
+    thp_prefix_adder #(
+        .WIDTH (23),
+        .LOW   (8)
+    ) u_q_re (
+        .a   (sum_re[24:2]),
+        .b   (carry_re[24:2]),
+        .sum (x_re)
+    );
+
+    thp_prefix_adder #(
+        .WIDTH (23),
+        .LOW   (8)
+    ) u_q_im (
+        .a   (sum_im[24:2]),
+        .b   (carry_im[24:2]),
+        .sum (x_im)
+    );
 
     // The modulo interval [-2^m, 2^m) is a wrap at bit m+10.
     reg  [14:0] wrap_re;
