@@ -80,10 +80,17 @@ clean:
 # ============================================================================
 
 # The slice is signed off first, since the top's check of levels reads its
-# report. A verdict of OPEN exits 0; FAIL stops the target.
-signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory netlist-sim
-	$(MAKE) --no-print-directory figures
+# report. Every step runs, a verdict of FAIL included, and the target fails
+# at the end if any step failed.
+SIGNOFF_STEPS := signoff-slice signoff-top netlist-sim figures
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { status=1; echo "FAIL  $$step"; }; \
+	done; \
+	[ $$status -eq 0 ]
 
 signoff-slice: slice-abstract
 	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J)

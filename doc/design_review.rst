@@ -7,8 +7,8 @@ against the requirements alone by reviewers who had no part in it. They
 worked concrete cases through the plan step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. The plan
 was then fixed. Rows DR-1 to DR-12 come from that review, and rows DR-13 to
-DR-16 from a second review of the plan. Later changes to the architecture
-get the same review and add rows here.
+DR-16 from a later review of the specification and the RTL. Later changes to
+the architecture get the same review and add rows here.
 
 1. Findings
 ===========

@@ -68,9 +68,16 @@ export SKIP_GATE_CLONING      = 1
 # port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+
+# Hold repair keeps 25 ps in hand. With 15 ps, the routed slice still missed
+# hold by up to 21 ps at the fast corner on its reset input.
+export HOLD_SLACK_MARGIN      = 25
 export SKIP_REPORT_METRICS    ?= 1
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
-# A tree of BUFx12 on M5 keeps insertion near 300 ps at this size.
+# A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf
+# clusters of at most 12 sinks within 25 um keep the clock pins' slew
+# under the 60 ps that sign-off allows at the typical corner.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25

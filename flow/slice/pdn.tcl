@@ -13,12 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # M1 and M2 follow the rails, M5 and M6 form the mesh, and every M6 strap is
-# a pin that the top joins from M7.
+# a pin that the top joins from M7. The mesh pitch is 2.7 um because the
+# slice's share of drop is 0.4%, and a 5.4 um mesh left 0.73% on the rails
+# under the clock tree's leaf buffers.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
