@@ -135,8 +135,9 @@ ci-bench-top:
 ci-bench-slice:
 	signoff run signoff/thp_slice.toml --only lock,design,bench --out build/signoff/ci_bench_slice -j $(SIGNOFF_J)
 
+# Coverage joins the mutants from RTL freeze on.
 ci-mutants:
-	signoff run signoff/thp_top.toml --only mutants --out build/signoff/ci_mutants -j $(SIGNOFF_J)
+	signoff run signoff/thp_top.toml --only mutants,coverage --out build/signoff/ci_mutants -j $(SIGNOFF_J)
 
 ci-flow-slice: ci-flow
 

@@ -756,7 +756,23 @@ die            2:1                                                          348 
 =============  ===========================================================  ==============
 
 The slice size follows from 54% utilization of its cells and its six macros
-(about 1,395 um²), and is fixed from the first synthesis. Each engine's three
+(about 1,395 um²), and is fixed from the first synthesis. The slice
+synthesized to about 42,000 cells against the 22,000 first estimated, so the
+outline is larger than the first sizes above. The outline that the flow
+derives is listed below. The slice keeps the plan's proportion of 58 to 150,
+the die is the slice row with a 12 um channel north and south and is twice
+as wide as it is tall, and the width left beside the row is shared between
+the west and east regions in the plan's proportion of 35 to 45.
+
+===========================  =======================  ============
+Part                         Size                     Area
+===========================  =======================  ============
+slice                        70.59 x 180.82 um        12,764 um²
+slice row with channels      318.34 x 180.82 um
+west region                  39.94 x 204.82 um
+east region                  51.36 x 204.82 um
+die                          409.65 x 204.82 um       83,905 um²
+===========================  =======================  ============ Each engine's three
 macros stand against the slice's outer edge with their pins facing the
 engine's logic, clear of the handoff ports. The slice routes to M6. ASAP7's
 M7 is vertical and M8 carries power, so the top has no east-west routing over
@@ -809,3 +825,15 @@ scan chain lengths             within 2% of each other
 static IR drop                 2.0% at the top, 0.4% in the slice
 routing                        slice to M6, top to M7, supply to M9
 =============================  ===========================================
+
+13. RTL Freeze
+==============
+
+The RTL is frozen from the first full pass on. The last changes before the
+freeze came from that pass: fast adders in the engine's pre-loop and loop
+sums, separate enable registers for the top's branches, ``scan_en`` as the
+test enable of the realignment's entry gates, and reset-armed checks. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit, and the testbench's coverage is part of
+continuous integration.
+

@@ -37,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-check slice-scan-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-check views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-check top-channels top-bumps views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -137,6 +137,17 @@ top-route: top-synth
 
 top-final: top-synth
 	$(call orfs,top,$(top_variant)) finish
+
+# Track use in the top's channels after global routing; on a stage without
+# guides (THP_STAGE=3_place) it stops with FLW-0962.
+top-channels:
+	$(call orfs,top,$(top_variant),2) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/channel_tracks.tcl \
+	    THP_STAGE=$(or $(THP_STAGE),5_1_grt) RUN_LOG_NAME_STEM=channel_tracks
+
+# Supply bump feed points for the top's sign-off, from its floorplan
+top-bumps:
+	THP_ODB=$(top_results)/2_floorplan.odb THP_BUMPS_OUT=$(FLOW_ROOT)/signoff/thp_top.bumps.toml \
+	    openroad -exit $(FLOW_ROOT)/scripts/bumps.tcl
 
 # ============================================================================
 # Hand-off views

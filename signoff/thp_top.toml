@@ -1,7 +1,7 @@
 # ============================================================================
 # thp_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/thp_top.limits.toml"
+include = ["signoff/thp_top.limits.toml", "signoff/thp_top.bumps.toml"]
 design = "designs/thp_top.json"
 
 # Slice views: the routed slice's, or an earlier stage's for a quick check

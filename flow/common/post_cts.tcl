@@ -22,7 +22,9 @@ set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The top's scan paths cross between branches whose trees differ by up to
+# 130 ps, which takes more hold buffers than the default share of 20%.
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 estimate_parasitics -placement

@@ -66,3 +66,13 @@ export THP_MAX_WIRE_LENGTH = 100
 # M8 and M9 carry the power mesh alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The top's branches cross the die, and on M4 a leaf net of the ingress tree
+# took 315 ps. The tree routes on M6 and M7, near the M5 estimate that it
+# was built with.
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Repair after global routing spent over 20 minutes on paths that the
+# clock tree's skew decides and did not converge, so the top goes from
+# global to detailed routing unrepaired.
+export SKIP_INCREMENTAL_REPAIR = 1
