@@ -39,7 +39,7 @@ latest covering run, and "not yet run" where none has happened.
      - A start token leaves with tone 29, and the next engine issues tone 0 to
        meet the handoff value at loop entry, so L = 62 for any P (4.3).
      - bench run workload, symbol interval and output offset
-     - not yet run
+     - passes, 30 cycles a symbol
    * - DR-2
      - Dynamic stalls overflowed the realignment buffer
      - Credits reserved at admission and skipped turns made region 0 need 502
@@ -52,7 +52,7 @@ latest covering run, and "not yet run" where none has happened.
        4.6).
      - bench runs workload (region peaks) and gaps (one-cycle framer gaps),
        bank assertion in the realignment unit
-     - not yet run
+     - passes, region peaks 29/25/22/18/14/11/7/3 stripes
    * - DR-3
      - Coefficient writes by skipped turns lost a handoff
      - A 30-row write to engine 3 at full load skipped 30 turns, and handoff
@@ -61,7 +61,7 @@ latest covering run, and "not yet run" where none has happened.
      - Rows travel through the input queues as a configuration slot and are
        written in that slot's turns. No engine skips a turn (5.2, 5.4).
      - bench run reconfig, compared word for word with the model
-     - not yet run
+     - passes
    * - DR-4
      - The south channel could not carry both buses
      - Eight 64-bit result ports and the ingress bus needed 610 to 670
@@ -83,7 +83,7 @@ latest covering run, and "not yet run" where none has happened.
        the gates close and rises only once they are open (7.3).
      - bench run park, ``in_valid`` raised in the first cycle after parking
        and in each of the next few
-     - not yet run
+     - passes
    * - DR-6
      - BIST could not run in a parked lane
      - Every controller and macro sits behind a root gate, so ``MBIST_RUN`` in
@@ -149,7 +149,7 @@ latest covering run, and "not yet run" where none has happened.
        engine, so no drain is needed. Each coefficient write takes one slot
        and so costs one output symbol at full load (4.1, 4.6).
      - bench run reconfig
-     - not yet run
+     - passes
    * - DR-12
      - Smaller open points
      - Output scaling from 23 to 16 bits, which loading governs when the
@@ -159,7 +159,7 @@ latest covering run, and "not yet run" where none has happened.
      - Defined in the specification (2.2 to 2.7).
      - bench runs gaps (empty slot) and partial (zero-loaded tone, loading
        mismatch), against the model
-     - not yet run
+     - passes
    * - DR-13
      - The history held u without its gain
      - A tone at 6 bits with an inter-symbol weight of 0.25 and u = 7 in a
@@ -170,7 +170,7 @@ latest covering run, and "not yet run" where none has happened.
        tone's gain (2.5, 2.6).
      - bench run reconfig, switching between profiles of different gains
        with the next symbol following directly
-     - not yet run
+     - passes
    * - DR-14
      - Coefficient writes were not ordered with the symbols around them
      - Slots overlap, and a write of tone 0 in the last turn of a
@@ -179,7 +179,7 @@ latest covering run, and "not yet run" where none has happened.
      - Tone k's row is written only in turn k, and the rows are queued in
        ascending order behind a 30-bit mask (5.2, 5.4).
      - bench run reconfig, sparse masks in mid-traffic
-     - not yet run
+     - passes
    * - DR-15
      - ``MBIST_RUN`` in the middle of a packet
      - A request that arrived while a packet was open hung the lane or
@@ -189,7 +189,7 @@ latest covering run, and "not yet run" where none has happened.
        drains before the run. A framer that stops in the middle of a packet
        needs a core reset (8.2).
      - bench run mbist
-     - not yet run
+     - passes
    * - DR-16
      - Realignment regions sized by occupancy, and read-outs tied to slot
        starts
@@ -201,4 +201,5 @@ latest covering run, and "not yet run" where none has happened.
        Read-outs start exactly 30 cycles apart (4.6).
      - schedule check of the model (``model/thp_schedule.py``), assertion in
        the realignment unit
-     - model passes (129 stripes, no bank clash), assertion not yet run
+     - model passes (129 stripes, no bank clash), and the assertion holds
+       in every bench run
