@@ -33,7 +33,7 @@ while not layer.at_end():
     layer.next()
 view.zoom_fit()
 
-box = view.box()
+box = view.active_cellview().cell.bbox()
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(picture, width, height)
 print(f"picture {picture} {width}x{height}")
