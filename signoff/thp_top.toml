@@ -108,3 +108,31 @@ reason = "each chain enters its slice through a lockup latch on the top's clock"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# ============================================================================
+# Crossings between clk and tck
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl.bist_active", "u_clock_ctrl.lane_enable", "u_clock_ctrl.mbist_done", "u_config.config_error", "u_config.framing_error", "u_tap.mbist_request"]
+reason = "status bits into the TAP and the BIST request into the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_slice[*].u_slice.bist_fail", "u_mbist.fail"]
+to = ["u_tap.data_shift"]
+reason = "the fail bits are held from the end of a BIST run and reach the TAP masked by the synchronized done bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode rst_n bypasses the synchronizer and drives the reset as a pattern input"
