@@ -73,7 +73,8 @@ latest covering run, and "not yet run" where none has happened.
        in the north channel.
      - global route congestion map and channel track use of the first placed
        run
-     - not yet run
+     - passes: no overflow at global route, 254 nets on 735 tracks
+       across the south channel beside slice 3 (``make top-channels``)
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -93,7 +94,7 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - not yet run
+     - passes on the final netlists, 33 macros (``make netlist-sim-mbist``)
    * - DR-7
      - Scan controls passed through scan flops
      - A registered ``scan_en`` and a synchronized ``test_mode`` became scan
@@ -103,7 +104,8 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - not yet run
+     - passes on the final netlists, 24 chains of 835 to 837 flops
+       (``make netlist-sim-scan``)
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
      - A low-transparent latch launches at 2.5 ns, which leaves 350 ps for
@@ -112,7 +114,8 @@ latest covering run, and "not yet run" where none has happened.
      - Chains end on a slice flop, and the only latch is where a chain enters
        the slice (8.1).
      - ``shift`` timing of the chain ends at both levels and flat
-     - not yet run
+     - open: shift setup meets at the top (+409.7 ps flat), hold into
+       the lockup latches misses by up to 34.4 ps on 7 chains
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -123,7 +126,7 @@ latest covering run, and "not yet run" where none has happened.
        and 0.4% at workload power), bumps modelled as pads, wider M8 and M9
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
-     - not yet run
+     - open: slice 0.48% of 0.4%, top 3.38% of 2.0%, at the banks
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required
@@ -138,7 +141,8 @@ latest covering run, and "not yet run" where none has happened.
        4.4).
      - synthesis of the loop alone at the slow corner, SLVT count on the
        final netlists
-     - not yet run
+     - loop meets timing after the prefix adders; SLVT 8.88% of all
+       placed cells
    * - DR-11
      - Configuration at full load against profiles in flight
      - Every configuration word costs an input cycle, and holding a write

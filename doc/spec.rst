@@ -757,7 +757,7 @@ die            2:1                                                          348 
 
 The slice size follows from 54% utilization of its cells and its six macros
 (about 1,395 um²), and is fixed from the first synthesis. The slice
-synthesized to about 42,000 cells against the 22,000 first estimated, so the
+synthesized to 43,300 cells against the 22,000 first estimated, so the
 outline is larger than the first sizes above. The outline that the flow
 derives is listed below. The slice keeps the plan's proportion of 58 to 150,
 the die is the slice row with a 12 um channel north and south and is twice
@@ -767,11 +767,11 @@ the west and east regions in the plan's proportion of 35 to 45.
 ===========================  =======================  ============
 Part                         Size                     Area
 ===========================  =======================  ============
-slice                        70.59 x 180.82 um        12,764 um²
-slice row with channels      318.34 x 180.82 um
-west region                  39.94 x 204.82 um
-east region                  51.36 x 204.82 um
-die                          409.65 x 204.82 um       83,905 um²
+slice                        71.14 x 182.25 um        12,965 um²
+slice row with channels      320.56 x 182.25 um
+west region                  40.23 x 206.25 um
+east region                  51.72 x 206.25 um
+die                          412.51 x 206.25 um       85,081 um²
 ===========================  =======================  ============ Each engine's three
 macros stand against the slice's outer edge with their pins facing the
 engine's logic, clear of the handoff ports. The slice routes to M6. ASAP7's

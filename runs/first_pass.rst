@@ -93,3 +93,82 @@ Two more faults showed at the top's clock tree and global route:
 
 Global routing of that top had no overflow, with 14.2% of the routing
 resources used.
+
+4. Slice, round 3: final
+========================
+
+With the 2.7 um mesh, the smaller leaf clusters and 25 ps of hold margin,
+the slice routed with no marker and ``signoff run`` (recorded in
+``runs/signoff.csv``) read 23 checks passed and four open::
+
+   FAIL  slack       setup/func/SS: -0.02268 ns, u_west.u_queue.stage_lane[0] to u_west.u_queue.u_sram.u_macro/wdata_in[43]
+                     hold/func/FF: -0.012489 ns, rst_n to rst$_DFF_P_/D
+   FAIL  ir          drop/VDD: 0.48229 % (at most 0.4), 3.38 mV at u_west.u_hist.u_macro
+   FAIL  clocks      slew/func/TT: 145.64 ps (at most 60), u_mbist.fail[5]$_SDFF_PP0_/CLK; 8 of 3844 pins over
+   FAIL  electrical  slew/func/SS: 55 pins over; worst 0.3478 ns (at most 0.32)
+   PASS  drc, lvs, routing, equiv, rtl, gatesim, mutants, coverage, crossings, bench, power, ...
+
+The tone loop and the pre-loop sum now meet timing; the worst setup path is
+the input queue's write data into its SRAM. The drop moved from the cells
+back to the history register files, at 0.48% against 0.4%.
+
+============================  ===========  ===========  ===========
+Slice figure                  Round 1      Round 2      Round 3
+============================  ===========  ===========  ===========
+setup WNS, SS (ps)            -24.4        -32.8        -22.7
+hold WNS (ps)                 -21.7 (FF)   -20.4 (FF)   -12.5 (FF)
+static IR, VDD                2.59%        0.73%        0.48%
+clock pin slew at TT (ps)     73.4         90.7         145.6
+synthesized cells             42,117       42,255       43,300
+============================  ===========  ===========  ===========
+
+The clock slew grew on the eight BIST fail registers of the slice, whose
+leaf net reaches them across the slice; the smaller clusters did not
+cover them.
+
+5. Top: final
+=============
+
+The top was built on the round-3 slice's views, with the clock tree routed
+on M6 and M7 and without repair after global routing, which had run for
+over 20 minutes without converging in the trial. Hold repair after the
+clock tree inserted 12,071 buffers, since the top's tree is about 800 ps
+deep to meet the slices' internal latency (385 ps at SS) and its branches
+differ by up to 130 ps. The top routed with no marker.
+``signoff run`` read::
+
+   FAIL  slack       setup/func/SS: -0.5525 ns, u_mbist.bist_mode to u_realign.g_bank[0].u_bank.u_macro/raddr_in[0]
+                     hold/func/SS: -0.068409 ns, u_ingress.word_last to u_config.state[2]$_DFF_P_/SI
+   FAIL  ir          drop/VDD: 3.1499 % (at most 2), drop/VSS: 3.384 %, at the realignment banks
+   FAIL  clocks      port_skew/func/SS/clk: 0.11188 ns (at most 0.04444)
+   FAIL  electrical  slew/func/SS: 288 pins over; worst place5662/A 0.7449 ns (at most 0.32)
+   FAIL  equiv, rtl  the 24 lockup latches, rewired by the stitch; rtl also 7 bits of one credit counter
+   PASS  lvs, routing, gatesim, bench, mutants, coverage, power, sdc, constrained, ...
+
+The crossings check first failed for want of [[crossing]] entries (41
+crossings unlisted); with them it passed 8 of 8.
+
+The channel beside slice 3 carried 254 nets across its south cut on M2, M4
+and M6 against 735 tracks (34.6%); the plan's figure for the result buses
+there was about 260 wires. No cut of any channel was over its tracks.
+
+6. The project's own checks on the final netlists
+=================================================
+
+==========================================  ===================================
+Check                                       Result
+==========================================  ===================================
+scan shift, 24 chains at 5 ns               pass, 4,160 pattern bits a chain
+chain lengths                               835 to 837 flops, spread 0.24%
+four-state reset (Icarus)                   pass, no control output unknown
+BIST through the TAP from a parked lane     pass, 33 macros
+flat timing, func slow                      setup -551.3 ps, hold -68.4 ps
+slice-to-slice handoff, flat                setup +444.3 ps, hold +47.5 ps (FF)
+chain crossings into the lockup latches     hold down to -34.4 ps on 7 chains
+SLVT share, top and four slices             8.88%
+==========================================  ===================================
+
+What remains for the next pass: the top's clock tree (branch skew and the
+delay chains ahead of its gates), repair of the top after global routing,
+wider straps over the east region, and the slice's queue write path and
+clock slew at its BIST registers.

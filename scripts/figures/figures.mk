@@ -95,7 +95,7 @@ FIGURES_LIBS      = $(wildcard $(foreach release,$(FIGURES_RELEASES),$(foreach f
 # Kit cells as Verilog from their Liberty functions, and empty modules for
 # fill, decap and taps. The clock gate has only a statetable there and the
 # lockup latch must close on the flop's edge, so both come from the
-# testbench's own models.
+# testbench's own models, the clock gate's under every size and flavor.
 $(FIGURES_SIM)/cells.v: $(FIGURES_ROOT)/scripts/figures/cell_models.awk
 	mkdir -p $(FIGURES_SIM)/lib
 	[ $(words $(FIGURES_LIBS)) -eq 15 ] || (echo "FAIL found $(words $(FIGURES_LIBS)) typical kit libraries, expected 15"; exit 1)
@@ -108,6 +108,10 @@ $(FIGURES_SIM)/cells.v: $(FIGURES_ROOT)/scripts/figures/cell_models.awk
 	(awk -f $(FIGURES_ROOT)/scripts/figures/cell_models.awk $@.body; \
 	 awk '$$1 == "MACRO" && $$2 ~ /^(FILLER|DECAP|TAPCELL)/ {print "module " $$2 "; endmodule"}' \
 	     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) >$@
+	for cell in $$(grep -ho "cell (ICG[A-Za-z0-9_]*" $(FIGURES_SIM)/lib/* | sed 's/cell (//' | sort -u \
+	        | grep -v '^ICGx4_ASAP7_75t_R$$'); do \
+	    sed "s/module ICGx4_ASAP7_75t_R/module $$cell/" $(FIGURES_ROOT)/tb/cells/ICGx4_ASAP7_75t_R.v; \
+	done >>$@
 	rm $@.body
 
 # Every cell pin is traced, the unnamed nets too. The C++ is built without

@@ -9,35 +9,48 @@ Four hardened slices of two engines each stand in a row; the top holds the
 stream front end, configuration, the realignment buffer, clock control,
 memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
-![Top level after placement](runs/top_place.png)
+![Routed top level](runs/top_route.png)
 
-**Status: not signed off.** The design is at its trial netlist: full RTL,
-reference model, testbench and both levels placed. Clock trees, routing,
-GDS, scan stitching and the full `signoff` run are not done yet. Figures
-below are from commit f3ed91e and the runs named. `signoff run --early`
-passes on the placed slice and the synthesized top in all three modes.
+**Status: not signed off.** Both levels are routed, streamed to GDS and
+judged by `signoff` in full (first full pass, `runs/first_pass.rst`). The
+RTL is frozen. The figures below come from the layouts built from commit
+77fe0fd and the sign-off runs of them; every miss stands in
+`signoff/pending` with its figure. Timing, static IR and clock quality are
+open at both levels, most at the top, whose clock tree is 800 ps deep to
+meet the slices' internal latency and leaves up to 130 ps of skew between
+its branches.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per symbol, full load | at most 30 | 30 | bench `workload` (`make bench`) |
-| Bench runs on RTL | all pass | 12 of 12 | `make bench`, `signoff --only bench` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20 | `signoff --only mutants` (pending) |
-| Slice placed WNS, slow corner | no worse than -44 ps | 0.0 ps | `runs/trial_place.rst` |
-| Top placed WNS, slow corner | no worse than -44 ps | +57.0 ps | `runs/trial_place.rst` |
-| Slice cells | ceiling 44,000 | 42,811 placed | `runs/trial_place.rst` |
-| Top own cells | ceiling 28,000 | 25,381 placed | `runs/trial_place.rst` |
-| Slice starting utilization | 54% | 54% set, 55.4% placed | `runs/trial_place.rst` |
-| SLVT share | at most 35% | 8.1% slice, 8.1% top | `runs/trial_place.rst` |
-| Realignment regions | 128 stripes of banks | 126 + region 7 in flops | `make model` |
-| Setup and hold, routed, all modes | no violation | not run | |
-| Static IR, top / slice | 2.0% / 0.4% | not run | |
-| Idle cell power | 15% of full load | not run | |
-| Scan chain lengths | within 2% | not run | |
-| DRC, LVS | clean | not run | |
+| Cycles per symbol, full load | at most 30 | 30 | bench `workload` (`make bench`, sign-off `bench`) |
+| Bench runs on RTL | all pass | 12 of 12 | `make bench`, sign-off `bench` at both levels |
+| Gate simulation, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off `gatesim` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | @MUTANTS@ | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.2% / 99.2% | sign-off `coverage` |
+| Setup, routed, slow corner | no violation | slice -22.7 ps, top -552.5 ps | sign-off `slack` |
+| Hold, routed, every corner | no violation | slice -12.5 ps (FF), top -68.4 ps | sign-off `slack` |
+| Flat timing across both levels, func slow / fast | no violation | setup -551.3 / -196.1 ps, hold -68.4 / -67.4 ps; slice-to-slice handoffs +47.5 ps hold, +444.3 ps setup; hold into the lockup latches down to -34.4 ps | `make figures-flat` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.48% / 3.38% (estimates: SRAM power from the specification) | sign-off `ir` |
+| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make figures` |
+| SLVT share of all placed cells | at most 35% | 8.88% (21,250 of 239,173) | `make figures` |
+| Scan chain lengths | within 2% | 835 to 837 flops (0.24%) | `make netlist-sim-chains` on the final netlists |
+| Scan shift through all 24 chains | pass | pass | `make netlist-sim-scan` on the final netlists |
+| Four-state reset, control outputs | never unknown | pass | `make netlist-sim-reset` (Icarus) |
+| BIST through the TAP | all 33 macros pass | @MBIST@ | `make netlist-sim-mbist` on the final netlists |
+| DRC, LVS, routing | clean | slice: DRC, LVS, routing pass; top: @TOPDRC@ | sign-off `drc`, `lvs`, `routing` |
+| Slice cells | ceiling 44,000 | 43,300 synthesized, 50,112 placed | sign-off `size`, `placement` |
+| Top's own cells | ceiling 28,000 | @TOPCELLS@ | sign-off `size` |
+| Slice starting utilization | 54% | 54% set; 47.9% of cells, 58.9% with macros after routing | `make figures` |
+| Die | 2:1 rectangle | 412.51 x 206.25 um, 85,081 um² | `make figures` |
+| Channel track use beside slice 3 (south) | within the tracks | 254 nets on 735 tracks (34.6%) | `make top-channels` |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. The hand-off views (`make views`)
+are the top's GDS, the slice's LEF and Liberty at three corners, and each
+level's netlist, SPEF and SDC; the chain order comes from
+`make netlist-sim-chains` (`build/netlist_sim/chain_order.txt`) and the TAP
+instructions are listed in the interface document.
 
 ## Layout
 
@@ -65,7 +78,13 @@ and the `signoff` command, which is the project's sign-off.
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make model` | the slot-grid schedule, region sizes and queue need |
 | `make cases` | writes the bench vectors |
-| `make slice-place`, `make top-place` | each level through placement |
+| `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views) |
+| `make signoff` | both levels from a clean checkout, `signoff` on each, then the project's own checks |
+| `make views` | the hand-off views in `build/views` |
+| `make netlist-sim` | scan shift, chain lengths, four-state reset and BIST on the final netlists |
+| `make figures` | flat timing, utilization, die, SLVT share, idle power and IR figures |
+| `make top-channels` | track use in the top's channels after global routing |
+| `make netlist-sim-bad`, `make -f scripts/figures/figures.mk figures-bad`, `make slice-scan-check`, `make bench-negative` | the project's own checks on bad inputs, each of which must fail |
 | `make ci` | the test command of continuous integration |
 
 `build/` is a scratch folder; every result in it is rebuilt by `make`.
