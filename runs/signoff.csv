@@ -24,3 +24,29 @@ thp_slice,setup_slack_ns,-0.02268
 thp_slice,synth_cells,43300
 thp_slice,timed_endpoints,24672
 thp_slice,wire_length_um,208367
+thp_top,bench_full_end_ns,2305.2
+thp_top,bench_full_start_ns,1442.4
+thp_top,bench_idle_end_ns,3394.6
+thp_top,bench_idle_start_ns,2794.6
+thp_top,bench_region0_peak_stripes,29
+thp_top,bench_region1_peak_stripes,25
+thp_top,bench_region2_peak_stripes,22
+thp_top,bench_region3_peak_stripes,18
+thp_top,bench_region4_peak_stripes,14
+thp_top,bench_region5_peak_stripes,11
+thp_top,bench_region6_peak_stripes,7
+thp_top,bench_region7_peak_stripes,3
+thp_top,bench_symbol_cycles,30
+thp_top,cell_area_um2,4851.86
+thp_top,core_area_um2,84313.5
+thp_top,die_area_um2,85080.6
+thp_top,excepted_endpoints,240
+thp_top,exceptions,12
+thp_top,hold_slack_ns,-0.11172
+thp_top,max_delays_ns,0.8888
+thp_top,period_ns,0.8888
+thp_top,power_mw,372.018
+thp_top,setup_slack_ns,-0.5525
+thp_top,synth_cells,24722
+thp_top,timed_endpoints,32857
+thp_top,wire_length_um,368968

@@ -27,8 +27,8 @@ its branches.
 | Cycles per symbol, full load | at most 30 | 30 | bench `workload` (`make bench`, sign-off `bench`) |
 | Bench runs on RTL | all pass | 12 of 12 | `make bench`, sign-off `bench` at both levels |
 | Gate simulation, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off `gatesim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | @MUTANTS@ | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.2% / 99.2% | sign-off `coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 27 of 30 / 16 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, slow corner | no violation | slice -22.7 ps, top -552.5 ps | sign-off `slack` |
 | Hold, routed, every corner | no violation | slice -12.5 ps (FF), top -68.4 ps | sign-off `slack` |
 | Flat timing across both levels, func slow / fast | no violation | setup -551.3 / -196.1 ps, hold -68.4 / -67.4 ps; slice-to-slice handoffs +47.5 ps hold, +444.3 ps setup; hold into the lockup latches down to -34.4 ps | `make figures-flat` |
@@ -38,10 +38,10 @@ its branches.
 | Scan chain lengths | within 2% | 835 to 837 flops (0.24%) | `make netlist-sim-chains` on the final netlists |
 | Scan shift through all 24 chains | pass | pass | `make netlist-sim-scan` on the final netlists |
 | Four-state reset, control outputs | never unknown | pass | `make netlist-sim-reset` (Icarus) |
-| BIST through the TAP | all 33 macros pass | @MBIST@ | `make netlist-sim-mbist` on the final netlists |
-| DRC, LVS, routing | clean | slice: DRC, LVS, routing pass; top: @TOPDRC@ | sign-off `drc`, `lvs`, `routing` |
+| BIST through the TAP | all 33 macros pass | pass, 33 macros | `make netlist-sim-mbist` on the final netlists |
+| DRC, LVS, routing | clean | slice: DRC, LVS, routing pass; top: DRC, LVS, routing pass | sign-off `drc`, `lvs`, `routing` |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 50,112 placed | sign-off `size`, `placement` |
-| Top's own cells | ceiling 28,000 | @TOPCELLS@ | sign-off `size` |
+| Top's own cells | ceiling 28,000 | 24,722 synthesized, 38,725 placed with 12,071 hold buffers | sign-off `size` |
 | Slice starting utilization | 54% | 54% set; 47.9% of cells, 58.9% with macros after routing | `make figures` |
 | Die | 2:1 rectangle | 412.51 x 206.25 um, 85,081 um² | `make figures` |
 | Channel track use beside slice 3 (south) | within the tracks | 254 nets on 735 tracks (34.6%) | `make top-channels` |
