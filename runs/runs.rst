@@ -3,20 +3,30 @@ Run Table
 =============
 
 Each run of the flow that decided something is listed below, newest last.
-WNS and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) after
-placement, with scan flops, clock gates, 5% OCV and the 27 ps uncertainty,
-ideal clocks and estimated wires. Hold, overflow and DRC come with routing
-and are not reached yet. Area is standard-cell area without macros.
+WNS and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C), with
+scan flops, clock gates, 5% OCV and the 27 ps uncertainty: after placement
+with ideal clocks and estimated wires, or after routing from ``signoff``
+with extracted parasitics and propagated clocks. Hold is the worst corner,
+overflow that of global routing and DRC the router's markers. Area is
+standard-cell area without macros; cells are placed cells, or synthesized
+ones where marked (s).
 
-=========  ======================  ========  ========  ========  ====  ========  =====  ==========  ======
-Level      Run                     Stage     WNS (ps)  TNS (ps)  Hold  Overflow  DRC    Area (um²)  Cells
-=========  ======================  ========  ========  ========  ====  ========  =====  ==========  ======
-slice      loop trial              synth     +0.7      0         --    --        --     --          4,404
-slice      first full RTL          place     -63.7     -1,062.6  --    --        --     5,621.5     44,720
-slice      queue and credit fixes  place     0.0       0.0       --    --        --     5,458.5     42,811
-top        first full RTL          place     +57.0     0.0       --    --        --     3,738.2     25,381
-=========  ======================  ========  ========  ========  ====  ========  =====  ==========  ======
+=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
+Level  Run                     Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um²)  Cells
+=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
+slice  loop trial              synth  +0.7      0         --     --        --   --          4,404
+slice  first full RTL          place  -63.7     -1,062.6  --     --        --   5,621.5     44,720
+slice  queue and credit fixes  place  0.0       0.0       --     --        --   5,458.5     42,811
+top    first full RTL          place  +57.0     0.0       --     --        --   3,738.2     25,381
+slice  full pass, round 1      route  -24.4     -132.5    -21.7  0         0    5,648.8     42,117 s
+slice  full pass, round 2      route  -32.8     -50.3     -20.4  --        --   --          42,255 s
+slice  full pass, round 3      route  -22.7     -44.4     -12.5  0         0    6,072.0     50,112
+top    full pass               route  -552.5    -400,200  -68.4  0         0    4,851.9     38,725
+=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
 
-The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst`` and
-``trial_place.rst``. The layout pictures ``slice_place.png`` and
-``top_place.png`` are of the last placed run of each level.
+The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
+``trial_place.rst`` and ``first_pass.rst``, with the sign-off excerpts in
+``signoff_excerpt.rst``. The pictures ``slice_place.png`` and
+``top_place.png`` are of the last placed runs, ``slice_route.png`` and
+``top_route.png`` of the routed ones. Round 2 of the slice was judged by
+``structure``, ``ir``, ``slack``, ``clocks`` and ``power`` only.
