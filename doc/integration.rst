@@ -12,13 +12,12 @@ behaviour are specified in Redbud-THP Precoder: Interface.
 1. Block Outline
 ================
 
-The physical figures are listed below. The outline is a first size and is
-fixed from the first synthesis.
+The physical figures are listed below, as built in the first full pass.
 
 ========================  ==================================================
 Figure                    Value
 ========================  ==================================================
-outline                   2:1 rectangle, about 348 x 174 um
+outline                   412.51 x 206.25 um (85,081 um²), a 2:1 rectangle
 routing layers            M1 to M7 for signals, M8 and M9 for power
 supply                    one domain, ``VDD`` and ``VSS``
 timing corners            SS, 0.63 V, 100 C with 5% OCV, and FF for hold
@@ -202,4 +201,7 @@ views. A scan test is run as follows:
    written the SRAMs.
 
 The TAP's registers are not in the chains, so ``test_mode`` holds through
-the whole test.
+the whole test. In the first full pass every chain holds 835 to 837 flops:
+195 or 196 of the top, the lockup latch, and 640 or 641 of its slice. The
+chain order is written by ``make netlist-sim-chains`` from the final
+netlists, one line for each flop.

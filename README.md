@@ -18,7 +18,10 @@ RTL is frozen. The figures below come from the layouts built from commit
 `signoff/pending` with its figure. Timing, static IR and clock quality are
 open at both levels, most at the top, whose clock tree is 800 ps deep to
 meet the slices' internal latency and leaves up to 130 ps of skew between
-its branches.
+its branches. One open item is a limit of `signoff` itself: its equivalence
+check cannot be told that the lockup latches, which stand in the RTL, take
+the scan chain after stitching (a `tool:` row), and the scan shift
+simulation on the final netlists stands in for it.
 
 ## Targets
 
