@@ -166,6 +166,7 @@ flat timing, func slow                      setup -551.3 ps, hold -68.4 ps
 slice-to-slice handoff, flat                setup +444.3 ps, hold +47.5 ps (FF)
 chain crossings into the lockup latches     hold down to -34.4 ps on 7 chains
 SLVT share, top and four slices             8.88%
+idle cell power against full load           1.27% (1.85 of 145.1 mW, TT)
 ==========================================  ===================================
 
 What remains for the next pass: the top's clock tree (branch skew and the

@@ -61,6 +61,7 @@ except OSError as error:
 nets = 0
 faults = 0
 misaligned = 0
+dropped = 0
 
 
 def shift(match):
@@ -75,10 +76,37 @@ def shift(match):
     nets += 1
     if low < 0 or toggles < 0 or low + high + floating + unknown != length:
         faults += 1
+    # The reader takes a slash as the hierarchy divider, escaped or not, so
+    # the internal nets of the kept adder modules are left out and counted.
+    if "/" in name:
+        global dropped
+        dropped += 1
+        return ""
     return f"({name} (T0 {low}) (T1 {high}) (TZ {floating}) (TX {unknown}) (TB {both}) (TC {toggles}))"
 
 
 text = counts.sub(shift, text)
+
+# Instances of the kept adder modules carry a slash in their names too, so
+# their blocks are left out whole.
+kept = []
+cursor = 0
+for match in re.finditer(r"\(INSTANCE \S*/\S*", text):
+    if match.start() < cursor:
+        continue
+    depth = 0
+    position = match.start()
+    while True:
+        character = text[position]
+        depth += (character == "(") - (character == ")")
+        position += 1
+        if depth == 0:
+            break
+    kept.append(text[cursor:match.start()])
+    cursor = position
+    dropped += 1
+kept.append(text[cursor:])
+text = "".join(kept)
 text = re.sub(r"\(DURATION\s+\d+\)", f"(DURATION {length})", text, count=1)
 if nets == 0:
     fail(f"{arguments.source}: no net counts")
@@ -89,4 +117,5 @@ if faults:
 
 with open(arguments.target, "w") as output:
     output.write(text)
-print(f"SAIF {arguments.target}: {nets} nets over {arguments.to_ns - arguments.from_ns:.1f} ns")
+print(f"SAIF {arguments.target}: {nets} nets over {arguments.to_ns - arguments.from_ns:.1f} ns, "
+      f"{dropped} nets and instances inside kept modules left out")

@@ -36,7 +36,7 @@ simulation on the final netlists stands in for it.
 | Hold, routed, every corner | no violation | slice -12.5 ps (FF), top -68.4 ps | sign-off `slack` |
 | Flat timing across both levels, func slow / fast | no violation | setup -551.3 / -196.1 ps, hold -68.4 / -67.4 ps; slice-to-slice handoffs +47.5 ps hold, +444.3 ps setup; hold into the lockup latches down to -34.4 ps | `make figures-flat` |
 | Static IR at workload power, slice / top | 0.4% / 2.0% | 0.48% / 3.38% (estimates: SRAM power from the specification) | sign-off `ir` |
-| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.27% (1.85 of 145.1 mW, typical corner) | `make figures` |
 | SLVT share of all placed cells | at most 35% | 8.88% (21,250 of 239,173) | `make figures` |
 | Scan chain lengths | within 2% | 835 to 837 flops (0.24%) | `make netlist-sim-chains` on the final netlists |
 | Scan shift through all 24 chains | pass | pass | `make netlist-sim-scan` on the final netlists |
