@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.150]
 macro_mw.fakeram7_128x64 = 2.0
 macro_mw.fakeregfile_32x46 = 1.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline from 54% starting utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12970

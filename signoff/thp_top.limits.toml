@@ -74,3 +74,8 @@ macro_mw.fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 30
+
+# Outline from 54% starting utilization in the slices, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 85100
