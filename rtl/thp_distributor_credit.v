@@ -74,7 +74,6 @@ wire [3:0] upper_count  = 4'd8 - lower_count;
 // ============================================================================
 
 reg  [7:0] credit;
-reg  [9:0] free [0:7];
 wire [7:0] low;
 
 always @(posedge clk) begin
@@ -98,9 +97,13 @@ wire checks_on = ~rst & (checks_armed == 16'hA5C3);
 
 generate
     for (e = 0; e < 8; e = e + 1) begin : g_engine
+        // A count of its own in each engine's block, not an array, because
+        // synthesis widens an array of registers into a memory of fewer,
+        // wider words and renames its bits across engines.
+        reg  [9:0] free;
         reg  [3:0] taken;
         wire [9:0] returned = {6'd0, credit[e], 3'd0};
-        wire [9:0] kept     = free[e] + returned;
+        wire [9:0] kept     = free + returned;
         wire [9:0] spent    = kept - {6'd0, taken};
 
         always @(*) begin
@@ -120,16 +123,16 @@ generate
         // Both sums are formed ahead of the late issue decision.
         always @(posedge clk) begin
             if (rst)
-                free[e] <= QUEUE_FIELDS;
+                free <= QUEUE_FIELDS;
             else
-                free[e] <= issue ? spent : kept;
+                free <= issue ? spent : kept;
         end
 
-        assign low[e] = free[e][9:3] == 7'd0;
+        assign low[e] = free[9:3] == 7'd0;
 
         always @(posedge clk) begin
             if (checks_on) begin
-                assert (!issue || free[e] >= {6'd0, taken});
+                assert (!issue || free >= {6'd0, taken});
                 assert ((issue ? spent : kept) <= QUEUE_FIELDS);
             end
         end
