@@ -605,6 +605,30 @@ generate
             column_pick[3] <= ~read_tail;
         end
 
+        // Local copy of the BIST bus beside each bank. The controller sits
+        // in the west region, and the bus crossed the die into the banks'
+        // address multiplexers in the same cycle. Every bus signal takes the
+        // same register, so the March sequence reaches the bank unchanged
+        // one cycle later, and the controller's done is delayed to match.
+        reg       bank_bist_mode;
+        reg       bank_bist_read;
+        reg       bank_bist_write;
+        reg [7:0] bank_bist_addr;
+        reg       bank_bist_bg;
+        reg       bank_bist_check;
+        reg       bank_bist_expect;
+
+        (* keep *)
+        always @(posedge clk) begin
+            bank_bist_mode <= bist_mode;
+            bank_bist_read <= bist_read;
+            bank_bist_write <= bist_write;
+            bank_bist_addr <= bist_addr;
+            bank_bist_bg <= bist_bg;
+            bank_bist_check <= bist_check;
+            bank_bist_expect <= bist_expect;
+        end
+
         wire [63:0] bank_data;
 
         thp_sram_2p_128x64 u_bank (
@@ -615,13 +639,13 @@ generate
             .wen         (write_enable & ~write_tail),
             .waddr       (write_row),
             .wdata       (write_data),
-            .bist_mode   (bist_mode),
-            .bist_read   (bist_read),
-            .bist_write  (bist_write),
-            .bist_addr   (bist_addr),
-            .bist_bg     (bist_bg),
-            .bist_check  (bist_check),
-            .bist_expect (bist_expect),
+            .bist_mode   (bank_bist_mode),
+            .bist_read   (bank_bist_read),
+            .bist_write  (bank_bist_write),
+            .bist_addr   (bank_bist_addr),
+            .bist_bg     (bank_bist_bg),
+            .bist_check  (bank_bist_check),
+            .bist_expect (bank_bist_expect),
             .bist_error  (bist_error[bank])
         );
 

@@ -464,6 +464,21 @@ thp_realign u_realign (
 // Test
 // ============================================================================
 
+// The banks' last compare reaches the fail bits one cycle after the
+// controller's done, because the banks take the BIST bus through a register
+// of their own. Done is delayed by that cycle.
+wire controller_done;
+reg  top_bist_done_late;
+
+always @(posedge clk_ingress) begin
+    if (ingress_rst)
+        top_bist_done_late <= 1'b0;
+    else
+        top_bist_done_late <= controller_done;
+end
+
+assign top_bist_done = top_bist_done_late;
+
 // Bit-allocation memory first, then realignment banks 0 to 7
 thp_mbist #(
     .ADDR_BITS  (8),
@@ -472,7 +487,7 @@ thp_mbist #(
     .clk         (clk_ingress),
     .rst         (ingress_rst),
     .start       (top_bist_start),
-    .done        (top_bist_done),
+    .done        (controller_done),
     .fail        (top_bist_fail),
     .bist_mode   (bist_mode),
     .bist_read   (bist_read),
