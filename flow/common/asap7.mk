@@ -60,6 +60,12 @@ export POST_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/common/place_repair.tcl
 # Timing repair resizes and buffers, but clones no gate.
 export SKIP_GATE_CLONING      = 1
 
+# Design repair aims 20% inside the slew and capacitance limits, because
+# routed wires came out longer than the placement estimate: a BUFx10 net of
+# 131 loads repaired at placement read 348 ps of slew once routed.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================

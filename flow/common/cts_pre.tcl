@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$partner eq "NULL"} {
             utl::error FLW 941 "cts_pre: no register on the clock net of [$inst getName]"
         }
-        lappend ::thp_sram_clocks [list $iterm $partner]
+        lappend ::thp_sram_clocks [list $iterm $partner [$net getName]]
         $iterm disconnect
     }
 }

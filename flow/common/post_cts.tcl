@@ -6,11 +6,77 @@
 # SRAM clock pins
 # ============================================================================
 
+# Each SRAM clock pin gets a buffer of its own, driven from the net that
+# feeds its partner register's leaf buffer and placed at the pin, so the
+# macro is clocked with that register. Hung on the leaf net itself, the
+# macro's pin and wire slowed the leaf's edge to 146 ps at the typical
+# corner, and a pin that fell back on the gate's net was clocked 77 ps
+# early.
+set block [ord::get_db_block]
+set sram_buffers 0
 foreach entry $::thp_sram_clocks {
-    lassign $entry iterm partner
-    $iterm connect [$partner getNet]
+    lassign $entry iterm partner root_name
+    set leaf_pattern "clknet_leaf_*_[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $root_name]"
+
+    # The nearest register on a leaf net of the pin's own clock, since the
+    # register found before the tree can end up on the gate's net itself
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set leaf_driver NULL
+    set best_distance -1
+    foreach net [$block getNets] {
+        if {![string match $leaf_pattern [$net getName]]} continue
+        set driver NULL
+        set nearest -1
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver [$sink getInst]
+                continue
+            }
+            lassign [$sink getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {$best_distance < 0 || $nearest < $best_distance} {
+            set best_distance $nearest
+            set leaf_driver $driver
+        }
+    }
+    if {$leaf_driver eq "NULL"} {
+        $iterm connect [$partner getNet]
+        utl::warn FLW 943 "post_cts: no leaf buffer of $root_name for [[$iterm getInst] getName]"
+        continue
+    }
+
+    set feed_net [[$leaf_driver findITerm A] getNet]
+    set name     "sramclk_[incr sram_buffers]"
+    set buffer   [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net      [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
 }
-utl::info FLW 942 "post_cts: [llength $::thp_sram_clocks] SRAM clock pins on register leaf nets"
+detailed_placement
+utl::info FLW 942 "post_cts: [llength $::thp_sram_clocks] SRAM clock pins, $sram_buffers on buffers of their own"
+
+# A level's own steps on the built tree, ahead of timing repair
+if {[info exists ::env(THP_POST_TREE_TCL)] && $::env(THP_POST_TREE_TCL) ne ""} {
+    source $::env(THP_POST_TREE_TCL)
+}
+
+# The built tree before any repair, kept for the clock-tree checks. A run
+# with THP_TREE_ONLY set stops here.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+if {[info exists ::env(THP_TREE_ONLY)] && $::env(THP_TREE_ONLY)} {
+    exit
+}
 
 # ============================================================================
 # Timing repair

@@ -33,6 +33,7 @@ export FOOTPRINT_TCL      = $(THP_ROOT)/flow/slice/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(THP_ROOT)/flow/slice/pdn.tcl
+export POST_PDN_TCL       = $(THP_ROOT)/flow/slice/root_gate.tcl
 
 # ============================================================================
 # Placement

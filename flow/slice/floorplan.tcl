@@ -78,3 +78,4 @@ foreach engine {0 1} orientation {MY R0} {
 
 # Pins are fixed, so the flow's own pin placement leaves them.
 source $::env(THP_ROOT)/flow/slice/pins.tcl
+

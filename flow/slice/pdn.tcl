@@ -32,6 +32,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Each macro takes its current through its M4 rails. Dense M5 straps over
 # it carry that current to the M6 mesh on short, parallel paths, since the
 # core mesh alone left one thin strap to a macro and 18 mV of drop there.
+# The straps are 0.216 um wide so that every crossing of an M4 rail takes two
+# V4 cuts: with one cut at a 0.96 um pitch the history register files still
+# dropped 0.48%, nearly all of it in the cuts beside the macro's feed point.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -40,6 +43,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.3
+add_pdn_stripe  -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
