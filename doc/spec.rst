@@ -492,7 +492,11 @@ Signal             Width  Meaning
 =================  =====  ==================================================
 
 A single-port macro takes a read or a write in a cycle, and a two-port macro
-takes the read on its read port and the write on its write port. An element
+takes the read on its read port and the write on its write port. The top's
+realignment banks stand at the far side of the die from their controller, so
+each bank takes the whole bus through one register of its own, and the
+top controller's done is delayed by one cycle to cover the banks' last
+compare. The slices' buses are not registered. An element
 (r, w) of the March test reads an address in one cycle and writes it in the
 next.
 
@@ -772,10 +776,11 @@ slice row with channels      320.56 x 182.25 um
 west region                  40.23 x 206.25 um
 east region                  51.72 x 206.25 um
 die                          412.51 x 206.25 um       85,081 um²
-===========================  =======================  ============ Each engine's three
-macros stand against the slice's outer edge with their pins facing the
-engine's logic, clear of the handoff ports. The slice routes to M6. ASAP7's
-M7 is vertical and M8 carries power, so the top has no east-west routing over
+===========================  =======================  ============
+
+Each engine's three macros stand against the slice's outer edge with their
+pins facing the engine's logic, clear of the handoff ports. The slice routes
+to M6. ASAP7's M7 is vertical and M8 carries power, so the top has no east-west routing over
 the slices, and the channels carry it on M4 and M6, about 437 tracks in
 12 um. The four result buses, about 260 wires beside slice 3, run east along
 the south channel, and the ingress bus, clock, enables, BIST and scan run
