@@ -14,8 +14,9 @@ BENCH_RUNS  := workload partial gaps reconfig errors reset_core reset_tap park m
 include flow/flow.mk
 include scripts/netlist_sim/netlist_sim.mk
 include scripts/figures/figures.mk
+include tb/bench_icarus.mk
 
-.PHONY: all model cases cases-check bench bench-negative lint ci signoff signoff-slice signoff-top clean
+.PHONY: all model cases cases-check bench bench-negative bench-icarus-runs lint ci signoff signoff-slice signoff-top clean
 
 all: bench
 
@@ -82,7 +83,7 @@ clean:
 # The slice is signed off first, since the top's check of levels reads its
 # report. Every step runs, a verdict of FAIL included, and the target fails
 # at the end if any step failed.
-SIGNOFF_STEPS := signoff-slice signoff-top netlist-sim figures
+SIGNOFF_STEPS := signoff-slice signoff-top netlist-sim figures bench-icarus-runs
 
 signoff:
 	@status=0; \
@@ -92,10 +93,14 @@ signoff:
 	done; \
 	[ $$status -eq 0 ]
 
+# Every bench run under Icarus as well, four at a time
+bench-icarus-runs:
+	$(MAKE) --no-print-directory -j$(BENCH_JOBS) bench-icarus
+
 signoff-slice: slice-abstract
 	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J)
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/thp_top.toml -j $(SIGNOFF_J)
 
 # ============================================================================
