@@ -4,7 +4,7 @@
 
 BENCH_ICARUS_DIR     := build/bench_icarus
 BENCH_ICARUS_CASES   ?= tests/cases
-BENCH_ICARUS_PENDING ?= tb/pending
+BENCH_ICARUS_PENDING ?= tb/icarus_misses
 BENCH_ICARUS_TIMEOUT ?= 1800
 BENCH_ICARUS_RESULTS := $(patsubst %,$(BENCH_ICARUS_DIR)/%.result,$(BENCH_RUNS))
 
