@@ -16,10 +16,13 @@ set block [ord::get_db_block]
 set sram_buffers 0
 foreach entry $::thp_sram_clocks {
     lassign $entry iterm partner root_name
-    set leaf_pattern "clknet_leaf_*_[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $root_name]"
+    set leaf_pattern "clknet_leaf_*_[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $root_name]*"
 
     # The nearest register on a leaf net of the pin's own clock, since the
-    # register found before the tree can end up on the gate's net itself
+    # register found before the tree can end up on the gate's net itself.
+    # The tree builder splits a net that also feeds gates into a tree for
+    # the gates and one for the registers (named after the net), and only
+    # the registers' leaves serve.
     lassign [$iterm getAvgXY] found pin_x pin_y
     set leaf_driver NULL
     set best_distance -1
@@ -32,13 +35,15 @@ foreach entry $::thp_sram_clocks {
                 set driver [$sink getInst]
                 continue
             }
+            set sink_master [[$sink getInst] getMaster]
+            if {![$sink_master isSequential] || [string match ICG* [$sink_master getName]]} continue
             lassign [$sink getAvgXY] found x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$nearest < 0 || $distance < $nearest} {
                 set nearest $distance
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {$nearest < 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
         if {$best_distance < 0 || $nearest < $best_distance} {
             set best_distance $nearest
             set leaf_driver $driver

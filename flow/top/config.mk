@@ -13,7 +13,8 @@ export THP_BLOCK_LEFS          = $(THP_SLICE_VIEWS)/thp_slice.lef
 export THP_BLOCK_SLOW_LIBS     = $(THP_SLICE_VIEWS)/thp_slice_slow.lib
 export THP_BLOCK_TYPICAL_LIBS  = $(THP_SLICE_VIEWS)/thp_slice_typical.lib
 export THP_BLOCK_FAST_LIBS     = $(THP_SLICE_VIEWS)/thp_slice_fast.lib
-export ADDITIONAL_GDS          = $(THP_ROOT)/build/flow/slice/results/asap7/thp_slice/base/6_final.gds
+export THP_SLICE_GDS         ?= $(THP_ROOT)/build/flow/slice/results/asap7/thp_slice/eco/6_final.gds
+export ADDITIONAL_GDS          = $(THP_SLICE_GDS)
 
 include $(THP_ROOT)/flow/common/asap7.mk
 
@@ -55,9 +56,22 @@ export PRE_FINAL_REPORT_TCL = $(THP_ROOT)/flow/top/layer_rc.tcl
 
 export PLACE_DENSITY = 0.50
 
+# West-region registers that the placer drew out are moved back.
+export THP_POST_PLACE_TCL = $(THP_ROOT)/flow/top/west_logic.tcl
+
 # Wires between buffers stay under 100 um, since the BIST and ingress nets
 # cross the die.
 export THP_MAX_WIRE_LENGTH = 100
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The top builds its own trunk and root gates, the tree builder only the
+# branches below them, and each top branch is then delayed once to the
+# slices' latency.
+export PRE_CTS_TCL       = $(THP_ROOT)/flow/top/cts_pre.tcl
+export THP_POST_TREE_TCL = $(THP_ROOT)/flow/top/clock_padding.tcl
 
 # ============================================================================
 # Routing
@@ -72,7 +86,3 @@ export MAX_ROUTING_LAYER = M7
 # was built with.
 export MIN_CLK_ROUTING_LAYER = M6
 
-# Repair after global routing spent over 20 minutes on paths that the
-# clock tree's skew decides and did not converge, so the top goes from
-# global to detailed routing unrepaired.
-export SKIP_INCREMENTAL_REPAIR = 1
