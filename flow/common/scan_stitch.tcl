@@ -318,6 +318,50 @@ set segments [lsort -dictionary -index 0 $segments]
 set total [llength $scan_flops]
 set units [lsort -integer -index 1 [lsort -index 2 $units]]
 set units [lsort -integer -index 0 $units]
+
+# At the top, flops are taken branch by branch, the branches west to east,
+# so that a shift path crosses from one branch's tree to another's only
+# where a segment holds the end of one branch and the start of the next.
+if {$level eq "top"} {
+    array unset branch_of
+    array unset branch_x
+    foreach unit $units {
+        set inst [$block findInst [lindex $unit 2 0]]
+        set net  [[$inst findITerm CLK] getNet]
+        set root always_on
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                set root [$driver getName]
+                set net  [[$driver findITerm CLK] getNet]
+            } elseif {[thp_scan_is_buffer $driver] || [thp_scan_is_inverter $driver]} {
+                set net  [[thp_scan_pin $driver in] getNet]
+            } else {
+                break
+            }
+        }
+        set branch_of([lindex $unit 2 0]) $root
+        lappend branch_x($root) [lindex $unit 0]
+    }
+    set branch_rank {}
+    foreach root [array names branch_x] {
+        set mean [expr {[tcl::mathop::+ {*}$branch_x($root)] / double([llength $branch_x($root)])}]
+        lappend branch_rank [list $root $mean]
+        utl::info FLW 977 "scan_stitch: branch $root, [llength $branch_x($root)] units"
+    }
+    set rank 0
+    foreach entry [lsort -real -index 1 $branch_rank] {
+        set rank_of([lindex $entry 0]) [incr rank]
+    }
+    set keyed {}
+    foreach unit $units {
+        lappend keyed [list $rank_of($branch_of([lindex $unit 2 0])) $unit]
+    }
+    set units {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend units [lindex $entry 1]
+    }
+}
 set bands {}
 set waiting {}
 for {set rank 0} {$rank < $segment_count} {incr rank} {
