@@ -14,15 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The top's own cells take the slice's M1 to M6 grid. M7 crosses the slices
 # to reach their M6 pins, and M8 and M9 form the mesh under the bumps, whose
-# straps are the top's supply pins.
+# straps are the top's supply pins. With M7 at 10.8 um and M8 and M9 at
+# 12.5 um the east region dropped 3.2% and 3.4%, spread over the 30 um from
+# the nearest bumps, and each VSS bump met a single M9 strap under its pad.
+# At half those pitches every pad meets two or three straps of its rail and
+# the upper mesh has twice the metal.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4  -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 6.25 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 6.25 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -47,8 +51,9 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Each macro takes its current through its M4 rails. Dense M5 straps over
 # it carry that current to the M6 mesh on short, parallel paths, since the
 # core mesh alone left one thin strap to a macro and 18 mV of drop there.
+# At 0.216 um each crossing of an M4 rail takes two V4 cuts.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.3
+add_pdn_stripe  -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
