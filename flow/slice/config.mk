@@ -35,6 +35,9 @@ export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(THP_ROOT)/flow/slice/pdn.tcl
 export POST_PDN_TCL       = $(THP_ROOT)/flow/slice/root_gate.tcl
 
+# The ungated registers are delayed to the gated ones' mean after the tree.
+export THP_POST_TREE_TCL  = $(THP_ROOT)/flow/slice/reset_clock.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

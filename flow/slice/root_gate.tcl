@@ -5,8 +5,10 @@
 source $::env(THP_ROOT)/flow/common/floorplan_util.tcl
 
 # The slice's root gate stands in the top row under the clock pin, so that
-# the top's tree ends at the pin and the slice's own tree starts there. It
-# is fixed after the tap cells, in the first free sites nearest the pin.
+# the top's tree ends at the pin and the slice's own tree starts there. The
+# two registers on the ungated clock, the gate's enable and the reset, stand
+# beside it. All three are fixed after the tap cells, in the first free
+# sites nearest the pin.
 set block [ord::get_db_block]
 set gate  [$block findInst u_gate.u_icg]
 if {$gate eq "NULL"} {
@@ -23,12 +25,23 @@ foreach row [$block getRows] {
 set site_width [[$top_row getSite] getWidth]
 set row_x0     [lindex [$top_row getOrigin] 0]
 set row_y      [lindex [$top_row getOrigin] 1]
-set gate_width [[$gate getMaster] getWidth]
+# The gate and the registers on the pin's net, as one group of cells
+set group [list $gate]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $gate && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend group $inst
+    }
+}
+set gate_width 0
+foreach inst $group {
+    incr gate_width [[$inst getMaster] getWidth]
+}
 
 # Cells already in the top row, the tap cells among them
 set taken {}
 foreach inst [$block getInsts] {
-    if {$inst eq $gate || ![$inst isPlaced]} continue
+    if {$inst in $group || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
         lappend taken [list [$box xMin] [$box xMax]]
@@ -54,7 +67,12 @@ for {set step 0} {$step < 200 && $gate_x eq ""} {incr step} {
 if {$gate_x eq ""} {
     utl::error FLW 924 "root_gate: no free sites in the top row near the clock pin"
 }
-$gate setOrient          [$top_row getOrient]
-$gate setLocation        $gate_x $row_y
-$gate setPlacementStatus FIRM
-utl::info FLW 923 "root_gate: u_gate.u_icg at ([thp_um $gate_x], [thp_um $row_y]), clock pin at [thp_um $clock_x]"
+set x $gate_x
+foreach inst $group {
+    $inst setOrient          [$top_row getOrient]
+    $inst setLocation        $x $row_y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+}
+utl::info FLW 923 "root_gate: [llength $group] cells from ([thp_um $gate_x], [thp_um $row_y]),\
+    clock pin at [thp_um $clock_x]"
