@@ -19,11 +19,20 @@ FLOW_ABSTRACT_STAGE ?= 6_final
 # goes on the command line. DFFHQx4 has no scan twin and is barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Each level is routed in the base variant, and its ECO stage repairs a copy
+# of that database in the eco variant, which sign-off, the views and the top
+# then read.
+SLICE_VARIANT ?= eco
+TOP_VARIANT   ?= eco
+
 slice_views   = $(FLOW_BUILD)/slice/views/$(FLOW_ABSTRACT_STAGE)
 slice_target  = $(or $(if $(filter 6_final,$(FLOW_ABSTRACT_STAGE)),finish),$(if $(filter 3_place,$(FLOW_ABSTRACT_STAGE)),place),$(slice_results)/$(FLOW_ABSTRACT_STAGE).odb)
+slice_variant = $(if $(filter 6_final,$(FLOW_ABSTRACT_STAGE)),$(SLICE_VARIANT),base)
 top_variant   = $(if $(filter 6_final,$(FLOW_ABSTRACT_STAGE)),base,$(FLOW_ABSTRACT_STAGE))
 slice_results = $(FLOW_BUILD)/slice/results/asap7/thp_slice/base
+slice_final   = $(FLOW_BUILD)/slice/results/asap7/thp_slice/$(slice_variant)
 top_results   = $(FLOW_BUILD)/top/results/asap7/thp_top/$(top_variant)
+top_final     = $(FLOW_BUILD)/top/results/asap7/thp_top/$(TOP_VARIANT)
 
 # ORFS on one level: $(call orfs,LEVEL,VARIANT,CORES) TARGET
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -33,11 +42,12 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     NUM_CORES=$(if $(3),$(3),$(FLOW_CORES)) \
     THP_ROOT=$(FLOW_ROOT) \
     THP_SLICE_VIEWS=$(slice_views) \
+    THP_SLICE_GDS=$(slice_final)/6_final.gds \
     SET_RC_TCL=$(FLOW_ROOT)/flow/common/set_rc.tcl \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-report slice-check slice-scan-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-check top-channels top-bumps views
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-report slice-check slice-scan-check
+.PHONY: pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -62,19 +72,34 @@ slice-route:
 slice-final:
 	$(call orfs,slice) finish
 
+# ECO stage of a level: $(call eco_stage,LEVEL)
+eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
+    cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.odb $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.odb && \
+    cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
+    cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_0_eco && \
+    $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
+
+slice-eco: slice-final
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb
+
+$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl
+	$(call eco_stage,slice)
+
 # Views for the top, one corner a session, rewritten only when the slice
 # database or its constraints change
 slice-abstract:
 	$(call orfs,slice) $(slice_target)
+	$(if $(filter eco,$(slice_variant)),$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk slice-eco)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(slice_views)/thp_slice_fast.lib
 
-$(slice_views)/thp_slice_fast.lib: $(slice_results)/$(FLOW_ABSTRACT_STAGE).odb $(FLOW_ROOT)/constraints/thp_slice.sdc
+$(slice_views)/thp_slice_fast.lib: $(slice_final)/$(FLOW_ABSTRACT_STAGE).odb $(FLOW_ROOT)/constraints/thp_slice.sdc
 	mkdir -p $(slice_views)
-	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
+	$(call orfs,slice,$(slice_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
 	    CORNERS=slow THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
+	$(call orfs,slice,$(slice_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
 	    CORNERS=typical THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_typical
-	$(call orfs,slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
+	$(call orfs,slice,$(slice_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
 	    CORNERS=fast THP_ABSTRACT=1 THP_STAGE=$(FLOW_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_fast
 
 slice-report:
@@ -138,6 +163,12 @@ top-route: top-synth
 top-final: top-synth
 	$(call orfs,top,$(top_variant)) finish
 
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb
+
+$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl
+	$(call eco_stage,top)
+
 # Track use in the top's channels after global routing; on a stage without
 # guides (THP_STAGE=3_place) it stops with FLW-0962.
 top-channels:
@@ -157,17 +188,30 @@ top-bumps:
 # and constraints, gathered in build/views
 VIEWS := $(FLOW_ROOT)/build/views
 
-views: top-final
+views: top-eco
 	mkdir -p $(VIEWS)
-	cp $(top_results)/6_final.gds $(VIEWS)/thp_top.gds
-	cp $(top_results)/6_final.v $(VIEWS)/thp_top.v
-	cp $(top_results)/6_final.spef $(VIEWS)/thp_top.spef
-	cp $(slice_results)/6_final.gds $(VIEWS)/thp_slice.gds
-	cp $(slice_results)/6_final.v $(VIEWS)/thp_slice.v
-	cp $(slice_results)/6_final.spef $(VIEWS)/thp_slice.spef
+	cp $(top_final)/6_final.gds $(VIEWS)/thp_top.gds
+	cp $(top_final)/6_final.v $(VIEWS)/thp_top.v
+	cp $(top_final)/6_final.spef $(VIEWS)/thp_top.spef
+	cp $(slice_final)/6_final.gds $(VIEWS)/thp_slice.gds
+	cp $(slice_final)/6_final.v $(VIEWS)/thp_slice.v
+	cp $(slice_final)/6_final.spef $(VIEWS)/thp_slice.spef
 	cp $(slice_views)/thp_slice.lef $(slice_views)/thp_slice_*.lib $(VIEWS)/
 	cp $(FLOW_ROOT)/constraints/thp_top.sdc $(FLOW_ROOT)/constraints/thp_slice.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Routed pictures of both levels, with the supply grid left out
+PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS    := $(addprefix $(PICTURE_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_DFFHQNV4X.lef \
+    fakeram7_128x64.lef fakeregfile_32x46.lef fakeregfile_64x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef)
+
+pictures:
+	mkdir -p $(FLOW_BUILD)/pictures
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/common/picture.py $(slice_final)/6_final.def $(FLOW_BUILD)/pictures/slice_route.png \
+	    $(PICTURE_LEFS) --routing --width 500
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/common/picture.py $(top_final)/6_final.def $(FLOW_BUILD)/pictures/top_route.png \
+	    $(PICTURE_LEFS) $(slice_views)/thp_slice.lef --routing --width 1200
 
 top-report:
 	$(call orfs,top,$(top_variant)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl \

@@ -4,12 +4,12 @@
 include = "signoff/thp_slice.limits.toml"
 design = "designs/thp_slice.json"
 
-# Flow variant whose results are judged
+# Flow variant whose layout is judged: the ECO stage's, on the base routing
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
-synth = "build/flow/slice/results/asap7/thp_slice/$variant/1_2_yosys.v"
+synth = "build/flow/slice/results/asap7/thp_slice/base/1_2_yosys.v"
 odb = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.odb"
 gds = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.gds"
 

@@ -11,8 +11,8 @@ slice_views = "build/flow/slice/views/6_final"
 
 [files]
 synth = "build/flow/top/results/asap7/thp_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/thp_top/base/6_final.odb"
-gds = "build/flow/top/results/asap7/thp_top/base/6_final.gds"
+odb = "build/flow/top/results/asap7/thp_top/eco/6_final.odb"
+gds = "build/flow/top/results/asap7/thp_top/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -39,7 +39,7 @@ sdc = ["constraints/thp_top.sdc"]
 [[macro]]
 name = "thp_slice"
 lef = "$slice_views/thp_slice.lef"
-gds = "build/flow/slice/results/asap7/thp_slice/base/6_final.gds"
+gds = "build/flow/slice/results/asap7/thp_slice/eco/6_final.gds"
 lib = { slow = "$slice_views/thp_slice_slow.lib", typical = "$slice_views/thp_slice_typical.lib", fast = "$slice_views/thp_slice_fast.lib" }
 
 [[macro]]
@@ -88,11 +88,15 @@ load_ff = 5
 # ============================================================================
 
 # Chains are stitched after placement. The lockup latches stand in the RTL.
+# The lockup latches stand in the RTL between each scan input and its
+# slice, and the stitch moves their data input from the port to the end of
+# the chain's top segment. In functional mode they pass nothing, so their
+# data input is held in both designs.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "DLLx1_ASAP7_75t_R/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after global placement"
+reason = "scan chains are stitched by placement after global placement, through the RTL's lockup latches"
 
 [[allow]]
 what = "latch"

@@ -79,6 +79,10 @@ export POST_CTS_TCL           = $(THP_ROOT)/flow/common/post_cts.tcl
 # hold by up to 21 ps at the fast corner on its reset input.
 export HOLD_SLACK_MARGIN      = 25
 export SKIP_REPORT_METRICS    ?= 1
+
+# The ECO stage on the routed database repairs hold to 10 ps on extracted
+# wires.
+export THP_ECO_HOLD_MARGIN    = 10
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

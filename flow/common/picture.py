@@ -1,28 +1,42 @@
 # ============================================================================
-# picture.py : placement picture of a DEF, drawn with klayout
+# picture.py : layout picture of a DEF, drawn with klayout
 # ============================================================================
 
-import sys
+import argparse
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, picture = sys.argv[1], sys.argv[2]
-lef_files = sys.argv[3:]
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("picture")
+parser.add_argument("lef_files", nargs="+")
+parser.add_argument("--routing", action="store_true", help="draw the signal wires too")
+parser.add_argument("--width", type=int, default=1200)
+arguments = parser.parse_args()
 
+# The supply grid is left out, so the floorplan and the cells stay visible.
 options = db.LoadLayoutOptions()
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.lef_files = lef_files
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.macro_resolution_mode = 1
+config.lef_files = arguments.lef_files
+config.read_lef_with_def = False
+config.produce_special_routing = False
+config.produce_routing = arguments.routing
+config.produce_via_geometry = False
+config.produce_pins = True
 placed = db.Layout()
-placed.read(def_file, options)
+placed.read(arguments.def_file, options)
 top = placed.top_cell()
 
-# Outlines of macros, standard cells and pins on layers of their own
+# ============================================================================
+# Shapes
+# ============================================================================
+
 drawing = db.Layout()
 drawing.dbu = placed.dbu
 canvas = drawing.create_cell("picture")
-kinds = {"die": (0, "#000000", False), "macro": (1, "#4060c0", True),
+kinds = {"wire": (4, "#9aa6b8", False), "die": (0, "#000000", False), "macro": (1, "#4060c0", True),
          "cell": (2, "#e08020", True), "pin": (3, "#c00000", True)}
 layers = {kind: drawing.layer(number, 0) for kind, (number, _, _) in kinds.items()}
 
@@ -36,12 +50,19 @@ for instance in top.each_inst():
         canvas.shapes(layers["cell"]).insert(box)
 
 for layer_info in placed.layer_infos():
-    if "PIN" in layer_info.name.upper():
-        index = placed.layer(layer_info)
+    name = layer_info.name.upper()
+    index = placed.layer(layer_info)
+    if "PIN" in name:
         for shape in top.shapes(index).each():
             box = shape.bbox()
             if min(box.width(), box.height()) * placed.dbu < 0.1:
                 canvas.shapes(layers["pin"]).insert(box.enlarged(300, 300))
+    elif arguments.routing and name[:1] == "M" and name[1:].isdigit() and 2 <= int(name[1:]) <= 7:
+        canvas.shapes(layers["wire"]).insert(top.shapes(index))
+
+# ============================================================================
+# Picture
+# ============================================================================
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -57,4 +78,7 @@ for kind, (number, color, filled) in kinds.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1000, 1000)
+box = top.bbox()
+height = max(1, round(arguments.width * box.height() / box.width()))
+view.save_image(arguments.picture, arguments.width, height)
+print(f"picture {arguments.picture} {arguments.width}x{height}")

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl : hold repair on the routed database
+# ============================================================================
+
+# Runs in the eco variant on a copy of the base variant's filled database
+# (6_0_routed.odb). New cells go into free sites, every cell of the routed
+# design stays where it is, and only the nets that the repair touched are
+# routed again. The session loads the fast corner alone, where hold binds:
+# with the slow corner loaded too, the port budgets that the constraints
+# take from the mean clock arrival mixed the corners, and the reset input
+# read 91 ps of hold miss where sign-off reads 25.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The constraints are read again on the routed clock, so that port budgets
+# count from its mean arrival as in sign-off, not from the tree stage's
+# estimate that the flow's written SDC holds.
+set ::clock_tree_built 1
+read_sdc $::env(THP_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+report_worst_slack -max
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+array unset existing
+foreach inst [$block getInsts] {
+    set existing([$inst getName]) 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Hold repair keeps a margin, since the extraction here and sign-off's
+# differ by a few picoseconds.
+repair_timing -hold -hold_margin $::env(THP_ECO_HOLD_MARGIN) -max_buffer_percent 10
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![info exists existing([$inst getName])]} {
+        lappend added $inst
+    }
+}
+utl::info FLW 985 "eco: [llength $added] cells added"
+
+detailed_placement
+
+# Nets of the new cells lose their old wires and are routed again.
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+        }
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 986 "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+
+# ============================================================================
+# Fill and result
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -min
+report_worst_slack -max
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
