@@ -304,53 +304,74 @@ first, and loads 0001 at Capture-IR. A TAP reset selects ``IDCODE``.
 4.2 Instructions
 ----------------
 
-The instructions are listed below. Every code that is not listed selects
-``BYPASS``.
+The instructions are listed below with the length of the data register that
+each selects between ``jtag_tdi`` and ``jtag_tdo``, what Capture-DR loads
+into it and what Update-DR does. The codes 0000 and 0110 to 1110 are not
+listed and select ``BYPASS``.
 
-=======  ================  ====  ================================  ===============
-Code     Instruction       Bits  Data register                     Access
-=======  ================  ====  ================================  ===============
-0001     ``IDCODE``        32    32'h10701001                      read only
-0010     ``SCAN_MODE``     1     ``test_mode``                     loaded at
-                                                                   Update-DR
-0011     ``MBIST_RUN``     1     BIST request                      loaded at
-                                                                   Update-DR
-0100     ``MBIST_STATUS``  34    done and fail bits                read only
-0101     ``LANE_STATUS``   4     error flags and lane state        read only
-1111     ``BYPASS``        1     bypass bit                        0 at
-                                                                   Capture-DR
-=======  ================  ====  ================================  ===============
+=======  ================  ======  ==========================  ==========================
+Code     Instruction       Length  Capture-DR loads            Update-DR
+=======  ================  ======  ==========================  ==========================
+0001     ``IDCODE``        32      32'h10701001                no effect
+0010     ``SCAN_MODE``     1       ``test_mode``               loads ``test_mode``
+0011     ``MBIST_RUN``     1       the BIST request            loads the BIST request
+0100     ``MBIST_STATUS``  34      done and fail bits          no effect
+0101     ``LANE_STATUS``   4       error flags and lane state  no effect
+1111     ``BYPASS``        1       0                           no effect
+=======  ================  ======  ==========================  ==========================
 
-The read-only registers capture at Capture-DR and shift out least significant
-bit first. ``test_mode`` and the BIST request are 0 after ``jtag_trst_n``,
-and a core reset does not change them.
+Every data register shifts out least significant bit first, so the bit
+captured in bit 0 is the first on ``jtag_tdo``. Update-DR acts on the falling
+edge of ``jtag_tck``. ``test_mode`` and the BIST request are 0 after
+``jtag_trst_n`` or a TAP reset, and a core reset does not change them.
 
 4.3 Status Registers
 --------------------
 
-The ``MBIST_STATUS`` register is laid out as below.
+``MBIST_STATUS`` holds the done bit in bit 0 and fail bit i in bit i+1. The
+bits are listed below with the macro that each fail bit belongs to, its
+instance in the RTL hierarchy of ``thp_top`` and its cell. A fail bit is 1
+when a read of that macro differed from the expected data in the last run.
+Engine 2s is ``u_west`` and engine 2s+1 is ``u_east`` of slice s.
 
-==========  ========================================================
-Bits        Content
-==========  ========================================================
-0           done, the BIST run has ended
-33:1        fail bit i at bit i+1, for i = 0 to 32
-==========  ========================================================
-
-The fail bits are numbered by macro as below, for slice s = 0 to 3.
-
-=========  =====================================================
-Fail bit   Macro
-=========  =====================================================
-6s+0       slice s, engine 2s, coefficients
-6s+1       slice s, engine 2s, history
-6s+2       slice s, engine 2s, input queue
-6s+3       slice s, engine 2s+1, coefficients
-6s+4       slice s, engine 2s+1, history
-6s+5       slice s, engine 2s+1, input queue
-24         bit allocation
-25+i       realignment bank i, i = 0 to 7
-=========  =====================================================
+===  ====  =======================  ====================================================  ======================
+Bit  Fail  Macro                    Instance                                              Cell
+===  ====  =======================  ====================================================  ======================
+0          done, the run has ended
+1    0     engine 0 coefficients    ``g_slice[0].u_slice.u_west.u_coef.u_macro``          ``fakeram7_128x64``
+2    1     engine 0 history         ``g_slice[0].u_slice.u_west.u_hist.u_macro``          ``fakeregfile_32x46``
+3    2     engine 0 input queue     ``g_slice[0].u_slice.u_west.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+4    3     engine 1 coefficients    ``g_slice[0].u_slice.u_east.u_coef.u_macro``          ``fakeram7_128x64``
+5    4     engine 1 history         ``g_slice[0].u_slice.u_east.u_hist.u_macro``          ``fakeregfile_32x46``
+6    5     engine 1 input queue     ``g_slice[0].u_slice.u_east.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+7    6     engine 2 coefficients    ``g_slice[1].u_slice.u_west.u_coef.u_macro``          ``fakeram7_128x64``
+8    7     engine 2 history         ``g_slice[1].u_slice.u_west.u_hist.u_macro``          ``fakeregfile_32x46``
+9    8     engine 2 input queue     ``g_slice[1].u_slice.u_west.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+10   9     engine 3 coefficients    ``g_slice[1].u_slice.u_east.u_coef.u_macro``          ``fakeram7_128x64``
+11   10    engine 3 history         ``g_slice[1].u_slice.u_east.u_hist.u_macro``          ``fakeregfile_32x46``
+12   11    engine 3 input queue     ``g_slice[1].u_slice.u_east.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+13   12    engine 4 coefficients    ``g_slice[2].u_slice.u_west.u_coef.u_macro``          ``fakeram7_128x64``
+14   13    engine 4 history         ``g_slice[2].u_slice.u_west.u_hist.u_macro``          ``fakeregfile_32x46``
+15   14    engine 4 input queue     ``g_slice[2].u_slice.u_west.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+16   15    engine 5 coefficients    ``g_slice[2].u_slice.u_east.u_coef.u_macro``          ``fakeram7_128x64``
+17   16    engine 5 history         ``g_slice[2].u_slice.u_east.u_hist.u_macro``          ``fakeregfile_32x46``
+18   17    engine 5 input queue     ``g_slice[2].u_slice.u_east.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+19   18    engine 6 coefficients    ``g_slice[3].u_slice.u_west.u_coef.u_macro``          ``fakeram7_128x64``
+20   19    engine 6 history         ``g_slice[3].u_slice.u_west.u_hist.u_macro``          ``fakeregfile_32x46``
+21   20    engine 6 input queue     ``g_slice[3].u_slice.u_west.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+22   21    engine 7 coefficients    ``g_slice[3].u_slice.u_east.u_coef.u_macro``          ``fakeram7_128x64``
+23   22    engine 7 history         ``g_slice[3].u_slice.u_east.u_hist.u_macro``          ``fakeregfile_32x46``
+24   23    engine 7 input queue     ``g_slice[3].u_slice.u_east.u_queue.u_sram.u_macro``  ``fakeregfile_64x64``
+25   24    bit allocation           ``u_distributor.u_table.u_macro``                     ``fakeram7_256x32``
+26   25    realignment bank 0       ``u_realign.g_bank[0].u_bank.u_macro``                ``fakeregfile_128x64``
+27   26    realignment bank 1       ``u_realign.g_bank[1].u_bank.u_macro``                ``fakeregfile_128x64``
+28   27    realignment bank 2       ``u_realign.g_bank[2].u_bank.u_macro``                ``fakeregfile_128x64``
+29   28    realignment bank 3       ``u_realign.g_bank[3].u_bank.u_macro``                ``fakeregfile_128x64``
+30   29    realignment bank 4       ``u_realign.g_bank[4].u_bank.u_macro``                ``fakeregfile_128x64``
+31   30    realignment bank 5       ``u_realign.g_bank[5].u_bank.u_macro``                ``fakeregfile_128x64``
+32   31    realignment bank 6       ``u_realign.g_bank[6].u_bank.u_macro``                ``fakeregfile_128x64``
+33   32    realignment bank 7       ``u_realign.g_bank[7].u_bank.u_macro``                ``fakeregfile_128x64``
+===  ====  =======================  ====================================================  ======================
 
 The ``LANE_STATUS`` register is laid out as below.
 

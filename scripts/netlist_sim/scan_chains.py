@@ -281,8 +281,12 @@ def scan_sink(instance, cell, pin):
     return None
 
 
-def trace_segment(level, start_net, expect_port, label):
-    """Flops from a start net to an output port, with the inversion count."""
+def trace_segment(level, start_net, expect_port, label, flop_inversions=None):
+    """Flops from a start net to an output port, with the inversion count.
+
+    When flop_inversions is a list, it receives the number of inversions
+    from the start net to each flop's scan input, in chain order.
+    """
     flops = []
     latches = []
     inversions = 0
@@ -309,6 +313,8 @@ def trace_segment(level, start_net, expect_port, label):
             if instance in flops:
                 raise NetlistError(f"{label} loops at {instance}")
             flops.append(instance)
+            if flop_inversions is not None:
+                flop_inversions.append(inversions)
             inversions += 1
             net = level.output_net(instance, "QN")
         if net is None:
@@ -333,18 +339,23 @@ def scan_flops(module):
 def slice_segments(slice_level):
     segments = []
     for segment in range(6):
+        flop_inversions = []
         flops, latches, inversions, _ = trace_segment(
             slice_level, slice_level.port_net(f"scan_in[{segment}]"), f"scan_out[{segment}]",
-            f"slice segment {segment}")
-        segments.append((flops, latches, inversions))
+            f"slice segment {segment}", flop_inversions)
+        segments.append((flops, latches, inversions, flop_inversions))
     return segments
 
 
+# A chain holds its top flops, the slice instance and segment it enters, the
+# lockup latches, and the inversions from the chain's scan input to the scan
+# input of each flop and to its scan output.
 def trace_slice_only(slice_level):
     chains = []
-    for segment, (flops, latches, inversions) in enumerate(slice_segments(slice_level)):
-        chains.append({"chain": segment, "top": [], "slice": ("slice", flops), "latches": latches,
-                       "inversions": inversions})
+    for segment, (flops, latches, inversions, flop_inversions) in enumerate(slice_segments(slice_level)):
+        chains.append({"chain": segment, "top": [], "slice": ("slice", flops), "segment": segment,
+                       "latches": latches, "lockup": None, "inversions": inversions,
+                       "top_inversions": [], "slice_inversions": flop_inversions})
     return chains
 
 
@@ -353,15 +364,16 @@ def trace_top(top_level, slice_level):
     chains = []
     for chain in range(24):
         label = f"chain {chain}"
+        top_inversions = []
         top_flops, latches, inversions, entry = trace_segment(
-            top_level, top_level.port_net(f"scan_in[{chain}]"), None, label)
+            top_level, top_level.port_net(f"scan_in[{chain}]"), None, label, top_inversions)
         if entry is None:
             raise NetlistError(f"{label} reaches no slice")
         if len(latches) != 1:
             raise NetlistError(f"{label} passes {len(latches)} lockup latches before its slice, one expected")
         instance, pin = entry
         segment = int(re.match(r"scan_in\[(\d+)\]", pin).group(1))
-        slice_flops, slice_latches, slice_inversions = segments[segment]
+        slice_flops, slice_latches, slice_inversions, flop_inversions = segments[segment]
 
         # Back at the top, from the slice's scan output to the chain's port
         exit_net = top_level.output_net(instance, f"scan_out[{segment}]")
@@ -371,9 +383,11 @@ def trace_top(top_level, slice_level):
         if len(sinks) != 1 or sinks[0][1] != f"scan_out[{chain}]":
             found = ", ".join(str(sink[1]) for sink in sinks) or "nothing"
             raise NetlistError(f"{label} leaves {instance} to {found}, not scan_out[{chain}]")
-        chains.append({"chain": chain, "top": top_flops, "slice": (instance, slice_flops),
+        chains.append({"chain": chain, "top": top_flops, "slice": (instance, slice_flops), "segment": segment,
                        "latches": latches + [f"{instance}/{name}" for name in slice_latches],
-                       "inversions": inversions + slice_inversions + sinks[0][2]})
+                       "lockup": latches[0], "inversions": inversions + slice_inversions + sinks[0][2],
+                       "top_inversions": top_inversions,
+                       "slice_inversions": [inversions + count for count in flop_inversions]})
     return chains
 
 
@@ -392,6 +406,98 @@ def read_simulated(path, count):
 
 
 # ============================================================================
+# Chain order
+# ============================================================================
+
+def read_chains(slice_path, top_path, model_paths):
+    """Chains of the slice alone, or of the top with its slices, and the levels."""
+    directions = read_directions(model_paths)
+    slice_modules = read_netlist(slice_path)
+    if "thp_slice" not in slice_modules:
+        raise NetlistError(f"{slice_path} holds no module thp_slice")
+    slice_level = Level(slice_modules["thp_slice"], directions)
+    if not top_path:
+        return trace_slice_only(slice_level), slice_level, None
+    directions["thp_slice"] = slice_modules["thp_slice"].ports
+    widths = {"thp_slice": slice_modules["thp_slice"].widths}
+    top_modules = read_netlist(top_path)
+    if "thp_top" not in top_modules:
+        raise NetlistError(f"{top_path} holds no module thp_top")
+    top_level = Level(top_modules["thp_top"], directions, widths)
+    return trace_top(top_level, slice_level), slice_level, top_level
+
+
+def chain_length(chain):
+    return len(chain["top"]) + len(chain["slice"][1])
+
+
+def write_order(path, chains, sources):
+    design = "thp_top" if chains[0]["lockup"] else "thp_slice"
+    lines = [
+        f"# Scan chain order of {design}, written by scripts/netlist_sim/scan_chains.py",
+        f"# from {' and '.join(sources)}.",
+        "#",
+        "# Positions count flops from the scan input, so position 0 takes the chain's",
+        "# scan_in pin and the last position drives its scan_out pin. Every flop is an",
+        "# SDFHx1, whose only output QN inverts, and the inversions column counts the",
+        "# inversions from the scan_in pin to the flop's SI pin. For a whole chain it",
+        "# counts them from the scan_in pin to the scan_out pin.",
+    ]
+    if design == "thp_top":
+        lines += [
+            "# The lockup latch of each chain adds no position. It sits between the",
+            "# chain's top segment and its slice segment, and is listed there as LOCKUP.",
+        ]
+    lines += ["#", "# Chains", "#"]
+
+    header = f"# {'chain':>5}  {'scan in':<12}  {'scan out':<12}  {'length':>6}  {'inversions':>10}  {'top':>4}  "
+    header += f"{'lockup latch':<28}  {'slice':<20}  {'segment':>7}  {'slice flops':>11}"
+    lines.append(header)
+    for chain in chains:
+        number = chain["chain"]
+        instance, slice_flops = chain["slice"]
+        lines.append(f"# {number:>5}  {f'scan_in[{number}]':<12}  {f'scan_out[{number}]':<12}  "
+                     f"{chain_length(chain):>6}  {chain['inversions']:>10}  {len(chain['top']):>4}  "
+                     f"{chain['lockup'] or 'none':<28}  {instance:<20}  {chain['segment']:>7}  {len(slice_flops):>11}")
+
+    lines += ["#", "# Elements in shift order", "#",
+              f"# {'chain':>5}  {'position':>8}  {'part':<20}  {'inversions':>10}  instance"]
+    for chain in chains:
+        number = chain["chain"]
+        position = 0
+        for flop, inversions in zip(chain["top"], chain["top_inversions"]):
+            lines.append(f"{number:>7}  {position:>8}  {'top':<20}  {inversions:>10}  {flop}")
+            position += 1
+        if chain["lockup"]:
+            lines.append(f"{number:>7}  {'LOCKUP':>8}  {'top':<20}  {'':>10}  {chain['lockup']}")
+        instance, slice_flops = chain["slice"]
+        for flop, inversions in zip(slice_flops, chain["slice_inversions"]):
+            lines.append(f"{number:>7}  {position:>8}  {instance:<20}  {inversions:>10}  {flop}")
+            position += 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def unchained_flops(chains, slice_level, top_level):
+    failures = []
+    slice_seen = {}
+    top_seen = set()
+    for chain in chains:
+        top_seen |= set(chain["top"])
+        instance, flops = chain["slice"]
+        slice_seen.setdefault(instance, set()).update(flops)
+    if top_level:
+        missing = scan_flops(top_level.module) - top_seen
+        if missing:
+            failures.append(f"{len(missing)} scan flops of the top on no chain, e.g. {sorted(missing)[0]}")
+    for instance, seen in slice_seen.items():
+        missing = scan_flops(slice_level.module) - seen
+        if missing:
+            failures.append(f"{len(missing)} scan flops of {instance} on no chain, e.g. {sorted(missing)[0]}")
+    return failures
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -400,66 +506,39 @@ def main():
     parser.add_argument("--slice", required=True, help="slice netlist")
     parser.add_argument("--top", help="top netlist; without it the slice's segments are the chains")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro model files")
-    parser.add_argument("--simulated", required=True, help="log of the scan shift simulation")
+    parser.add_argument("--simulated", help="log of the scan shift simulation, to compare the lengths with")
+    parser.add_argument("--order-only", action="store_true", help="write the chain order and nothing else")
     parser.add_argument("--out-dir", required=True)
     args = parser.parse_args()
+    if not args.order_only and not args.simulated:
+        parser.error("--simulated is needed unless --order-only is given")
 
     try:
-        directions = read_directions(args.models)
-        slice_modules = read_netlist(args.slice)
-        if "thp_slice" not in slice_modules:
-            raise NetlistError(f"{args.slice} holds no module thp_slice")
-        slice_level = Level(slice_modules["thp_slice"], directions)
-        directions["thp_slice"] = slice_modules["thp_slice"].ports
-        widths = {"thp_slice": slice_modules["thp_slice"].widths}
-        if args.top:
-            top_modules = read_netlist(args.top)
-            if "thp_top" not in top_modules:
-                raise NetlistError(f"{args.top} holds no module thp_top")
-            top_level = Level(top_modules["thp_top"], directions, widths)
-            chains = trace_top(top_level, slice_level)
-        else:
-            chains = trace_slice_only(slice_level)
-        simulated = read_simulated(args.simulated, len(chains))
+        chains, slice_level, top_level = read_chains(args.slice, args.top, args.models)
+        simulated = None if args.order_only else read_simulated(args.simulated, len(chains))
     except NetlistError as error:
-        print(f"CHAIN LENGTHS FAIL: {error}")
+        print(f"{'CHAIN ORDER' if args.order_only else 'CHAIN LENGTHS'} FAIL: {error}")
         sys.exit(1)
 
-    failures = []
+    failures = unchained_flops(chains, slice_level, top_level)
 
-    # Every scan flop sits on exactly one chain
-    slice_seen = {}
-    top_seen = set()
-    for chain in chains:
-        top_seen |= set(chain["top"])
-        instance, flops = chain["slice"]
-        slice_seen.setdefault(instance, set()).update(flops)
-    if args.top:
-        missing = scan_flops(top_modules["thp_top"]) - top_seen
-        if missing:
-            failures.append(f"{len(missing)} scan flops of the top on no chain, e.g. {sorted(missing)[0]}")
-    for instance, seen in slice_seen.items():
-        missing = scan_flops(slice_modules["thp_slice"]) - seen
-        if missing:
-            failures.append(f"{len(missing)} scan flops of {instance} on no chain, e.g. {sorted(missing)[0]}")
-
-    # Order, lengths and the comparison with the simulation
     os.makedirs(args.out_dir, exist_ok=True)
     order_path = os.path.join(args.out_dir, "chain_order.txt")
-    with open(order_path, "w") as handle:
-        handle.write("# chain position level instance\n")
-        for chain in chains:
-            position = 0
-            instance, slice_flops = chain["slice"]
-            for level, flops in (("top", chain["top"]), (instance, slice_flops)):
-                for flop in flops:
-                    handle.write(f"{chain['chain']} {position} {level} {flop}\n")
-                    position += 1
+    sources = [args.top, args.slice] if args.top else [args.slice]
+    write_order(order_path, chains, sources)
 
-    lengths = [len(chain["top"]) + len(chain["slice"][1]) for chain in chains]
+    lengths = [chain_length(chain) for chain in chains]
     shortest = min(lengths)
     longest = max(lengths)
     spread = (longest - shortest) / shortest if shortest else float("inf")
+
+    if args.order_only:
+        print(f"{len(chains)} chains of {shortest} to {longest} flops, "
+              f"{sum(1 for chain in chains if chain['lockup'])} lockup latches, order in {order_path}")
+        for failure in failures:
+            print(f"  {failure}")
+        print("CHAIN ORDER PASS" if not failures else "CHAIN ORDER FAIL")
+        sys.exit(1 if failures else 0)
 
     table_path = os.path.join(args.out_dir, "chain_lengths.txt")
     lines = [f"{'chain':>5}  {'top':>5}  {'slice':>5}  {'length':>6}  {'inversions':>10}  {'simulated':>9}  result"]
