@@ -65,30 +65,49 @@ proc thp_pad {branch last_buffer count} {
     $input connect $net
 }
 
-# Pads a buffer's input until the mean of the registers reaches the goal:
-# one buffer first, to learn its delay, then the rest at once, then single
-# buffers while the goal is more than half a buffer away.
-proc thp_pad_to {branch buffer registers goal} {
+# Takes back the pad buffer nearest a buffer's input
+proc thp_unpad {branch buffer} {
+    set input [$buffer findITerm A]
+    set pad   [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clkpad_* [$pad getName]]} {
+        return 0
+    }
+    set pad_net [$input getNet]
+    $input connect [[$pad findITerm A] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    incr ::thp_pad_count($branch) -1
+    return 1
+}
+
+# Pads a buffer's input until a latency, which the command prefix measure
+# returns, reaches the goal: one buffer first, to learn its delay, then the
+# rest at once, then single buffers either way while the goal is more than
+# half a buffer away.
+proc thp_pad_to {branch buffer measure goal} {
     set ::thp_pad_count($branch) 0
-    set latency [thp_branch_latency $registers]
+    set latency [{*}$measure]
     if {$goal - $latency <= 8.0} {
         return $latency
     }
     thp_pad $branch $buffer 1
     estimate_parasitics -placement
-    set step    [expr {max(5.0, [thp_branch_latency $registers] - $latency)}]
-    set latency [thp_branch_latency $registers]
+    set step    [expr {max(5.0, [{*}$measure] - $latency)}]
+    set latency [{*}$measure]
     set count   [expr {int(round(($goal - $latency) / $step))}]
     if {$count > 0} {
         thp_pad $branch $buffer $count
         estimate_parasitics -placement
-        set latency [thp_branch_latency $registers]
+        set latency [{*}$measure]
     }
-    for {set round 0} {$round < 4 && $goal - $latency > $step / 2} {incr round} {
-        thp_pad $branch $buffer 1
+    for {set round 0} {$round < 6 && abs($goal - $latency) > $step / 2} {incr round} {
+        if {$latency < $goal} {
+            thp_pad $branch $buffer 1
+        } elseif {![thp_unpad $branch $buffer]} {
+            break
+        }
         estimate_parasitics -placement
-        set latency [thp_branch_latency $registers]
+        set latency [{*}$measure]
     }
     return $latency
 }
-

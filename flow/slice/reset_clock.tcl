@@ -64,7 +64,7 @@ while {$found} {
 estimate_parasitics -placement
 set goal   [thp_branch_latency $gated]
 set before [thp_branch_latency $ungated]
-set after  [thp_pad_to reset $tap $ungated $goal]
+set after  [thp_pad_to reset $tap [list thp_branch_latency $ungated] $goal]
 utl::info FLW 926 "reset_clock: [llength $ungated] ungated registers at [format %.1f $before] ps,\
     gated mean [format %.1f $goal] ps, $::thp_pad_count(reset) buffers, now [format %.1f $after] ps;\
     $removed idle tree buffers removed"

@@ -13,29 +13,6 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # ============================================================================
-# Target latency
-# ============================================================================
-
-set view [open [lindex $::env(THP_BLOCK_SLOW_LIBS) 0]]
-set view_text [read $view]
-close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-        $view_text found slice_latency]} {
-    utl::error FLW 995 "clock_padding: no clock tree latency in the slice's slow view"
-}
-
-set slice_arrivals {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
-        lappend slice_arrivals [thp_arrival [$inst findITerm clk]]
-    }
-}
-set target [expr {[thp_mean $slice_arrivals] + $slice_latency}]
-utl::info FLW 996 "clock_padding: slice pins at [format %.1f [tcl::mathfunc::min {*}$slice_arrivals]]\
-    to [format %.1f [tcl::mathfunc::max {*}$slice_arrivals]] ps, slice latency $slice_latency ps,\
-    target [format %.1f $target] ps"
-
-# ============================================================================
 # Registers behind a branch's inner gates
 # ============================================================================
 
@@ -70,10 +47,52 @@ foreach {branch last_buffer} $::thp_branch_roots {
     if {![llength $inner]} continue
     set goal   [thp_branch_latency $inner]
     set before [thp_branch_latency $direct]
-    set after  [thp_pad_to ${branch}_regs [[$regs_net getFirstOutput] getInst] $direct $goal]
+    set after  [thp_pad_to ${branch}_regs [[$regs_net getFirstOutput] getInst] [list thp_branch_latency $direct] $goal]
     utl::info FLW 998 "clock_padding: [$regs_net getName] [llength $direct] registers at [format %.1f $before] ps,\
         behind inner gates [llength $inner] at [format %.1f $goal] ps, $::thp_pad_count(${branch}_regs) buffers,\
         now [format %.1f $after] ps"
+}
+
+# ============================================================================
+# Target latency
+# ============================================================================
+
+set view [open [lindex $::env(THP_BLOCK_SLOW_LIBS) 0]]
+set view_text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
+        $view_text found slice_latency]} {
+    utl::error FLW 995 "clock_padding: no clock tree latency in the slice's slow view"
+}
+
+# The target is the latest of the slice pairs' registers and the top
+# branches' own, since a branch can only be delayed.
+set slice_arrivals {}
+set latest 0.0
+foreach {pair buffer pins} $::thp_pair_roots {
+    foreach pin $pins {
+        lappend slice_arrivals [thp_arrival $pin]
+    }
+    set latest [expr {max($latest, [thp_mean [lmap pin $pins {thp_arrival $pin}]] + $slice_latency)}]
+}
+foreach {branch last_buffer} $::thp_branch_roots {
+    set latest [expr {max($latest, [thp_branch_latency [thp_branch_registers [[$last_buffer findITerm Y] getNet]]])}]
+}
+set target $latest
+utl::info FLW 996 "clock_padding: slice pins at [format %.1f [tcl::mathfunc::min {*}$slice_arrivals]]\
+    to [format %.1f [tcl::mathfunc::max {*}$slice_arrivals]] ps, slice latency $slice_latency ps,\
+    target [format %.1f $target] ps"
+
+# Slice pairs: the pins' mean arrival plus the slice's latency meets the
+# target.
+proc thp_pin_latency {pins latency} {
+    return [expr {[thp_mean [lmap pin $pins {thp_arrival $pin}]] + $latency}]
+}
+foreach {pair buffer pins} $::thp_pair_roots {
+    set before [thp_pin_latency $pins $slice_latency]
+    set after  [thp_pad_to $pair $buffer [list thp_pin_latency $pins $slice_latency] $target]
+    utl::info FLW 999 "clock_padding: $pair slice registers at [format %.1f $before] ps,\
+        $::thp_pad_count($pair) buffers, now [format %.1f $after] ps"
 }
 
 # ============================================================================
@@ -83,7 +102,7 @@ foreach {branch last_buffer} $::thp_branch_roots {
 foreach {branch last_buffer} $::thp_branch_roots {
     set registers [thp_branch_registers [[$last_buffer findITerm Y] getNet]]
     set before    [thp_branch_latency $registers]
-    set latency   [thp_pad_to $branch $last_buffer $registers $target]
+    set latency   [thp_pad_to $branch $last_buffer [list thp_branch_latency $registers] $target]
     utl::info FLW 997 "clock_padding: $branch [llength $registers] registers at [format %.1f $before] ps,\
         $::thp_pad_count($branch) buffers, now [format %.1f $latency] ps"
 }

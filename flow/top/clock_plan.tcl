@@ -93,10 +93,13 @@ set slice_pins [lsort -command {apply {{a b} {
 # Root gates at their branches
 # ============================================================================
 
-# Each gate moves to the centre of the sinks on its own clock. The
-# registers that drive the enables stay with clock control in the west
-# region, so that the always-on tree is small.
+# Each gate moves to the centre of the sinks on its own clock, and the
+# register that drives its enable stands beside it. That register is
+# clocked from the gate's own trunk net, at the gate's clock: on the
+# always-on tree it launched a whole branch tree after the gate's clock, and
+# the ingress gate's enable missed its setup by 80 ps.
 set tree_nets {}
+array unset enable_register
 foreach gate_clock $root_gates {
     set gate       [$gate_clock getInst]
     set gated_net  [[$gate findITerm GCLK] getNet]
@@ -104,6 +107,22 @@ foreach gate_clock $root_gates {
     lassign [thp_center $sinks] gate_x gate_y
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
+
+    # The enable's driver, ahead of any buffers that repair put in and of the
+    # inverter that turns the scan flop's QN into its output
+    set enable_register($gate) {}
+    set register [[[[$gate findITerm ENA] getNet] getFirstOutput] getInst]
+    while {[regexp {^(BUF|INV)} [[$register getMaster] getName]]} {
+        set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {[[$register getMaster] isSequential]} {
+        $register setLocation [expr {$gate_x - 2 * $dbu}] $gate_y
+        set register_clock [$register findITerm CLK]
+        set always_on [lsearch -all -inline -not -exact $always_on $register_clock]
+        lappend enable_register($gate) $register_clock
+    } else {
+        utl::warn FLW 993 "clock_plan: the enable of [$gate getName] comes from [$register getName], not a register"
+    }
 
     utl::info FLW 991 "clock_plan: [$gate getName] at ([expr {$gate_x / double($dbu)}],\
         [expr {$gate_y / double($dbu)}]) for [llength $sinks] sinks"
@@ -113,6 +132,16 @@ foreach gate_clock $root_gates {
 # Trunk
 # ============================================================================
 
+proc thp_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set ::thp_pair_roots {}
 lassign [$clock_port getFirstPinLocation] found port_x port_y
 set channel_y [expr {$port_y - 4 * $dbu}]
 set trunk_net [thp_clock_buffer clktrunk_root $port_x $channel_y $clock_net]
@@ -126,6 +155,7 @@ foreach {west_pin east_pin} $slice_pins pair {west east} {
     set pair_net [thp_trunk_chain clktrunk_$pair $trunk_net $port_x $channel_y $pair_x $channel_y]
     $west_pin connect $pair_net
     $east_pin connect $pair_net
+    lappend ::thp_pair_roots clktrunk_$pair [thp_driver $pair_net] [list $west_pin $east_pin]
     set pair_nets([[$west_pin getInst] getName]) $pair_net
     set pair_nets([[$east_pin getInst] getName]) $pair_net
 }
@@ -163,15 +193,6 @@ foreach slice_pin $slice_pins {
 
 # Root gates: the chain ends beside the gate on a net of its own, where the
 # branch's padding goes in after the tree is built.
-proc thp_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 set ::thp_branch_roots {}
 foreach gate_clock $root_gates {
     set gate [$gate_clock getInst]
@@ -179,6 +200,9 @@ foreach gate_clock $root_gates {
     set name "clktrunk_[lindex [split [$gate getName] .] 0]"
     set gate_net [thp_trunk_chain $name $trunk_net $port_x $channel_y [expr {$gate_x - 3 * $dbu}] $gate_y]
     $gate_clock connect $gate_net
+    foreach register_clock $enable_register($gate) {
+        $register_clock connect $gate_net
+    }
     lappend ::thp_branch_roots $name [thp_driver $gate_net]
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -195,6 +219,18 @@ lappend tree_nets [$always_net getName]
 # ============================================================================
 # Nets for the tree builder
 # ============================================================================
+
+# The other clock inputs (the TAP's jtag_tck) get a stock tree of their own.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$bterm eq $clock_port || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend tree_nets [$net getName]
+            break
+        }
+    }
+}
 
 # Gates below the root gates, such as the realignment's entry gates, get
 # trees of their own.
