@@ -77,13 +77,14 @@ eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.odb $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.odb && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_setup && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_0_eco && \
     $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
 
 slice-eco: slice-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb
 
-$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl
+$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl
 	$(call eco_stage,slice)
 
 # Views for the top, one corner a session, rewritten only when the slice
@@ -166,7 +167,7 @@ top-final: top-synth
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb
 
-$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl
+$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl
 	$(call eco_stage,top)
 
 # Track use in the top's channels after global routing; on a stage without
@@ -184,20 +185,34 @@ top-bumps:
 # Hand-off views
 # ============================================================================
 
-# The top's GDS, the slice's abstract and each level's netlist, parasitics
-# and constraints, gathered in build/views
-VIEWS := $(FLOW_ROOT)/build/views
+# The top's GDS, the slice's abstract and GDS, each level's netlist, its
+# parasitics at each corner and its constraints for each mode, and the chain
+# order, gathered in build/views. Parasitics and the netlists are those that
+# sign-off extracted and wrote from the final databases, and each mode's SDC
+# is the one that sign-off read at SS, so both levels must have been signed
+# off first (make signoff-slice signoff-top); a missing file stops the target.
+VIEWS         := $(FLOW_ROOT)/build/views
+VIEW_CORNERS  := SS TT FF
+VIEW_MODES    := func shift capture
 
-views: top-eco
-	mkdir -p $(VIEWS)
+views: top-eco netlist-sim-chain-order
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(top_final)/6_final.gds $(VIEWS)/thp_top.gds
-	cp $(top_final)/6_final.v $(VIEWS)/thp_top.v
-	cp $(top_final)/6_final.spef $(VIEWS)/thp_top.spef
 	cp $(slice_final)/6_final.gds $(VIEWS)/thp_slice.gds
-	cp $(slice_final)/6_final.v $(VIEWS)/thp_slice.v
-	cp $(slice_final)/6_final.spef $(VIEWS)/thp_slice.spef
-	cp $(slice_views)/thp_slice.lef $(slice_views)/thp_slice_*.lib $(VIEWS)/
+	cp $(slice_views)/thp_slice.lef $(slice_views)/thp_slice_slow.lib $(slice_views)/thp_slice_typical.lib \
+	    $(slice_views)/thp_slice_fast.lib $(VIEWS)/
+	for level in slice top; do \
+	    signoff=$(FLOW_ROOT)/build/signoff/thp_$$level; \
+	    cp $$signoff/layout/final.v $(VIEWS)/thp_$$level.v || exit 1; \
+	    for corner in $(VIEW_CORNERS); do \
+	        cp $$signoff/parasitics/$$corner.spef $(VIEWS)/thp_$${level}_$$corner.spef || exit 1; \
+	    done; \
+	    for mode in $(VIEW_MODES); do \
+	        cp $$signoff/timing/$$mode/SS/effective.sdc $(VIEWS)/thp_$${level}_$$mode.sdc || exit 1; \
+	    done; \
+	done
 	cp $(FLOW_ROOT)/constraints/thp_top.sdc $(FLOW_ROOT)/constraints/thp_slice.sdc $(VIEWS)/
+	cp $(FLOW_ROOT)/build/netlist_sim/chain_order.txt $(VIEWS)/
 	ls -l $(VIEWS)
 
 # Routed pictures of both levels, with the supply grid left out

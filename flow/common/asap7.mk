@@ -83,6 +83,9 @@ export SKIP_REPORT_METRICS    ?= 1
 # The ECO stage on the routed database repairs hold to 10 ps on extracted
 # wires.
 export THP_ECO_HOLD_MARGIN    = 10
+
+# Setup is repaired first, to 5 ps, by threshold swaps alone.
+export THP_ECO_SETUP_MARGIN   = 5
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

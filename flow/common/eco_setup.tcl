@@ -1,0 +1,54 @@
+# ============================================================================
+# eco_setup.tcl : setup repair by threshold swap on the routed database
+# ============================================================================
+
+# Runs at the slow corner alone, ahead of the hold ECO, on the eco
+# variant's copy of the routed database. Logic cells on failing paths move
+# from LVT or RVT to the SLVT cell of the same name, whose layout and pins
+# are the same, so no wire changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(THP_SDC)
+set_propagated_clock [all_clocks]
+
+set margin [expr {$::env(THP_ECO_SETUP_MARGIN) * 1.0}]
+set swapped 0
+report_worst_slack -max
+
+# Paths
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        break
+    }
+    set changed 0
+    foreach path_end $ends {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
+            set cell [get_name [$inst liberty_cell]]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell found stem flavor]} continue
+            if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell]} continue
+            set fast [get_lib_cells -quiet */${stem}SL]
+            if {![llength $fast]} continue
+            replace_cell $inst [lindex $fast 0]
+            incr changed
+        }
+    }
+    incr swapped $changed
+    utl::info FLW 987 "eco_setup: round $round, [llength $ends] endpoints under [format %.1f $margin] ps,\
+        $changed cells to SLVT"
+    if {!$changed} {
+        break
+    }
+}
+
+utl::info FLW 988 "eco_setup: $swapped cells to SLVT"
+report_worst_slack -max
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
