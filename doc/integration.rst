@@ -124,28 +124,34 @@ exception, and it is held by case analysis in ``shift`` and ``capture``.
 6. Hand-off Views
 =================
 
-The views below are written by ``make views`` from the routed databases of
-the slice and the top.
+The views below are gathered by ``make views`` in ``build/views`` from the
+ECO databases of both levels. The netlists and parasitics are those that
+sign-off wrote and extracted from them, and each mode's constraints are the
+ones that sign-off read at SS, so both levels are signed off first.
 
-=============================  ==========================================
-View                           Path
-=============================  ==========================================
-top GDS                        ``build/views/thp_top.gds``
-top abstract (LEF)             ``build/views/thp_top.lef``
-top Liberty, slow and fast     ``build/views/thp_top_slow.lib``,
-                               ``build/views/thp_top_fast.lib``
-top netlist                    ``build/views/thp_top.v``
-top parasitics (SPEF)          ``build/views/thp_top.spef``
-top constraints, by mode       ``build/views/thp_top_func.sdc``,
-                               ``build/views/thp_top_shift.sdc``,
-                               ``build/views/thp_top_capture.sdc``
-slice abstract (LEF)           ``build/views/thp_slice.lef``
-scan chain order               ``build/views/thp_top_chains.txt``
-IR and idle-power figures      ``build/signoff/thp_top/report.json``,
-                               ``build/signoff/thp_slice/report.json``
-=============================  ==========================================
+==============================  ==================================================
+View                            File
+==============================  ==================================================
+top layout                      ``thp_top.gds``, with the slices' layout merged
+slice layout                    ``thp_slice.gds``
+slice abstract                  ``thp_slice.lef``
+slice timing, SS / TT / FF      ``thp_slice_slow.lib``, ``thp_slice_typical.lib``,
+                                ``thp_slice_fast.lib``
+netlists                        ``thp_top.v``, ``thp_slice.v``
+parasitics, SS / TT / FF        ``thp_top_SS.spef`` and so on, ``thp_slice_SS.spef``
+                                and so on
+constraints, by mode            ``thp_top_func.sdc``, ``thp_top_shift.sdc``,
+                                ``thp_top_capture.sdc``, the same for the slice,
+                                and the source files ``thp_top.sdc`` and
+                                ``thp_slice.sdc``
+scan chain order                ``chain_order.txt``
+==============================  ==================================================
 
-The TAP instruction list is section 4.2 of the interface document.
+The slice's timing views are written one corner at a time from an SDC
+without driving cells, since with several corners loaded the fast view
+takes the slow corner's clock-to-output. The TAP instruction list is section
+4.2 of the interface document, and the IR and idle-power figures are in
+section 7.
 
 7. Sign-off Status
 ==================

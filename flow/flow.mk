@@ -47,7 +47,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-report slice-check slice-scan-check
-.PHONY: pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps views
+.PHONY: pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -169,6 +169,15 @@ top-eco: top-final
 
 $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl
 	$(call eco_stage,top)
+
+# Clock arrival by branch, slew and hold buffers at each corner, on the
+# stage given (THP_STAGE, 4_cts by default)
+top-clock-report:
+	for corner in slow typical fast; do \
+	    $(call orfs,top,$(top_variant),2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/clock_report.tcl \
+	        THP_STAGE=$(or $(THP_STAGE),4_cts) CORNERS=$$corner RUN_LOG_NAME_STEM=clock_report_$$corner \
+	        THP_CLOCK_REPORT=$(FLOW_BUILD)/top/reports/clock_tree_$(or $(THP_STAGE),4_cts)_$$corner.txt || exit 1; \
+	done
 
 # Track use in the top's channels after global routing; on a stage without
 # guides (THP_STAGE=3_place) it stops with FLW-0962.

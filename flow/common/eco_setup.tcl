@@ -15,6 +15,18 @@ set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
 set_propagated_clock [all_clocks]
 
+# Cells of the clock network keep their threshold, so that the tree's
+# balance stays as built.
+proc thp_on_clock {inst} {
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set margin [expr {$::env(THP_ECO_SETUP_MARGIN) * 1.0}]
 set swapped 0
 report_worst_slack -max
@@ -32,7 +44,7 @@ for {set round 0} {$round < 10} {incr round} {
             if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
             set cell [get_name [$inst liberty_cell]]
             if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell found stem flavor]} continue
-            if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell]} continue
+            if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell] || [thp_on_clock $inst]} continue
             set fast [get_lib_cells -quiet */${stem}SL]
             if {![llength $fast]} continue
             replace_cell $inst [lindex $fast 0]

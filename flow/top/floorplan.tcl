@@ -43,6 +43,22 @@ foreach name $slices {
     thp_place_macro $name $slice_x $channel R0 $halo
 }
 
+# Channels between slices
+#
+# No signal crosses a slice east to west below M7, so a gate placed in the
+# channel between two slices reaches the east or west region only around
+# the slice. Left open, the global placer put the realignment's slot logic
+# in the channel west of slice 3, 80 um from its registers, and global
+# routing overflowed on 4,369 edges over slice 3. Soft blockages keep the
+# logic out and still let repair buffers in.
+set dbu [$block getDefUnits]
+for {set position 0} {$position < 3} {incr position} {
+    set channel_x0 [expr {$west_width + ($position + 1) * $slice_width + $position * $channel}]
+    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($channel * $dbu)}] \
+        [expr {round(($channel_x0 + $channel) * $dbu)}] [expr {round(($channel + $slice_height) * $dbu)}]]
+    $blockage setSoft
+}
+
 # ============================================================================
 # West region
 # ============================================================================
