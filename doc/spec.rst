@@ -560,8 +560,8 @@ same root, ahead of the gate, and every enable passes through the same number
 of registers from clock control, so all gates open and close on the same
 edge and the whole lane stops and resumes as one. The gates pass the clock
 while ``test_mode`` is 1. The three top branches have equal enable
-registers, which synthesis keeps apart so that each can be placed beside its
-own gate.
+registers, which synthesis keeps apart so that each can be placed beside
+its own gate (section 7.6).
 
 7.3 Parking
 -----------
@@ -617,6 +617,74 @@ speed in ``func``. ``test_mode`` is the TAP's static scan-mode register. While
 it is 1, every root gate passes the clock and ``rst_n`` drives the internal
 reset directly, bypassing the synchronizer, so that scan patterns control
 both.
+
+7.6 Clock Distribution
+----------------------
+
+The core clock reaches every register of the lane at one latency, the
+slices' registers and the top's alike, so that no path between branches
+needs hold padding beyond its own flops and port skew stays small. The tree
+is built in three parts.
+
+Inside a slice, the root gate and the two registers on the ungated clock
+(the gate's enable and the reset) stand in the top row under the ``clk``
+pin. The tree builder builds the gated tree from the gate, and the two
+ungated registers take a buffer of their own from the pin, delayed until
+they are clocked with the mean of the gated registers. Each SRAM clock pin
+takes a buffer of its own, fed from the level above the nearest register
+leaf, so that the macro is clocked with the registers it exchanges data
+with. The slice's latency from its pin, as its timing views give it, is
+listed below.
+
+=======  ==================  ==================
+Corner   Latest register     Earliest register
+=======  ==================  ==================
+SS       LATENCY_SS_MAX ps   LATENCY_SS_MIN ps
+TT       LATENCY_TT_MAX ps   LATENCY_TT_MIN ps
+FF       LATENCY_FF_MAX ps   LATENCY_FF_MIN ps
+=======  ==================  ==================
+
+At the top, a trunk of buffers runs from the ``clk`` port along the north
+channel, with a repeater every 60 um, to one buffer midway between the clock
+pins of slices 0 and 1 and one between those of slices 2 and 3, so that both
+pins of a pair are reached over equal wires. Separate chains of the trunk
+reach each top root gate (ingress and distributor, realignment,
+configuration) and the always-on registers. Each root gate stands at the
+centre of its branch's sinks, and the tree builder builds only the trees
+below the root gates and the always-on registers. Each slice's six lockup
+latches take the top's clock from a buffer of their own on their pair's
+trunk net, ahead of the top's registers, which gives the data into them a
+hold margin of nearly the whole tree.
+
+Each top branch is then delayed once, by a chain of buffers ahead of the
+last trunk buffer beside its gate, until the mean clock arrival of its
+registers equals that of the slices' registers, which is the arrival at the
+slice pins plus the slice's latest latency at SS. The realignment's entry
+gates hang on a tree of their own that the tree builder does not balance
+with the branch's other registers, so those registers are delayed first, at
+the root of their tree, to the entry gates' registers. The arrivals after
+the tree are listed below.
+
+=====================================  =========  ===========================  =========
+Group                                  Registers  SS min / mean / max (ps)     FF mean
+=====================================  =========  ===========================  =========
+slice registers (pin + latency)        4 x 3,844  532.2 / 540.7 / 549.2        317.5
+ingress and distributor branch         1,573      508.3 / 546.0 / 560.7        350.7
+realignment branch, direct             1,644      527.7 / 547.7 / 572.7        358.4
+realignment, behind the entry gates    24 x 64    526.5 / -- / 552.5           --
+realignment SRAMs                      16         545.8 / 565.1 / 581.8        --
+configuration branch                   37         546.4 / 547.6 / 548.8        346.7
+always-on registers                    21         541.1 (mean)                 --
+=====================================  =========  ===========================  =========
+
+The figures are those of the built tree with placement parasitics
+(``make top-clock-report`` on the tree stage). The padding target was
+544.3 ps. The lockup latches are clocked early by design, from 202 ps at SS.
+
+Each root gate's enable register stands beside its gate and is clocked
+from the gate's own trunk net, at the gate's clock, as section 7.2 requires.
+Its data comes from clock control in the west region, and for the
+realignment's gate it crosses the die within a cycle.
 
 8. Test
 =======

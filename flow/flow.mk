@@ -78,7 +78,7 @@ eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_setup && \
-    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_0_eco && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=slow THP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco && \
     $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
 
 slice-eco: slice-final

@@ -5,10 +5,11 @@
 # Runs in the eco variant on a copy of the base variant's filled database
 # (6_0_routed.odb). New cells go into free sites, every cell of the routed
 # design stays where it is, and only the nets that the repair touched are
-# routed again. The session loads the fast corner alone, where hold binds:
-# with the slow corner loaded too, the port budgets that the constraints
-# take from the mean clock arrival mixed the corners, and the reset input
-# read 91 ps of hold miss where sign-off reads 25.
+# routed again. The session loads one corner, the slow one, where the
+# slice's reset input missed hold by most (-29.2 ps at SS against -16.4 at
+# FF): with two corners loaded, the port budgets that the constraints take
+# from the mean clock arrival mixed the corners, and that input read 91 ps
+# of hold miss where sign-off read 25.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -30,6 +31,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The constraints are read again on the routed clock, so that port budgets
 # count from its mean arrival as in sign-off, not from the tree stage's
 # estimate that the flow's written SDC holds.
+# Hold is repaired in the functional mode of sign-off. In the flow's own
+# mode, with scan_en free, 203 endpoints of the slice read as misses and
+# 154 buffers crowded the scan and reset pins, where the incremental global
+# route overflowed and left the detailed router without guides.
+set ::env(SIGNOFF_MODE) $::env(THP_ECO_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
 set_propagated_clock [all_clocks]
@@ -40,15 +46,19 @@ report_worst_slack -max
 # Repair
 # ============================================================================
 
+# Fillers go first, since remove_fillers leaves locked cells in place.
+remove_fillers
+
 array unset existing
+set locked {}
 foreach inst [$block getInsts] {
     set existing([$inst getName]) 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 
-remove_fillers
 global_route -start_incremental
 
 # Hold repair keeps a margin, since the extraction here and sign-off's
@@ -82,17 +92,16 @@ foreach net $touched {
     }
 }
 utl::info FLW 986 "eco: [llength $touched] nets routed again"
-global_route -end_incremental
+# The new buffers crowd a few global-route cells beside the input pins, and
+# the incremental router stops on any overflow there (GRT-0116). The
+# detailed router judges those cells itself.
+global_route -end_incremental -allow_congestion
 
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ============================================================================
 # Fill and result

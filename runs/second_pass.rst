@@ -1,0 +1,132 @@
+==========================================
+Second Pass: Closure at Both Levels
+==========================================
+
+The second pass took the misses of the first pass class by class, each at
+its cause, and rebuilt both levels from the RTL to GDS with an ECO stage on
+each routed database. The slice was built first, its views were written one
+corner at a time from its ECO database, and the top was then built on them.
+
+1. The top's clock structure
+============================
+
+In the first pass the stock tree builder balanced the whole top at once.
+It put delay chains ahead of the root gates to reach the slices' internal
+latency (385 ps at SS), so the top's tree was about 800 ps deep, its
+branches differed by up to 130 ps, and hold repair put in 12,071 buffers,
+31% of the top's placed cells. Port skew read 111.9 ps against 44.4 ps.
+
+The tree is now planned by script (section 7.6 of the specification):
+
+- The slice's own latency was cut first. Each SRAM clock pin takes a buffer
+  of its own at the pin, fed from the level above its nearest register
+  leaf, the root gate stands in the top row under the slice's clock pin,
+  and the ungated enable and reset registers stand beside it on a buffer of
+  their own, delayed to the gated registers' mean.
+- ``flow/top/clock_plan.tcl`` builds a trunk from ``clk`` along the north
+  channel to one buffer between the clock pins of each slice pair and to
+  each top root gate, which it places at the centre of its branch's sinks.
+  The gate's enable register is placed beside the gate and clocked from the
+  gate's own trunk net. The tree builder builds only the trees below the
+  gates.
+- ``flow/top/clock_padding.tcl`` then delays each branch once, at its last
+  trunk buffer, to one target: the latest of the slice pairs' register
+  arrival (pin arrival plus the slice's latency in its slow view) and the
+  top branches' own.
+
+SLICE_LATENCY_TABLE
+
+TOP_CTS_TABLE
+
+2. Repair at the top
+====================
+
+The worst path of the first pass ran from ``u_mbist.bist_mode`` in the
+west region across the die into a realignment bank's address (-552.5 ps).
+Each bank now registers the whole BIST bus beside it (``bank_bist_*``), so
+the March sequence reaches the bank one cycle later, unchanged, and the
+controller's done is delayed one cycle in the top. The other nets that
+cross the die between the west and east regions are the ingress bus and
+its credits (registered at both ends and at every slice), the slices'
+result buses (registered on both sides), the always-on ``in_ready`` path
+and the root gate enables, whose registers now stand beside their gates.
+Repair after global routing runs again at the top
+(``SKIP_INCREMENTAL_REPAIR`` is no longer set).
+
+TOP_REPAIR_RESULT
+
+3. The slice
+============
+
+- The queue write path (-22.7 ps) lost its time in the clock, not in the
+  BIST multiplexer: the west queue's SRAM clock pin had fallen back on the
+  root gate's own net and was clocked 77 ps before the registers that
+  write it. With the SRAM clock buffers of section 1 the path meets.
+- The clock slew at the eight BIST fail registers (145.6 ps at TT) came
+  from the macros' clock pins on the same leaf net, which spans the slice.
+  They now sit on buffers of their own.
+- Design repair keeps 20% inside the slew and capacitance limits
+  (``SLEW_MARGIN`` and ``CAP_MARGIN``), since routed wires came out longer
+  than the placement estimate.
+- The reset input's hold miss at FF is repaired on the routed database by
+  the ECO stage (section 6).
+
+SLICE_RESULT
+
+4. Static IR
+============
+
+The slice's drop sat at the history register files. Their M5 macro straps
+went from one strap of 0.12 um to straps of 0.216 um at a 0.72 um pitch, two
+V4 cuts at each crossing.
+
+At the top, the first pass's drop map had its worst nodes at the east edge,
+30 um from the nearest VDD bump (22 mV at bank 5 and at the cells beside
+it), so the drop lay in the upper mesh and not in the macros' connections.
+Each VSS bump met a single M9 strap under its 16 um pad, which gave VSS
+half the feed points of VDD, and the west region read 15 to 20 mV on VSS
+against 4 to 7 mV on VDD. M7 went to a 5.4 um pitch and M8 and M9 to
+6.25 um, so every pad meets two or three straps of its rail (384 VDD and
+256 VSS feed points, from 256 and 128), and the bump file was written again
+from the new floorplan by ``scripts/bumps.tcl``.
+
+IR_TABLE
+
+5. Equivalence and simulation
+=============================
+
+- ``u_distributor.u_credit.free[1][9:3]``: the credit counts were an array
+  indexed by engine, which synthesis turned into a memory and widened, so
+  its bits took names of other engines' counts. Each engine's count is now
+  a register of its own generate block, and the RTL and netlist names
+  agree.
+- The lockup latches' data pins are held in the equivalence check as
+  inserted logic (``[[inserted]]``), since the stitch moves them from their
+  RTL driver to the chain.
+- The ``reconfig`` zeros under Icarus were not reproduced on the current RTL
+  under either simulator. Every bench run now also runs under Icarus in
+  ``make signoff`` (``make bench-icarus-runs``), and all 12 passed (10 min
+  45 s at four jobs).
+
+EQUIV_RESULT
+
+6. ECO stage
+============
+
+Each level's ECO works on a copy of its routed, filled database in the
+``eco`` variant, which sign-off, the views and the top then read. First,
+at the slow corner alone, logic cells on paths with less than 5 ps of setup
+slack move to the SLVT cell of the same name, whose layout and pins are the
+same, so no wire changes. Then, at the fast corner alone, hold is repaired
+to 10 ps on extracted wires with every routed cell locked, and only the
+nets of the new buffers are routed again. With both corners loaded in one
+session, the port budgets that the constraints take from the mean clock
+arrival mixed the corners, and the reset input read -91 ps where sign-off
+read -25 ps.
+
+ECO_RESULT
+
+7. Sign-off
+===========
+
+SIGNOFF_RESULT
