@@ -72,13 +72,22 @@ slice-route:
 slice-final:
 	$(call orfs,slice) finish
 
-# ECO stage of a level: $(call eco_stage,LEVEL)
+# ECO stage of a level: $(call eco_stage,LEVEL). The hold step
+# (THP_ECO_HOLD=1) is off by default: its detailed route on the routed
+# slice did not converge (runs/second_pass.rst, section 6), so the stage
+# runs the setup swaps alone.
+THP_ECO_HOLD ?= 0
+eco_dir   = $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco
+eco_hold  = $(if $(filter 1,$(THP_ECO_HOLD)), \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=slow THP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco, \
+    cp $(call eco_dir,$(1))/6_0_routed.odb $(call eco_dir,$(1))/6_1_fill.odb && \
+    cp $(call eco_dir,$(1))/6_0_routed.sdc $(call eco_dir,$(1))/6_1_fill.sdc)
 eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.odb $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.odb && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_setup && \
-    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=slow THP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco && \
+    $(call eco_hold,$(1)) && \
     $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
 
 slice-eco: slice-final

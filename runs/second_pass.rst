@@ -117,14 +117,43 @@ Each level's ECO works on a copy of its routed, filled database in the
 ``eco`` variant, which sign-off, the views and the top then read. First,
 at the slow corner alone, logic cells on paths with less than 5 ps of setup
 slack move to the SLVT cell of the same name, whose layout and pins are the
-same, so no wire changes. Then, at the fast corner alone, hold is repaired
-to 10 ps on extracted wires with every routed cell locked, and only the
-nets of the new buffers are routed again. With both corners loaded in one
-session, the port budgets that the constraints take from the mean clock
-arrival mixed the corners, and the reset input read -91 ps where sign-off
-read -25 ps.
+same, so no wire changes (``flow/common/eco_setup.tcl``). Then hold is
+repaired to 10 ps on extracted wires with every routed cell locked, and only
+the nets of the new buffers are routed again (``flow/common/eco.tcl``).
 
-ECO_RESULT
+The setup step ran on the routed slice and found nothing to do::
+
+   worst slack max 14.38
+   [INFO FLW-0988] eco_setup: 0 cells to SLVT
+
+On a copy of the placed slice with 0.29 ps to mend it moved 419 cells to
+SLVT and reached +5.1 ps. A first version also swapped clock buffers that
+lay on the reported paths (657 cells); clock cells now keep their
+threshold.
+
+The hold step did not complete on the slice in three tries:
+
+==  ==========================================  =============================================
+#   Try                                         Result
+==  ==========================================  =============================================
+1   fast corner, flow mode, cells locked        ``DPL-0036`` on all 154 new buffers: the
+    before ``remove_fillers``                   fillers were locked with the cells and stayed
+2   fillers removed first                       154 buffers at the scan and reset pins, where
+                                                the incremental global route overflowed
+                                                (``GRT-0115``), and the detailed router then
+                                                found 684 nets whose guides missed pins
+                                                (``checkConnectivity break``)
+3   slow corner, sign-off's ``func`` mode       7 endpoints, 9 buffers, 18 nets routed again;
+                                                the detailed router's first pass over the
+                                                routed slice reported 472,553 and then
+                                                760,714 violations at 60% and was stopped
+==  ==========================================  =============================================
+
+The third try shows that the incremental detailed route on this routed
+database does not take the existing wires as they are. The slice and the
+top were therefore signed off on the base databases, copied into the
+``eco`` variant unchanged, and the reset input's hold miss stays open
+(section 7).
 
 7. Sign-off
 ===========
