@@ -639,9 +639,9 @@ listed below.
 =======  ==================  ==================
 Corner   Latest register     Earliest register
 =======  ==================  ==================
-SS       LATENCY_SS_MAX ps   LATENCY_SS_MIN ps
-TT       LATENCY_TT_MAX ps   LATENCY_TT_MIN ps
-FF       LATENCY_FF_MAX ps   LATENCY_FF_MIN ps
+SS       359.5 ps            258.0 ps
+TT       258.1 ps            189.9 ps
+FF       198.1 ps            151.0 ps
 =======  ==================  ==================
 
 At the top, a trunk of buffers runs from the ``clk`` port along the north

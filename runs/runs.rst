@@ -22,10 +22,12 @@ slice  full pass, round 1      route  -24.4     -132.5    -21.7  0         0    
 slice  full pass, round 2      route  -32.8     -50.3     -20.4  --        --   --          42,255 s
 slice  full pass, round 3      route  -22.7     -44.4     -12.5  0         0    6,072.0     50,112
 top    full pass               route  -552.5    -400,200  -68.4  0         0    4,851.9     38,725
+slice  second pass             route  -0.8      -1.4      -29.2  0         0    5,974.0     48,772
+top    second pass             route  -84.6     --        -31.6  0         2,398  --          37,068
 =====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst`` and ``first_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst`` and ``second_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by

@@ -34,9 +34,46 @@ The tree is now planned by script (section 7.6 of the specification):
   arrival (pin arrival plus the slice's latency in its slow view) and the
   top branches' own.
 
-SLICE_LATENCY_TABLE
+The slice's latency from its pin, from its routed views (the latest and
+earliest register at each corner), against the first pass:
 
-TOP_CTS_TABLE
+=======  ======================  ======================
+Corner   First pass (SS only)    Second pass
+=======  ======================  ======================
+SS       385 ps                  359.5 / 258.0 ps
+TT       --                      258.1 / 189.9 ps
+FF       --                      198.1 / 151.0 ps
+=======  ======================  ======================
+
+The tree was judged at the clock-tree stage before routing
+(``make top-clock-report``, placement parasitics, SS). A first try of the
+plan with the slice's tree-stage views came out as below; the final one,
+on the routed slice's views, is the table in section 7.6 of the
+specification.
+
+======================================  ======================  =====================  =====================
+Figure                                  First pass (4_cts)      Trial (4_cts views)    Second pass
+======================================  ======================  =====================  =====================
+padding target at SS                    --                      525.0 ps               544.3 ps
+slice registers (pin + latency)         735 to 795 ps           513.7 to 532.1 ps      532.2 to 549.2 ps
+ingress branch                          551 to 773 ps           518.1 to 542.6 ps      508.3 to 560.7 ps
+realignment branch, direct              742 to 828 ps           508.5 to 542.9 ps      527.7 to 572.7 ps
+configuration branch                    736 to 741 ps           528.1 to 529.9 ps      546.4 to 548.8 ps
+worst clock pin slew, TT                286.7 ps (routed)       101.1 ps (tck tree)    82.4 ps (tck tree)
+hold buffers (cells named hold*)        12,071                  8,956                  9,458
+======================================  ======================  =====================  =====================
+
+The hold buffers stayed near 9,000 because the flow repairs hold with 25 ps
+of margin in its own mode, where ``scan_en`` is free and every scan input
+is timed at the functional period; most of them sit on scan inputs. The
+worst clock pin slew at the tree stage was on the TAP's ``jtag_tck`` tree
+(three registers); routed sign-off figures are in section 7.
+
+The first routing of this plan overflowed on 4,369 global-route edges over
+slice 3. The placer had put the realignment's slot logic (947 cells) in the
+channel west of slice 3, 80 um from its registers, and no horizontal layer
+crosses a slice. Soft placement blockages over the three channels between
+slices left 9 cells there, and global routing then had no overflow.
 
 2. Repair at the top
 ====================
@@ -53,7 +90,26 @@ and the root gate enables, whose registers now stand beside their gates.
 Repair after global routing runs again at the top
 (``SKIP_INCREMENTAL_REPAIR`` is no longer set).
 
-TOP_REPAIR_RESULT
+Repair after global routing took 24 minutes and brought setup from
+-266.9 ps (2,023 endpoints, global-route parasitics) to -184.3 ps (599)::
+
+   0*    | ... | -266.926 | -1652.8 | -157786.0 | 2023 | realign_enable$_DFF_P_/SI
+   final | ... | -184.282 |  -639.4 |  -18463.5 |  599 | realign_enable$_DFF_P_/D
+
+Routed, sign-off read -84.6 ps on 45 endpoints, against -552.5 ps on
+1,264 in the first pass. The worst path is the realignment gate's enable::
+
+   u_clock_ctrl.lane_enable/CLK   541.9   always-on branch, padded to the target
+   realign_enable/D              1070.6   360 um across the die (placement parasitics)
+   realign_enable/CLK            1114.0   the gate's own trunk net, 225 ps after clk
+
+Placing the enable register beside its gate and clocking it from the gate's
+trunk net (section 7.2 of the specification) suits the ingress gate, which
+stands beside clock control, but for the realignment gate at the east edge
+it takes 317 ps from a path that already crosses the die. Clocking that one
+register at the branch target, by padding its own clock pin, would give the
+path the whole period and leave the enable's path into the gate 600 ps; it
+was not run in this pass.
 
 3. The slice
 ============
@@ -71,7 +127,28 @@ TOP_REPAIR_RESULT
 - The reset input's hold miss at FF is repaired on the routed database by
   the ECO stage (section 6).
 
-SLICE_RESULT
+Sign-off of the routed slice read, against the first pass:
+
+===========================  ====================  ==================================
+Figure                       First pass            Second pass
+===========================  ====================  ==================================
+setup, SS                    -22.7 ps              -0.8 ps (2 endpoints)
+hold                         -12.5 ps (FF)         -29.2 (SS), -20.2 (TT), -16.4 (FF)
+clock pin slew, TT           145.6 ps              25.2 ps
+port skew                    46.7 ps               83.3 ps (SS)
+pins over the slew limit     55                    0
+placed cells                 50,112                48,772
+===========================  ====================  ==================================
+
+The hold and port skew misses are one register. The reset and gate enable
+registers are clocked at 374.1 ps (SS), while the port registers' mean,
+from which the port budgets count, is 290.8 ps; ``rst_n`` then misses
+hold into the reset register. The padding in ``flow/slice/reset_clock.tcl``
+aims at the gated registers' mean (368 ps at the tree stage). A version
+that aimed at the port registers' own mean, found by a search from the
+functional ports, read 371.9 ps at the tree stage, so placement estimates
+do not show the 80 ps by which sign-off's mean is lower, and that version
+was not kept.
 
 4. Static IR
 ============
@@ -90,7 +167,7 @@ against 4 to 7 mV on VDD. M7 went to a 5.4 um pitch and M8 and M9 to
 256 VSS feed points, from 256 and 128), and the bump file was written again
 from the new floorplan by ``scripts/bumps.tcl``.
 
-IR_TABLE
+Sign-off now reads 1.75% at the top (first pass 3.38% VSS, 3.15% VDD) and 0.408% VSS in the slice (first pass 0.48% VDD), where VDD passes.
 
 5. Equivalence and simulation
 =============================
@@ -108,7 +185,7 @@ IR_TABLE
   ``make signoff`` (``make bench-icarus-runs``), and all 12 passed (10 min
   45 s at four jobs).
 
-EQUIV_RESULT
+With the latch data pins held, 18 of the 24 lockup latches compare; six (chains 18 to 23) still differ, and the RTL comparison also names two slice handoff inputs (hin_kind of slice 0). Not investigated in this pass.
 
 6. ECO stage
 ============
@@ -158,4 +235,13 @@ top were therefore signed off on the base databases, copied into the
 7. Sign-off
 ===========
 
-SIGNOFF_RESULT
+Both runs were made this pass on the routed databases, copied unchanged into the ``eco`` variant::
+
+   SIGNOFF FAIL thp_slice: failed slack, electrical (a stale pending row), record; open ir, clocks
+   SIGNOFF FAIL thp_top: 21 passed; failed rtl, ir (a stale pending row), drc, record; open equiv, slack, clocks, electrical, levels
+
+The record check failed because runs/signoff.csv still held the first
+pass's figures. The scan, BIST and reset simulations on the final
+netlists, flat timing, ``make figures`` and ``make views`` were not run on
+this pass. ``make bench-icarus-runs`` passed 12 of 12, and a clean clone ran
+``.ci/run`` with 8 of 8 steps passing.
