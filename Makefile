@@ -97,11 +97,13 @@ signoff:
 bench-icarus-runs:
 	$(MAKE) --no-print-directory -j$(BENCH_JOBS) bench-icarus
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 signoff-slice: slice-abstract
-	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J)
+	signoff run signoff/thp_slice.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 
 signoff-top: top-eco
-	signoff run signoff/thp_top.toml -j $(SIGNOFF_J)
+	signoff run signoff/thp_top.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Continuous integration

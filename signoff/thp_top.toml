@@ -87,13 +87,14 @@ load_ff = 5
 # Scan
 # ============================================================================
 
-# Chains are stitched after placement. The lockup latches stand in the RTL.
-# The lockup latches stand in the RTL between each scan input and its
-# slice, and the stitch moves their data input from the port to the end of
-# the chain's top segment. In functional mode they pass nothing, so their
-# data input is held in both designs.
+# Chains are stitched after placement. The lockup latches stand in the RTL
+# between each scan input and its slice, and the stitch moves their data
+# input from the port to the end of the chain's top segment. In functional
+# mode they pass nothing, so their data input is held in both designs, at
+# every size and threshold that repair may give them (the second pass
+# upsized six of them to DLLx2).
 [[inserted]]
-hold = { scan_en = 0, "DLLx1_ASAP7_75t_R/D" = 0 }
+hold = { scan_en = 0, "DLL*_ASAP7_75t_*/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement, through the RTL's lockup latches"

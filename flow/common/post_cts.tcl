@@ -12,6 +12,13 @@
 # macro's pin and wire slowed the leaf's edge to 146 ps at the typical
 # corner, and a pin that fell back on the gate's net was clocked 77 ps
 # early.
+proc thp_env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 set block [ord::get_db_block]
 set sram_buffers 0
 foreach entry $::thp_sram_clocks {
@@ -64,8 +71,19 @@ foreach entry $::thp_sram_clocks {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
 
+    # The buffer stands THP_SRAM_CLOCK_OFFSET um from the pin, away from the
+    # macro. At the pin it sat at the end of a row beside the macro's halo,
+    # where no core strap comes near, and two of them there gave the slice's
+    # worst supply drop (VSS 0.408% at sramclk_9 and sramclk_10, second pass).
     lassign [$iterm getAvgXY] found pin_x pin_y
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    set macro_box [[$iterm getInst] getBBox]
+    set offset    [expr {int([thp_env_or THP_SRAM_CLOCK_OFFSET 2.0] * [$block getDefUnits])}]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {int($pin_x) - $offset}]
+    } else {
+        set buffer_x [expr {int($pin_x) + $offset}]
+    }
+    $buffer setLocation $buffer_x [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
 }
 detailed_placement

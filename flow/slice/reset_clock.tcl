@@ -1,14 +1,25 @@
 # ============================================================================
-# reset_clock.tcl : ungated slice registers clocked with the gated ones
+# reset_clock.tcl : ungated slice registers clocked at the mean arrival
 # ============================================================================
 
 # The reset and gate enable registers run on the ungated clock beside the
 # root gate at the clock pin. They take a buffer of their own from the pin's
-# net, delayed by buffers until they are clocked with the mean of the gated
-# registers. Hung on a wire of their own across the slice, they were clocked
-# 61 ps after the port registers' mean once routed, and rst_n missed hold
-# into the reset register.
+# net, delayed by buffers until they are clocked with the mean arrival of
+# all registers, which sign-off's port skew and the port budgets count from.
+# Hung on a wire of their own across the slice, they were clocked 61 ps
+# after that mean once routed, and rst_n missed hold into the reset register.
+#
+# The goal is set at the tree stage on placement estimates, where the tree
+# reads later than once routed while a chain of pad buffers does not. In the
+# second pass the mean arrival (signoff's midway of early and late) read
+# 340.6 ps at SS on the tree stage's estimates and 290.8 ps routed, and the
+# padded registers 391.9 ps (latest arrival) on estimates and 374.1 ps
+# (midway) routed. The latest arrival of the padded registers that lands
+# them on the routed mean is therefore 0.895 of the mean on estimates
+# (THP_RESET_CLOCK_SCALE); the chain was aimed at the unscaled gated mean
+# then and came out 83 ps late.
 source $::env(THP_ROOT)/flow/common/clock_pad.tcl
+source /opt/signoff/sdc.tcl
 
 set block      [ord::get_db_block]
 set clock_net  [[$block findBTerm clk] getNet]
@@ -62,11 +73,16 @@ while {$found} {
 }
 
 estimate_parasitics -placement
-set goal   [thp_branch_latency $gated]
+set scale  [expr {[info exists ::env(THP_RESET_CLOCK_SCALE)] ? $::env(THP_RESET_CLOCK_SCALE) : 0.895}]
+set mean   [mean_clock_arrival clk [lindex $::env(CORNERS) 0]]
+if {$mean <= 0.0} {
+    utl::error FLW 927 "reset_clock: no mean clock arrival on the built tree"
+}
+set goal   [expr {$scale * $mean}]
 set before [thp_branch_latency $ungated]
 set after  [thp_pad_to reset $tap [list thp_branch_latency $ungated] $goal]
 utl::info FLW 926 "reset_clock: [llength $ungated] ungated registers at [format %.1f $before] ps,\
-    gated mean [format %.1f $goal] ps, $::thp_pad_count(reset) buffers, now [format %.1f $after] ps;\
-    $removed idle tree buffers removed"
+    mean arrival [format %.1f $mean] ps, goal [format %.1f $goal] ps (scale $scale),\
+    $::thp_pad_count(reset) buffers, now [format %.1f $after] ps; $removed idle tree buffers removed"
 detailed_placement
 estimate_parasitics -placement

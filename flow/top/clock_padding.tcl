@@ -12,6 +12,17 @@ source $::env(THP_ROOT)/flow/common/clock_pad.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Placement estimates read the tree later than its routed wires do, while a
+# chain of pad buffers keeps its delay. In the second pass the unpadded
+# realignment branch read 544.7 ps at SS here and 427 ps routed (0.78), and
+# the always-on branch, 219 ps of it pad buffers, came out 46 ps after the
+# registers' mean. Each branch is padded by THP_PAD_SCALE of its distance
+# to the target, so that branches meet once routed.
+set ::thp_pad_scale [expr {[info exists ::env(THP_PAD_SCALE)] ? $::env(THP_PAD_SCALE) : 0.78}]
+proc thp_scaled_goal {latency target} {
+    return [expr {$latency + $::thp_pad_scale * ($target - $latency)}]
+}
+
 # ============================================================================
 # Registers behind a branch's inner gates
 # ============================================================================
@@ -47,7 +58,8 @@ foreach {branch last_buffer} $::thp_branch_roots {
     if {![llength $inner]} continue
     set goal   [thp_branch_latency $inner]
     set before [thp_branch_latency $direct]
-    set after  [thp_pad_to ${branch}_regs [[$regs_net getFirstOutput] getInst] [list thp_branch_latency $direct] $goal]
+    set after  [thp_pad_to ${branch}_regs [[$regs_net getFirstOutput] getInst] [list thp_branch_latency $direct] \
+        [thp_scaled_goal $before $goal]]
     utl::info FLW 998 "clock_padding: [$regs_net getName] [llength $direct] registers at [format %.1f $before] ps,\
         behind inner gates [llength $inner] at [format %.1f $goal] ps, $::thp_pad_count(${branch}_regs) buffers,\
         now [format %.1f $after] ps"
@@ -90,7 +102,7 @@ proc thp_pin_latency {pins latency} {
 }
 foreach {pair buffer pins} $::thp_pair_roots {
     set before [thp_pin_latency $pins $slice_latency]
-    set after  [thp_pad_to $pair $buffer [list thp_pin_latency $pins $slice_latency] $target]
+    set after  [thp_pad_to $pair $buffer [list thp_pin_latency $pins $slice_latency] [thp_scaled_goal $before $target]]
     utl::info FLW 999 "clock_padding: $pair slice registers at [format %.1f $before] ps,\
         $::thp_pad_count($pair) buffers, now [format %.1f $after] ps"
 }
@@ -102,7 +114,7 @@ foreach {pair buffer pins} $::thp_pair_roots {
 foreach {branch last_buffer} $::thp_branch_roots {
     set registers [thp_branch_registers [[$last_buffer findITerm Y] getNet]]
     set before    [thp_branch_latency $registers]
-    set latency   [thp_pad_to $branch $last_buffer [list thp_branch_latency $registers] $target]
+    set latency   [thp_pad_to $branch $last_buffer [list thp_branch_latency $registers] [thp_scaled_goal $before $target]]
     utl::info FLW 997 "clock_padding: $branch [llength $registers] registers at [format %.1f $before] ps,\
         $::thp_pad_count($branch) buffers, now [format %.1f $latency] ps"
 }

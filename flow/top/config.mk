@@ -69,9 +69,10 @@ export THP_MAX_WIRE_LENGTH = 100
 
 # The top builds its own trunk and root gates, the tree builder only the
 # branches below them, and each top branch is then delayed once to the
-# slices' latency.
+# slices' latency; the TAP clock's far leaves and the reset synchronizer's
+# reset pins get buffers of their own (post_tree.tcl).
 export PRE_CTS_TCL       = $(THP_ROOT)/flow/top/cts_pre.tcl
-export THP_POST_TREE_TCL = $(THP_ROOT)/flow/top/clock_padding.tcl
+export THP_POST_TREE_TCL = $(THP_ROOT)/flow/top/post_tree.tcl
 
 # ============================================================================
 # Routing
