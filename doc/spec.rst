@@ -630,11 +630,28 @@ Inside a slice, the root gate and the two registers on the ungated clock
 (the gate's enable and the reset) stand in the top row under the ``clk``
 pin. The tree builder builds the gated tree from the gate, and the two
 ungated registers take a buffer of their own from the pin, delayed until
-they are clocked with the mean of the gated registers. Each SRAM clock pin
-takes a buffer of its own, fed from the level above the nearest register
-leaf, so that the macro is clocked with the registers it exchanges data
-with. The slice's latency from its pin, as its timing views give it, is
-listed below.
+they are clocked with the mean arrival of all registers once routed. Each
+SRAM clock pin takes a buffer of its own, fed from the level above the
+nearest register leaf and placed 2 um from the pin, away from the macro,
+so that the macro is clocked with the registers it exchanges data with.
+The slice's latency from its pin, as its timing views give it, is listed
+below.
+
+The delays are set on the tree stage's placement estimates, which read a
+tree later than its routed wires do, while a chain of delay buffers keeps
+its delay once routed. The second pass measured both at SS:
+
+==================================  ===============  ========  =====
+Figure                              Tree estimate    Routed    Ratio
+==================================  ===============  ========  =====
+slice, mean register arrival        340.6 ps         290.8 ps  0.854
+slice, delayed ungated registers    366.1 ps         374.1 ps  1.022
+top, realignment branch (no delay)  544.7 ps         427 ps    0.78
+==================================  ===============  ========  =====
+
+The slice's ungated registers are therefore delayed until their latest
+arrival on the estimates is 0.895 of the mean arrival there, and each top
+branch by 0.78 of its distance to the target below.
 
 =======  ==================  ==================
 Corner   Latest register     Earliest register
@@ -657,9 +674,10 @@ trunk net, ahead of the top's registers, which gives the data into them a
 hold margin of nearly the whole tree.
 
 Each top branch is then delayed once, by a chain of buffers ahead of the
-last trunk buffer beside its gate, until the mean clock arrival of its
-registers equals that of the slices' registers, which is the arrival at the
-slice pins plus the slice's latest latency at SS. The realignment's entry
+last trunk buffer beside its gate, toward the mean clock arrival of the
+slices' registers, which is the arrival at the slice pins plus the slice's
+latest latency at SS. The delay is 0.78 of the branch's distance to that
+target, as derived above. The realignment's entry
 gates hang on a tree of their own that the tree builder does not balance
 with the branch's other registers, so those registers are delayed first, at
 the root of their tree, to the entry gates' registers. The arrivals after
@@ -682,9 +700,19 @@ The figures are those of the built tree with placement parasitics
 544.3 ps. The lockup latches are clocked early by design, from 202 ps at SS.
 
 Each root gate's enable register stands beside its gate and is clocked
-from the gate's own trunk net, at the gate's clock, as section 7.2 requires.
-Its data comes from clock control in the west region, and for the
-realignment's gate it crosses the die within a cycle.
+from the gate's own trunk net, ahead of the gate, as section 7.2 requires.
+It takes a buffer of its own on that net, delayed like a branch to the
+target. Its data comes from clock control in the west region, and for the
+realignment's gate it crosses the die within a cycle, so at the gate's own
+clock it would lose the whole branch tree of that cycle. The enable still
+reaches its gate more than half a cycle ahead of the gate's next edge.
+
+The TAP's registers lie along the north channel, and any of them farther
+than 40 um from its leaf buffer of ``jtag_tck`` takes a buffer of its own
+at its group's centre, which keeps their clock pin slew within 60 ps. The
+reset synchronizer's reset pins are reached through four buffers of their
+own, because in the test modes ``rst_n`` is timed as a scan input against
+the mean arrival while the synchronizer sits on the always-on tree.
 
 8. Test
 =======

@@ -94,13 +94,13 @@ set slice_pins [lsort -command {apply {{a b} {
 # ============================================================================
 
 # Each gate moves to the centre of the sinks on its own clock, and the
-# register that drives its enable stands beside it, so that the enable's
-# wire is short. That register stays on the always-on tree, clocked with
-# the registers that drive its own data. Clocked from the gate's trunk net
-# instead (second pass), it was clocked 317 ps before the always-on launch
-# of lane_enable, and realign_enable missed setup by 84.6 ps at SS, while
-# config_enable, a port register, stood 72.6 ps from the registers' mean.
+# register that drives its enable stands beside it. That register is
+# clocked from the gate's own trunk net, ahead of the gate: on the
+# always-on tree it launched a whole branch tree after the gate's clock, and
+# the ingress gate's enable missed its setup by 80 ps. Its clock is delayed
+# after the tree is built (post_tree.tcl).
 set tree_nets {}
+array unset enable_register
 foreach gate_clock $root_gates {
     set gate       [$gate_clock getInst]
     set gated_net  [[$gate findITerm GCLK] getNet]
@@ -111,12 +111,25 @@ foreach gate_clock $root_gates {
 
     # The enable's driver, ahead of any buffers that repair put in and of the
     # inverter that turns the scan flop's QN into its output
+    set enable_register($gate) {}
     set register [[[[$gate findITerm ENA] getNet] getFirstOutput] getInst]
+    set between  {}
     while {[regexp {^(BUF|INV)} [[$register getMaster] getName]]} {
+        lappend between $register
         set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
     }
     if {[[$register getMaster] isSequential]} {
         $register setLocation [expr {$gate_x - 2 * $dbu}] $gate_y
+
+        # The buffers and the inverter between the register and the gate
+        # follow it. Left where placement put them, beside clock control,
+        # they took realign_enable's output across the die and back, 350 ps.
+        foreach cell $between {
+            $cell setLocation [expr {$gate_x - $dbu}] $gate_y
+        }
+        set register_clock [$register findITerm CLK]
+        set always_on [lsearch -all -inline -not -exact $always_on $register_clock]
+        lappend enable_register($gate) $register_clock
     } else {
         utl::warn FLW 993 "clock_plan: the enable of [$gate getName] comes from [$register getName], not a register"
     }
@@ -191,12 +204,17 @@ foreach slice_pin $slice_pins {
 # Root gates: the chain ends beside the gate on a net of its own, where the
 # branch's padding goes in after the tree is built.
 set ::thp_branch_roots {}
+set ::thp_enable_registers {}
 foreach gate_clock $root_gates {
     set gate [$gate_clock getInst]
     lassign [$gate getLocation] gate_x gate_y
     set name "clktrunk_[lindex [split [$gate getName] .] 0]"
     set gate_net [thp_trunk_chain $name $trunk_net $port_x $channel_y [expr {$gate_x - 3 * $dbu}] $gate_y]
     $gate_clock connect $gate_net
+    foreach register_clock $enable_register($gate) {
+        $register_clock connect $gate_net
+        lappend ::thp_enable_registers $name $register_clock
+    }
     lappend ::thp_branch_roots $name [thp_driver $gate_net]
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

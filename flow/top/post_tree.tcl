@@ -46,6 +46,30 @@ proc thp_pin_center {iterms} {
 }
 
 # ============================================================================
+# Root gate enable registers
+# ============================================================================
+
+# Each enable register hangs on its gate's trunk net, ahead of the gate,
+# and takes a buffer of its own there, delayed like a branch to the
+# padding target. At the gate's own clock (second pass) realign_enable
+# took its data from clock control 317 ps after it was clocked and missed
+# setup by 84.6 ps at SS, and config_enable, a port register, stood 72.6 ps
+# from the registers' mean. Delayed to the target, the enable still reaches
+# its gate more than half a cycle ahead of the gate's next edge.
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach {branch register_clock} $::thp_enable_registers {
+    lassign [$register_clock getAvgXY] found x y
+    set tap    [thp_split_buffer ${branch}_enable_tap $tap_master [$register_clock getNet] $x $y \
+        [list $register_clock] CLOCK]
+    estimate_parasitics -placement
+    set before [thp_branch_latency [list $register_clock]]
+    set after  [thp_pad_to ${branch}_enable $tap [list thp_branch_latency [list $register_clock]] \
+        [thp_scaled_goal $before $target]]
+    utl::info FLW 984 "post_tree: [[$register_clock getInst] getName] at [format %.1f $before] ps,\
+        $::thp_pad_count(${branch}_enable) buffers, now [format %.1f $after] ps"
+}
+
+# ============================================================================
 # TAP clock leaves
 # ============================================================================
 
@@ -112,6 +136,17 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set net    [[$buffer findITerm Y] getNet]
 }
 utl::info FLW 983 "post_tree: [llength $resets] synchronizer reset pins behind $stages delay buffers"
+detailed_placement
 
+# ============================================================================
+# Wires of the moved registers
+# ============================================================================
+
+# The enable registers moved beside their gates after placement, which left
+# long wires on their data and scan inputs (406 ps of slew at
+# realign_enable's data pin in the second pass), so design repair runs
+# again here.
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement

@@ -247,6 +247,30 @@ if "ir" in checks:
         except Missing as error:
             row(f"static IR {level}", "--", f"{limit}%", "FAIL", str(error))
 
+# Lane drop at 1.25 times full-load power
+# The drop is linear in the currents, and a slice sits under the top's grid,
+# so each rail's drop for the lane is the two levels' drops added, scaled
+# to 1.25 times the workload's full-load power.
+LANE_SCALE = 1.25
+LANE_LIMIT = 3.0
+if "ir" in checks:
+    try:
+        lane = {}
+        for level in ("slice", "top"):
+            what = f"{level} sign-off"
+            status, rails = ir_rails(read_report(getattr(arguments, f"{level}_report"), what), what)
+            for rail, (percent, millivolts, rail_status) in rails.items():
+                lane.setdefault(rail, {})[level] = percent
+        for rail, levels in sorted(lane.items()):
+            if set(levels) != {"slice", "top"}:
+                raise Missing(f"rail {rail} has a drop at only {', '.join(sorted(levels))}")
+            percent = LANE_SCALE * (levels["slice"] + levels["top"])
+            row(f"static IR lane {rail}", f"{percent:.3f}% at {LANE_SCALE} x full load", f"{LANE_LIMIT}%",
+                "PASS" if percent <= LANE_LIMIT else "FAIL",
+                f"{LANE_SCALE} x ({levels['top']:.3f}% top + {levels['slice']:.3f}% slice); estimate, SRAM power as above")
+    except Missing as error:
+        row("static IR lane", "--", f"{LANE_LIMIT}%", "FAIL", str(error))
+
 # ============================================================================
 # Table
 # ============================================================================
