@@ -87,6 +87,7 @@ eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_setup && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/pdn_vias.tcl RUN_LOG_NAME_STEM=6_0_pdn_vias && \
     $(call eco_hold,$(1)) && \
     $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
@@ -94,7 +95,7 @@ eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
 slice-eco: slice-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb
 
-$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
+$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
 	$(call eco_stage,slice)
 
 # Views for the top, one corner a session, rewritten only when the slice
@@ -177,7 +178,7 @@ top-final: top-synth
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb
 
-$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
+$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
 	$(call eco_stage,top)
 
 # Clock arrival by branch, slew and hold buffers at each corner, on the

@@ -84,10 +84,11 @@ export SKIP_REPORT_METRICS    ?= 1
 # wires.
 export THP_ECO_HOLD_MARGIN    = 10
 
-# Setup is repaired first, to 20 ps, by threshold swaps alone. The stage's
-# own extraction read the second pass's slice at +14.4 ps where sign-off
-# read -0.8 ps, so a 5 ps margin left the two failing endpoints alone.
-export THP_ECO_SETUP_MARGIN   = 20
+# Setup is repaired first, to 40 ps, by threshold swaps alone. The stage's
+# own extraction read the slice 15 to 32 ps better than sign-off did (+14.4
+# against -0.8 ps in the second pass, +25.4 against -6.2 ps after swaps to
+# 20 ps in the third).
+export THP_ECO_SETUP_MARGIN   = 40
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

@@ -29,6 +29,7 @@ proc thp_on_clock {inst} {
 
 set margin [expr {$::env(THP_ECO_SETUP_MARGIN) * 1.0}]
 set swapped 0
+set swaps {}
 report_worst_slack -max
 
 # Paths
@@ -48,6 +49,7 @@ for {set round 0} {$round < 10} {incr round} {
             set fast [get_lib_cells -quiet */${stem}SL]
             if {![llength $fast]} continue
             replace_cell $inst [lindex $fast 0]
+            lappend swaps [list [get_full_name $inst] [get_name [lindex $fast 0]]]
             incr changed
         }
     }
@@ -63,4 +65,12 @@ utl::info FLW 988 "eco_setup: $swapped cells to SLVT"
 report_worst_slack -max
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
+# Extraction drops the router's patches from the database, so this session
+# writes only the list of swaps, and eco_apply.tcl makes them on a fresh
+# copy. Written from here, the routed slice lost its minimum-area patches
+# (12,863 Min_Area markers on M2 at sign-off).
+set list [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+foreach swap $swaps {
+    puts $list $swap
+}
+close $list
