@@ -12,18 +12,18 @@ thp_slice,bench_region5_peak_stripes,11
 thp_slice,bench_region6_peak_stripes,7
 thp_slice,bench_region7_peak_stripes,3
 thp_slice,bench_symbol_cycles,30
-thp_slice,cell_area_um2,6072
+thp_slice,cell_area_um2,5973.85
 thp_slice,core_area_um2,12688.8
 thp_slice,die_area_um2,12965.3
 thp_slice,excepted_endpoints,0
 thp_slice,exceptions,6
-thp_slice,hold_slack_ns,-0.012489
+thp_slice,hold_slack_ns,-0.005793
 thp_slice,period_ns,0.8888
-thp_slice,power_mw,69.0579
-thp_slice,setup_slack_ns,-0.02268
+thp_slice,power_mw,69.0449
+thp_slice,setup_slack_ns,-0.006223
 thp_slice,synth_cells,43300
 thp_slice,timed_endpoints,24672
-thp_slice,wire_length_um,208367
+thp_slice,wire_length_um,203567
 thp_top,bench_full_end_ns,2305.2
 thp_top,bench_full_start_ns,1442.4
 thp_top,bench_idle_end_ns,3394.6

@@ -1,0 +1,140 @@
+=====================================
+Third Pass: Routed Latency and ECO
+=====================================
+
+The third pass rebuilt both levels from the clock-tree stage on the second
+pass's placements, with the clock plan corrected for the difference
+between the tree stage's estimates and the routed tree, and a repaired ECO
+stage. Synthesis, floorplan and placement were not rerun.
+
+1. Routed latency
+=================
+
+The second pass set every clock delay on the tree stage's placement
+estimates. Those read the tree later than its routed wires do, while a
+chain of delay buffers, which stand next to each other, keeps its delay.
+Probes of the second pass's databases at SS (placement estimates on the
+tree-stage database, the sign-off SPEF on the routed one) gave:
+
+==================================  ===============  ========  =====
+Figure                              Tree estimate    Routed    Ratio
+==================================  ===============  ========  =====
+slice, mean register arrival        340.6 ps         290.8 ps  0.854
+slice, delayed ungated registers    366.1 ps         374.1 ps  1.022
+top, realignment branch (no delay)  544.7 ps         427 ps    0.78
+top, always-on branch (219 ps       --               473.2 ps  --
+of delay buffers)
+==================================  ===============  ========  =====
+
+That is the cause of both port skew misses of the second pass: the
+slice's reset and gate enable registers, aimed at the gated registers'
+mean on estimates, landed 83 ps after the routed mean, and the top's
+always-on registers 46 ps after it.
+
+- Slice (``flow/slice/reset_clock.tcl``): the two ungated registers are
+  delayed until their latest arrival on the estimates is 0.895 of the mean
+  arrival there (sign-off's own ``mean_clock_arrival``). The tree stage
+  read::
+
+     [INFO FLW-0926] reset_clock: 2 ungated registers at 47.2 ps, mean arrival 343.0 ps,
+        goal 307.0 ps (scale 0.895), 14 buffers, now 304.8 ps
+
+- Top (``flow/top/clock_padding.tcl``): each branch is delayed by 0.78 of
+  its distance to the target. The always-on branch took 10 buffers where
+  the second pass took 13.
+
+2. Root gate enables at the top
+===============================
+
+The second pass clocked each top root gate's enable register from the
+gate's own trunk net. The realignment's enable takes its data from clock
+control across the die, launched on the always-on tree 317 ps later, and
+missed setup by 84.6 ps; ``config_enable``, a port register, stood 72.6 ps
+from the mean.
+
+A first try put the three enable registers on the always-on tree. The
+tree stage then read -140 ps of setup, and the architecture asks for each
+enable register to be clocked at its gate's root, so the try was dropped
+before routing. The registers went back to their gates' trunk nets, each
+on a buffer of its own delayed like a branch (``flow/top/post_tree.tcl``)::
+
+   [INFO FLW-0984] post_tree: realign_enable$_DFF_P_ at 314.6 ps, 10 buffers, now 499.7 ps
+   [INFO FLW-0984] post_tree: ingress_enable$_DFF_P_ at 353.6 ps, 8 buffers, now 501.6 ps
+   [INFO FLW-0984] post_tree: config_enable$_DFF_P_ at 438.1 ps, 4 buffers, now 512.2 ps
+
+Global routing of that run read -193 ps at the realignment gate's enable.
+The path showed the cause: ``clock_plan.tcl`` moved the enable register
+beside its gate but left the buffers and the inverter between it and the
+gate where placement had put them, beside clock control, so the enable
+crossed the die and back (about 350 ps of buffers). Those cells now move
+with the register, and design repair runs once more after the moves. The
+tree stage then read setup 0.00 ps and hold +24.7 ps, with 3,601 hold
+buffers against 9,420 before the enable path was mended.
+
+The TAP's far registers (5 leaves, 22 registers) got leaf buffers of their
+own, and the reset synchronizer's reset pins four delay buffers.
+
+3. ECO stage
+============
+
+The slice's first sign-off of this pass failed routing (12,863 Min_Area
+markers on M2 and more on M3 to M5), DRC (11,067 V1.M2.EN.2) and LVS (one
+M2 wire end 3 nm off), with the note::
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+``eco_setup.tcl`` extracted the wires to time the swaps and then wrote the
+database. It now writes only the list of swaps, and ``eco_apply.tcl`` makes
+them on a fresh copy. The swap margin went from 20 to 40 ps, because the
+stage's extraction read the slice 32 ps better than sign-off did (+25.4 ps
+against -6.2 ps after swaps to 20 ps)::
+
+   [INFO FLW-0987] eco_setup: round 0, 47 endpoints under 40.0 ps, 219 cells to SLVT
+   worst slack max 41.26
+
+4. DRC: M4 plates of the SRAM grid
+==================================
+
+The top's 2,398 M4.W.3 markers of the second pass lie over the slices'
+SRAMs. The kit's SRAM abstracts draw their M4 supply rails 96 nm tall, and
+the grid's V4 arrays onto them take the rail's height for their M4 plate,
+while the deck allows no M4 shape whose height is an even multiple of
+24 nm. The slice's own sign-off samples 36 of 152 windows and had missed
+them. ``flow/common/pdn_vias.tcl`` widens each such plate by 12 nm above
+and below, through the via's enclosure, in the ECO stage. A count of the
+slice's GDS (vertical M4 edges of 48, 96, ... 480 nm) read 7,484 before
+and 0 after.
+
+5. Equivalence and the RTL comparison
+=====================================
+
+Six lockup latches of the top had been upsized to DLLx2 by repair, and the
+inserted-logic hold named only ``DLLx1_ASAP7_75t_R/D``. With the pattern
+``DLL*_ASAP7_75t_*/D`` a run of ``equiv`` on the second pass's top proved
+every register, and its pending row was removed.
+
+The ``rtl`` check's 452 unmatched registers are a pairing matter, not a
+functional difference (260 of 260 outputs proved). Synthesis's memory
+pass rebuilds four read pointers (``u_ingress.scan_pointer`` and
+``read_pointer``, ``u_distributor.item_read``, ``u_grid.ready_read``) as
+unnamed copies on the same D nets (``_42423_`` and nine more), and
+``opt_merge`` folds equal reset-less registers
+(``u_realign.g_write[1..3].turn_odd`` and ``sum_odd``, three ``lane_pair``
+bits, ``u_split.g_field[1].start``). The check pairs none of them, nor
+what they feed, and slice 0's ``hin_kind`` reads from one of them. The fix
+is a top synthesis with ``-nordff`` and the duplicate registers taken out
+of the RTL. Both need a new top synthesis and were not made in this pass.
+
+6. Static IR of the slice
+=========================
+
+The slice's worst drop was at two SRAM clock buffers at the end of a row
+beside a macro's halo, where no core strap comes near. Each SRAM clock
+buffer now stands 2 um from its pin, away from the macro:
+
+====  =================  =================
+Rail  Second pass        Third pass
+====  =================  =================
+VDD   0.361% (2.53 mV)   0.206% (1.44 mV)
+VSS   0.408% (2.86 mV)   0.226% (1.58 mV)
+====  =================  =================
