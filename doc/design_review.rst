@@ -73,8 +73,9 @@ latest covering run, and "not yet run" where none has happened.
        in the north channel.
      - global route congestion map and channel track use of the first placed
        run
-     - passes: no overflow at global route, 254 nets on 735 tracks
-       across the south channel beside slice 3 (``make top-channels``)
+     - passes: no overflow at global route, 249 nets on 735 tracks
+       across the south channel beside slice 3 (``make top-channels``,
+       third pass)
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -104,8 +105,8 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - passes on the final netlists, 24 chains of 835 to 837 flops
-       (``make netlist-sim-scan``)
+     - passes on the third pass's final netlists, 24 chains of 840 to 842
+       flops (``make netlist-sim-scan``)
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
      - A low-transparent latch launches at 2.5 ns, which leaves 350 ps for
@@ -114,8 +115,9 @@ latest covering run, and "not yet run" where none has happened.
      - Chains end on a slice flop, and the only latch is where a chain enters
        the slice (8.1).
      - ``shift`` timing of the chain ends at both levels and flat
-     - open: shift setup meets at the top (+409.7 ps flat), hold into
-       the lockup latches misses by up to 34.4 ps on 7 chains
+     - passes: shift and capture setup and hold meet at both levels'
+       sign-off and flat (shift setup +186.1 ps, hold +3.6 ps at SS,
+       third pass, ``make figures``)
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -126,7 +128,9 @@ latest covering run, and "not yet run" where none has happened.
        and 0.4% at workload power), bumps modelled as pads, wider M8 and M9
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
-     - open: slice 0.48% of 0.4%, top 3.38% of 2.0%, at the banks
+     - passes: slice 0.226% of 0.4%, top 1.72% of 2.0%, lane 2.41% of 3%
+       at 1.25 times full load (sign-off ``ir`` and ``make figures``, third
+       pass)
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required
@@ -141,8 +145,8 @@ latest covering run, and "not yet run" where none has happened.
        4.4).
      - synthesis of the loop alone at the slow corner, SLVT count on the
        final netlists
-     - loop meets timing after the prefix adders; SLVT 8.88% of all
-       placed cells
+     - loop meets timing after the prefix adders; SLVT 9.71% of all
+       placed cells (third pass)
    * - DR-11
      - Configuration at full load against profiles in flight
      - Every configuration word costs an input cycle, and holding a write

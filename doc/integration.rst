@@ -6,8 +6,8 @@ Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
 partitions in a row and a top level around them, and it holds 33 SRAM
 macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the second pass it has
-48,772 placed cells in each slice and 37,068 of the top's own, about
+slice and 14,000 of the top's own). As built in the third pass it has
+48,767 placed cells in each slice and 37,013 of the top's own, about
 232,000 in all, because the two-engine slice synthesized to 43,300
 cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
 drives the IFFT bus on its east edge. The ports, packets, registers and reset
@@ -160,26 +160,33 @@ section 7.
 7. Sign-off Status
 ==================
 
-The block is not signed off. The second pass (run record
-``runs/second_pass.rst``) judged both levels with ``signoff``. The slice
-misses setup by 0.8 ps, hold into its reset register by 29.2 ps at SS, port
-skew at that register (83.3 ps against 44.4 ps) and VSS drop (0.408%
-against 0.4%), and passes every other check. The top misses setup by 84.6 ps on the realignment gate's enable, removal by 31.6 ps at the reset synchronizer in the test modes, port skew (72.6 ps), clock slew on three TAP registers (86.9 ps), slew on two pins, DRC (2,398 markers), and equivalence and RTL comparison around six lockup latches; its static IR passes at 1.75%. The open items and
-their causes stand in ``signoff/pending``.
+The block is not signed off. The third pass (run record
+``runs/third_pass.rst``) judged both levels with ``signoff``. The slice
+reads SIGNOFF OPEN, with setup 6.2 ps short on one path and hold 5.8 ps
+short into its reset register at SS. The top meets setup, hold and removal
+in every mode and corner, port skew, clock slew and static IR, and passes
+equivalence, the RTL comparison and LVS. It misses the slew limit on eight
+pins at the realignment enable register, and has 108 DRC markers and one
+routing spacing marker over its own SRAMs, where the ECO stage widened a
+fixed via. Flat timing of both levels misses setup by 11.5 ps on paths
+from the slices into the top. The open items and their causes stand in
+``signoff/pending``.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their
 power is taken from the estimates of the requirements (2.0 mW per
 single-port 128x64, 2.2 per two-port 128x64, 1.0 per 32x46, 1.2 per 64x64
 and 1.5 per 256x32), so every IR and power figure that includes them is an
-estimate. The slice's drop at workload power is 0.408% (VSS) and 1.75% at
-the top. Idle standard-cell power was 1.27% of full load on the first
-pass's netlists and was not measured again.
+estimate. The drop at workload power is 0.226% (VSS) in the slice and
+1.72% (VDD) at the top, and 2.41% for the lane at 1.25 times full-load
+power against 3%. Idle standard-cell power of a parked lane is 1.13% of
+full load (``make figures``, third pass).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
-top's registers are clocked about 544 ps after the ``clk`` port at SS
-(tree stage, placement parasitics).
+top's registers are clocked 440.7 ps after the ``clk`` port on average at
+SS once routed (sign-off, third pass), and the slices' registers about
+40 to 50 ps later.
 
 8. Test Through the TAP
 =======================

@@ -656,10 +656,14 @@ branch by 0.78 of its distance to the target below.
 =======  ==================  ==================
 Corner   Latest register     Earliest register
 =======  ==================  ==================
-SS       359.5 ps            258.0 ps
-TT       258.1 ps            189.9 ps
-FF       198.1 ps            151.0 ps
+SS       294.9 ps            258.3 ps
+TT       211.9 ps            190.4 ps
+FF       168.5 ps            151.5 ps
 =======  ==================  ==================
+
+These are the third pass's views. The second pass's read 359.5 ps at SS
+for the latest register, its reset register, and the top's tree of the
+third pass was still planned on that figure.
 
 At the top, a trunk of buffers runs from the ``clk`` port along the north
 channel, with a repeater every 60 um, to one buffer midway between the clock

@@ -113,17 +113,20 @@ inserted-logic hold named only ``DLLx1_ASAP7_75t_R/D``. With the pattern
 ``DLL*_ASAP7_75t_*/D`` a run of ``equiv`` on the second pass's top proved
 every register, and its pending row was removed.
 
-The ``rtl`` check's 452 unmatched registers are a pairing matter, not a
-functional difference (260 of 260 outputs proved). Synthesis's memory
+The second pass's ``rtl`` check left 452 registers unmatched, with 260 of
+260 outputs proved. An analysis of that run found that synthesis's memory
 pass rebuilds four read pointers (``u_ingress.scan_pointer`` and
 ``read_pointer``, ``u_distributor.item_read``, ``u_grid.ready_read``) as
 unnamed copies on the same D nets (``_42423_`` and nine more), and
 ``opt_merge`` folds equal reset-less registers
 (``u_realign.g_write[1..3].turn_odd`` and ``sum_odd``, three ``lane_pair``
 bits, ``u_split.g_field[1].start``). The check pairs none of them, nor
-what they feed, and slice 0's ``hin_kind`` reads from one of them. The fix
-is a top synthesis with ``-nordff`` and the duplicate registers taken out
-of the RTL. Both need a new top synthesis and were not made in this pass.
+what they feed, and slice 0's ``hin_kind`` reads from one of them. The
+third pass kept the same synthesis, and its ``rtl`` check, with the lockup
+latches held at every size, proved every register and every macro input.
+So the copies and merges were not what stopped the pairing, or not alone;
+the six latches that differed in both runs of the second pass are the
+likelier cause. No run separated the two.
 
 6. Static IR of the slice
 =========================
@@ -138,3 +141,113 @@ Rail  Second pass        Third pass
 VDD   0.361% (2.53 mV)   0.206% (1.44 mV)
 VSS   0.408% (2.86 mV)   0.226% (1.58 mV)
 ====  =================  =================
+
+7. Sign-off of the slice
+========================
+
+After the ECO fix, ``make signoff-slice SIGNOFF_FLAGS=--record`` on the
+routed slice gave::
+
+   SIGNOFF FAIL thp_slice (not signed off): 25 passed; failed: ir, clocks; open: slack
+
+``ir`` and ``clocks`` failed only on their pending rows, which now had
+nothing under them and were removed, so the slice stands open on two
+slack items. The figures against the second pass:
+
+===========================  ==========================  ==========================
+Figure                       Second pass                 Third pass
+===========================  ==========================  ==========================
+setup, SS                    -0.8 ps (2 endpoints)       -6.2 ps (4 endpoints)
+hold, SS / TT / FF           -29.2 / -20.2 / -16.4 ps    -5.8 / -2.6 / -2.2 ps
+port skew, SS                83.3 ps                     19.7 ps
+clock pin slew, TT           25.2 ps                     25.7 ps
+static IR, VDD / VSS         0.361% / 0.408%             0.206% / 0.226%
+routing, DRC, LVS            pass                        pass (DRC 0 markers)
+placed cells                 48,772                      48,767
+cell area                    5,974.0 um²                 5,973.8 um²
+===========================  ==========================  ==========================
+
+The setup miss is one path from ``u_east.rec[0][25]`` through an 81-load
+buffer to four bits of ``u_east.u_queue.item``. The ECO stage's own
+extraction read that path 47 ps better than sign-off and swapped none of
+its cells. The reset input's hold miss is what is left of the port skew
+fix: the reset register is clocked 19.7 ps after the mean, and ``rst_n``
+reaches it in 65 ps. The scan shift, chain lengths and capture
+simulations of the final slice netlist passed (``make
+netlist-sim-scan-slice netlist-sim-chains-slice netlist-sim-capture-slice``).
+
+8. Sign-off of the top
+======================
+
+The top was routed on the second pass's placement with the slice's
+third-pass views, and its ECO stage made 36 threshold swaps (own
+extraction +6.9 ps before, +32.5 ps after). ``signoff run
+signoff/thp_top.toml -j 14 --record`` gave::
+
+   SIGNOFF FAIL thp_top (not signed off): 22 passed; failed: rtl, routing, slack, clocks; open: drc, electrical, levels
+
+``rtl``, ``slack`` and ``clocks`` failed only on pending rows that had
+nothing left under them, and those rows were removed. ``routing`` failed on
+one M4 spacing marker (VSS against ``_15016_`` at 403.95, 110.20 um), and
+``drc`` kept 108 M4.AUX.3 markers (M4 may not bend) at the same place.
+Both come from ``pdn_vias.tcl``: besides the slices' generated vias it
+widened a fixed via of the top's own SRAM grid (``VIA45_1_3_58_58``), whose
+taller plate bends the rail beside a signal wire. Widening generated vias
+only is the fix; it was not run. ``levels`` is open because the slice's
+own run is open.
+
+===========================  ==========================  ==========================
+Figure                       Second pass                 Third pass
+===========================  ==========================  ==========================
+setup, SS                    -84.6 ps (45 endpoints)     0.0 ps (none)
+hold, worst corner           no miss                     +15.5 ps (FF)
+removal, shift and capture   -31.6 ps                    +106.1 ps
+port skew, SS                72.6 ps                     29.1 ps
+clock pin slew, TT           86.9 ps                     55.1 ps
+pins over the slew limit     2 (406 ps)                  8 (511 ps, a scan enable)
+static IR, VDD               1.75%                       1.72%
+DRC markers                  2,398 (M4.W.3)              108 (M4.AUX.3)
+equivalence, registers       6 latches differ            4,910 of 4,910
+RTL comparison, registers    458 differ or unmatched     5,143 of 5,143
+hold buffers after the tree  9,458                       3,601
+placed cells                 37,068                      37,013
+===========================  ==========================  ==========================
+
+The remaining slew misses sit on the scan enable and data inputs of the
+enable register that moves beside the realignment gate after placement;
+design repair after the move mended its data input (406 ps in the second
+pass) but not its scan enable.
+
+9. Lane figures and simulations
+===============================
+
+``make figures`` on both final netlists and their sign-off parasitics:
+
+=========================  ====================================  ======
+Figure                     Value                                 Result
+=========================  ====================================  ======
+flat timing, func, SS      setup -11.5 ps (TNS -248.4), hold     fail
+                           +3.6 ps
+flat timing, other         every mode and corner met             pass
+SLVT share                 9.71% (22,543 of 232,081)             pass
+idle cell power            1.13% (1.632 of 144.391 mW)           pass
+static IR of the lane      VDD 2.405%, VSS 2.406% at 1.25 x      pass
+                           full load (estimates)
+=========================  ====================================  ======
+
+The flat setup miss runs from slice 0's ``res_valid``, clocked at 475.7 ps,
+into a realignment bank's write data, clocked at 425.4 ps (SS, flat). The
+slices' registers sit at 469 to 478 ps on average and the top's input
+registers at 451 ps. The top's tree was planned on the second pass's slice
+views, whose latest register (359.5 ps) was the slice's late reset
+register; the third pass's views read 294.9 ps. No run rebalanced the top
+on the new views, and the level-by-level runs, which time the slice by its
+Liberty view, do not see the miss. The table's notes on the
+SRAM share of the top's drop read over 100%, because the top's power
+figure of this run (95.2 mW) leaves the slices out; the drop figures
+themselves come from sign-off.
+
+On the final netlists, ``make netlist-sim`` passed scan shift through
+all 24 chains (840 to 842 flops, 0.24% apart), the chain order, the
+capture test against the RTL forced to the same state, and the four-state
+reset simulation. The BIST simulation through the TAP was still running when this record was written.

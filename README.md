@@ -11,50 +11,61 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off.** Both levels were rebuilt in the second pass
-(`runs/second_pass.rst`) from commit the commit that carries this README and judged by `signoff` in
-full. The slice passes every check but four, each within a few picoseconds
-or tenths of a percent of its limit: setup (-0.8 ps), the reset input's hold
-and port skew (one register clocked 83 ps late), and VSS drop (0.408%
-against 0.4%). The top fails sign-off: setup -84.6 ps (45 endpoints, the realignment gate's enable), removal -31.6 ps at the reset synchronizer in the test modes, port skew 72.6 ps, clock slew 86.9 ps on three TAP registers, two pins over the slew limit, 2,398 DRC markers, and equivalence and RTL comparison faults around six lockup latches and two slice handoff inputs; static IR now passes (1.75%). Every miss stands in `signoff/pending` with its
-figure and cause. The hold step of the ECO stage did not converge on the
-routed slice and is switched off, so the signed databases are the routed
-ones.
+**Status: not signed off.** Release 1.0 is the third pass
+(`runs/third_pass.rst`), whose figures come from the sign-off runs of the
+commit that carries this README on the routed databases of both levels.
+The slice reads SIGNOFF OPEN: 27 checks pass and two slack items, setup
+-6.2 ps on one path and hold -5.8 ps into its reset register, are open. The top
+passes setup, hold and removal in every mode and corner (worst setup
+0.0 ps at a lockup latch, hold +15.5 ps), port skew (29.1 ps), clock slew
+(55.1 ps), static IR (1.72%), equivalence, the RTL comparison, LVS and the
+bench. It stands open on eight pins over the slew limit at the moved
+realignment enable register, 108 DRC markers and one routing spacing marker
+where the ECO stage widened a fixed via over the top's own SRAMs, and on
+the slice being open. Its run read SIGNOFF FAIL, because three pending rows
+(slack, clocks, rtl) had nothing left under them and the routing marker
+had no row; the rows were brought up to date after the run. The flat timing
+of both levels misses setup by 11.5 ps on slice-to-top paths.
+Every miss stands in `signoff/pending` with its figure, its cause and the
+attempts made. `make signoff` from a clean checkout was not run for this
+release: the levels were built stage by stage from the second pass's
+placements, with each stage's inputs committed.
 
 ## Targets
 
-The figures below come from the second pass's sign-off runs of both levels
-(`runs/second_pass.rst`, section 7) unless another run is named.
+The figures below come from the third pass's sign-off runs of both levels
+(`runs/third_pass.rst`) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (second pass, RTL unchanged) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2% | sign-off `coverage` |
-| Setup, routed, slow corner | no violation | slice -0.8 ps, top -84.6 ps (45 endpoints) | sign-off `slack` |
-| Hold, routed, every corner | no violation | slice -29.2 ps (SS, reset input), top no hold miss; removal -31.6 ps (reset synchronizer, shift and capture) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 83.3 ps (reset register), top 72.6 ps (config_enable) | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.2 ps, top 86.9 ps (3 TAP registers) | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | slice pass, top 2 pins over (realign_enable, 406 ps) | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.408% (VSS) / 1.75% (estimates: SRAM power from the specification) | sign-off `ir` |
-| Idle standard-cell power | at most 15% of full load | 1.27% (first pass; not rerun) | `make figures` |
-| SLVT share of all placed cells | at most 35% | not rerun on the second pass (8.88% on the first) | `make figures` |
-| Scan chain lengths | within 2% | top segments 200 to 201 flops, slice segments 640 to 641 (stitch reports) | flow logs; `make netlist-sim-chains` not rerun |
-| Scan shift, capture and BIST on the final netlists | pass | not rerun on the second pass (passed on the first) | `make netlist-sim` |
-| DRC, LVS, routing | clean | slice pass; top LVS and routing pass, DRC 2,398 markers | sign-off `drc`, `lvs`, `routing` |
-| Top hold buffers | brought down by the tree, not margins | 9,458 after the tree (first pass: 12,071) | `make top-clock-report` |
-| Slice cells | ceiling 44,000 | 43,300 synthesized, 48,772 placed | sign-off `size`, `placement` |
+| Setup, routed, slow corner | no violation | slice -6.2 ps (4 endpoints), top 0.0 ps (no endpoint misses) | sign-off `slack` |
+| Hold, routed, every corner | no violation | slice -5.8 ps (SS, reset input), top +15.5 ps (FF), removal +106.1 ps | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 29.1 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 55.1 ps (TAP registers) | sign-off `clocks` |
+| Slew, capacitance, fanout | within limits | slice pass, top 8 pins over at SS (worst 511 ps, realign_enable scan enable) | sign-off `electrical` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.226% / 1.72% (estimates: SRAM power from the specification) | sign-off `ir` |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.405%, VSS 2.406% (estimates) | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.13% (1.632 of 144.391 mW) | `make figures` |
+| SLVT share of all placed cells | at most 35% | 9.71% (22,543 of 232,081) | `make figures` |
+| Flat timing, both levels | no violation | func setup -11.5 ps at SS (slice to top), hold +3.6 ps; shift and capture pass | `make figures` |
+| Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture and four-state reset pass; BIST: see below | `make netlist-sim` |
+| DRC, LVS, routing | clean | slice pass (0 markers); top LVS pass, DRC 108 markers (M4.AUX.3), routing 1 M4 spacing marker | sign-off `drc`, `lvs`, `routing` |
+| Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
+| Top hold buffers | brought down by the tree, not margins | 3,601 after the tree (second pass 9,420, first 12,071) | flow log of the tree stage |
+| Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 34.1% (south of slice 3, 251 of 735 tracks) | `make top-channels` |
+| Channel track use | within the tracks | at most 33.9% (south of slice 3, 249 of 735 tracks), no overflow | `make top-channels` |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` copies the netlists,
-parasitics and constraints from the sign-off runs and was not run on the
-second pass.
+listed in the interface document. `make views` gathered them from the third pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
