@@ -95,7 +95,8 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - passes on the final netlists, 33 macros (``make netlist-sim-mbist``)
+     - passes on the third pass's final netlists, 33 macros (``make
+       netlist-sim-mbist``)
    * - DR-7
      - Scan controls passed through scan flops
      - A registered ``scan_en`` and a synchronized ``test_mode`` became scan

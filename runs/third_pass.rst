@@ -250,4 +250,10 @@ themselves come from sign-off.
 On the final netlists, ``make netlist-sim`` passed scan shift through
 all 24 chains (840 to 842 flops, 0.24% apart), the chain order, the
 capture test against the RTL forced to the same state, and the four-state
-reset simulation. The BIST simulation through the TAP was still running when this record was written.
+reset simulation, and ``make netlist-sim-mbist`` ran the BIST through the
+TAP from a parked lane on all 33 macros and passed. The run with a fault in
+each macro type passed on the final netlists in sign-off's ``gatesim``
+(``final/test=mbist_fault``, 24 of 24 runs at the top).
+
+``signoff run ... --release`` was not run, since neither level passes, and
+``make signoff`` from a clean checkout was not run for this release.

@@ -12,8 +12,9 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 ![Routed top level](runs/top_route.png)
 
 **Status: not signed off.** Release 1.0 is the third pass
-(`runs/third_pass.rst`), whose figures come from the sign-off runs of the
-commit that carries this README on the routed databases of both levels.
+(`runs/third_pass.rst`). Its figures come from the sign-off runs of both
+levels on the routed databases that the scripts of commit 1172f20 built;
+later commits changed only records, documents and pending rows.
 The slice reads SIGNOFF OPEN: 27 checks pass and two slack items, setup
 -6.2 ps on one path and hold -5.8 ps into its reset register, are open. The top
 passes setup, hold and removal in every mode and corner (worst setup
@@ -54,7 +55,7 @@ The figures below come from the third pass's sign-off runs of both levels
 | SLVT share of all placed cells | at most 35% | 9.71% (22,543 of 232,081) | `make figures` |
 | Flat timing, both levels | no violation | func setup -11.5 ps at SS (slice to top), hold +3.6 ps; shift and capture pass | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` |
-| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture and four-state reset pass; BIST: see below | `make netlist-sim` |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
 | DRC, LVS, routing | clean | slice pass (0 markers); top LVS pass, DRC 108 markers (M4.AUX.3), routing 1 M4 spacing marker | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
 | Top hold buffers | brought down by the tree, not margins | 3,601 after the tree (second pass 9,420, first 12,071) | flow log of the tree stage |
