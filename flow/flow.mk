@@ -82,20 +82,34 @@ eco_hold  = $(if $(filter 1,$(THP_ECO_HOLD)), \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl CORNERS=slow THP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco, \
     cp $(call eco_dir,$(1))/6_0_routed.odb $(call eco_dir,$(1))/6_1_fill.odb && \
     cp $(call eco_dir,$(1))/6_0_routed.sdc $(call eco_dir,$(1))/6_1_fill.sdc)
+# The stage times the routed database on the parasitics that sign-off
+# extracts from the base variant's filled database (slow corner); the
+# threshold swaps leave every wire as it is.
+eco_spef      = $(FLOW_ROOT)/build/signoff/eco_spef_$(1)/parasitics/SS.spef
+eco_spef_fast = $(FLOW_ROOT)/build/signoff/eco_spef_$(1)/parasitics/FF.spef
 eco_stage = mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.odb $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.odb && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/6_0_routed.sdc && \
     cp $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/base/5_route.sdc $(FLOW_BUILD)/$(1)/results/asap7/thp_$(1)/eco/5_route.sdc && \
-    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_setup && \
+    cd $(FLOW_ROOT) && signoff run signoff/thp_$(1).toml --only parasitics -D variant=base -D stage=6_1_fill \
+        --out build/signoff/eco_spef_$(1) -j 3 && test -s $(eco_spef) && test -s $(eco_spef_fast) && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_setup.tcl CORNERS=slow \
+        THP_ECO_SPEF=$(eco_spef) RUN_LOG_NAME_STEM=6_0_eco_setup && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_hold_swap.tcl CORNERS=slow \
+        THP_ECO_SPEF=$(eco_spef) RUN_LOG_NAME_STEM=6_0_eco_hold_swap_slow && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_hold_swap.tcl CORNERS=fast \
+        THP_ECO_SPEF=$(eco_spef_fast) RUN_LOG_NAME_STEM=6_0_eco_hold_swap_fast && \
     $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/pdn_vias.tcl RUN_LOG_NAME_STEM=6_0_pdn_vias && \
+    $(call orfs,$(1),eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_buffer.tcl CORNERS=slow \
+        THP_ECO_SPEF=$(eco_spef) RUN_LOG_NAME_STEM=6_0_eco_buffer && \
     $(call eco_hold,$(1)) && \
     $(call orfs,$(1),eco) do-6_final.sdc do-6_report do-gds
 
 slice-eco: slice-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb
 
-$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
+$(FLOW_BUILD)/slice/results/asap7/thp_slice/eco/6_final.odb: $(slice_results)/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl $(FLOW_ROOT)/flow/common/eco_buffer.tcl $(FLOW_ROOT)/flow/common/eco_hold_swap.tcl
 	$(call eco_stage,slice)
 
 # Views for the top, one corner a session, rewritten only when the slice
@@ -178,7 +192,7 @@ top-final: top-synth
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb
 
-$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl
+$(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb: $(FLOW_BUILD)/top/results/asap7/thp_top/base/6_1_fill.odb $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_setup.tcl $(FLOW_ROOT)/flow/common/eco_apply.tcl $(FLOW_ROOT)/flow/common/pdn_vias.tcl $(FLOW_ROOT)/flow/common/eco_buffer.tcl $(FLOW_ROOT)/flow/common/eco_hold_swap.tcl
 	$(call eco_stage,top)
 
 # Clock arrival by branch, slew and hold buffers at each corner, on the

@@ -7,10 +7,13 @@ design = "designs/thp_slice.json"
 # Flow variant whose layout is judged: the ECO stage's, on the base routing
 [vars]
 variant = "eco"
+# Database in that variant; the ECO stage reads the parasitics of the base
+# variant's filled database (-D variant=base -D stage=6_1_fill)
+stage = "6_final"
 
 [files]
 synth = "build/flow/slice/results/asap7/thp_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.odb"
+odb = "build/flow/slice/results/asap7/thp_slice/$variant/$stage.odb"
 gds = "build/flow/slice/results/asap7/thp_slice/$variant/6_final.gds"
 
 # ============================================================================

@@ -8,11 +8,16 @@ design = "designs/thp_top.json"
 # (-D slice_views=...)
 [vars]
 slice_views = "build/flow/slice/views/6_final"
+# Flow variant whose layout is judged: the ECO stage's, on the base routing
+variant = "eco"
+# Database in that variant; the ECO stage reads the parasitics of the base
+# variant's filled database (-D variant=base -D stage=6_1_fill)
+stage = "6_final"
 
 [files]
 synth = "build/flow/top/results/asap7/thp_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/thp_top/eco/6_final.odb"
-gds = "build/flow/top/results/asap7/thp_top/eco/6_final.gds"
+odb = "build/flow/top/results/asap7/thp_top/$variant/$stage.odb"
+gds = "build/flow/top/results/asap7/thp_top/$variant/6_final.gds"
 
 # ============================================================================
 # Modes

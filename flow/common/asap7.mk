@@ -84,11 +84,24 @@ export SKIP_REPORT_METRICS    ?= 1
 # wires.
 export THP_ECO_HOLD_MARGIN    = 10
 
-# Setup is repaired first, to 40 ps, by threshold swaps alone. The stage's
-# own extraction read the slice 15 to 32 ps better than sign-off did (+14.4
-# against -0.8 ps in the second pass, +25.4 against -6.2 ps after swaps to
-# 20 ps in the third).
+# Setup is repaired first, to 40 ps, by threshold swaps alone, on the
+# parasitics that sign-off extracts from the base variant's filled database.
+# The stage's own extraction had read the slice 15 to 47 ps better than
+# sign-off did (+25.4 against -6.2 ps after swaps to 20 ps in the third
+# pass), and flat timing reads the top's slice-to-bank paths 23 ps worse
+# than the top's own timing on the slice's views (-11.5 against +11.7 ps),
+# which the 40 ps cover.
 export THP_ECO_SETUP_MARGIN   = 40
+
+# Hold misses of a few picoseconds are repaired by swaps to RVT (no new
+# cells), up to 5 ps of slack.
+export THP_ECO_HOLD_SWAP_MARGIN = 5
+
+# Pins within 5% of the 320 ps slew limit get a buffer on their net, placed
+# into free sites and routed incrementally (eco_buffer.tcl).
+export THP_ECO_SLEW_MARGIN    = 5
+export THP_ECO_BUFFER        ?= 1
+export THP_ECO_BUFFER_CELL    = BUFx6f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

@@ -9,6 +9,18 @@
 # slices' SRAMs. Each such plate grows by 12 nm above and below (by its
 # enclosure, for a via made from a rule, since the DEF keeps only the
 # rule's parameters), which leaves the cuts and the rail where they are.
+#
+# Only the slice's plates are widened (THP_PDN_VIAS = 1). Inside the
+# slice's GDS its SRAM cells are empty, so the top's deck sees each plate
+# alone. The top's own SRAMs are black boxes that the deck takes as their
+# LEF pins, whose 96 nm rails the plates merge into: widened there in the
+# third pass, they bent the rails (108 M4.AUX.3 markers at x = 403 um) and
+# one came within M4 spacing of a signal wire, while the second pass's
+# unwidened plates there had no marker.
+if {!$::env(THP_PDN_VIAS)} {
+    utl::info FLW 972 "pdn_vias: not run at this level (THP_PDN_VIAS = 0)"
+    exit
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 

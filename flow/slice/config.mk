@@ -9,6 +9,9 @@ export THP_MACROS      = fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 
 include $(THP_ROOT)/flow/common/asap7.mk
 
+# The ECO stage widens the M4 plates of the SRAM grid's vias (pdn_vias.tcl).
+export THP_PDN_VIAS = 1
+
 # ============================================================================
 # Synthesis
 # ============================================================================

@@ -18,6 +18,9 @@ export ADDITIONAL_GDS          = $(THP_SLICE_GDS)
 
 include $(THP_ROOT)/flow/common/asap7.mk
 
+# The top's SRAM grid keeps its via plates as generated (pdn_vias.tcl).
+export THP_PDN_VIAS = 0
+
 # ============================================================================
 # Synthesis
 # ============================================================================
