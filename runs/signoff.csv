@@ -17,10 +17,10 @@ thp_slice,core_area_um2,12688.8
 thp_slice,die_area_um2,12965.3
 thp_slice,excepted_endpoints,0
 thp_slice,exceptions,6
-thp_slice,hold_slack_ns,-0.005793
+thp_slice,hold_slack_ns,0.000329
 thp_slice,period_ns,0.8888
-thp_slice,power_mw,69.0449
-thp_slice,setup_slack_ns,-0.006223
+thp_slice,power_mw,69.384
+thp_slice,setup_slack_ns,0.003264
 thp_slice,synth_cells,43300
 thp_slice,timed_endpoints,24672
 thp_slice,wire_length_um,203567
@@ -45,7 +45,7 @@ thp_top,exceptions,12
 thp_top,hold_slack_ns,0.015543
 thp_top,max_delays_ns,0.8888
 thp_top,period_ns,0.8888
-thp_top,power_mw,95.2052
+thp_top,power_mw,372.749
 thp_top,setup_slack_ns,0
 thp_top,synth_cells,24986
 thp_top,timed_endpoints,33577

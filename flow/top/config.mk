@@ -21,6 +21,12 @@ include $(THP_ROOT)/flow/common/asap7.mk
 # The top's SRAM grid keeps its via plates as generated (pdn_vias.tcl).
 export THP_PDN_VIAS = 0
 
+# No slew buffers at the top's ECO stage: the detailed router took the
+# guides of all 37,953 nets, its first iteration ran 28 minutes and read
+# 687 violations, and it was stopped for memory (15 GB) in the second
+# (runs/fourth_pass.rst, section 3).
+export THP_ECO_BUFFER = 0
+
 # ============================================================================
 # Synthesis
 # ============================================================================
