@@ -95,7 +95,7 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - passes on the third pass's final netlists, 33 macros (``make
+     - passes on the fourth pass's final netlists, 33 macros (``make
        netlist-sim-mbist``)
    * - DR-7
      - Scan controls passed through scan flops
@@ -106,7 +106,7 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - passes on the third pass's final netlists, 24 chains of 840 to 842
+     - passes on the fourth pass's final netlists, 24 chains of 840 to 842
        flops (``make netlist-sim-scan``)
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
@@ -118,7 +118,7 @@ latest covering run, and "not yet run" where none has happened.
      - ``shift`` timing of the chain ends at both levels and flat
      - passes: shift and capture setup and hold meet at both levels'
        sign-off and flat (shift setup +186.1 ps, hold +3.6 ps at SS,
-       third pass, ``make figures``)
+       fourth pass, ``make figures``)
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -130,7 +130,7 @@ latest covering run, and "not yet run" where none has happened.
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
      - passes: slice 0.226% of 0.4%, top 1.72% of 2.0%, lane 2.41% of 3%
-       at 1.25 times full load (sign-off ``ir`` and ``make figures``, third
+       at 1.25 times full load (sign-off ``ir`` and ``make figures``, fourth
        pass)
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
@@ -146,8 +146,8 @@ latest covering run, and "not yet run" where none has happened.
        4.4).
      - synthesis of the loop alone at the slow corner, SLVT count on the
        final netlists
-     - loop meets timing after the prefix adders; SLVT 9.71% of all
-       placed cells (third pass)
+     - loop meets timing after the prefix adders; SLVT 13.65% of all
+       placed cells (fourth pass, after the ECO's threshold swaps)
    * - DR-11
      - Configuration at full load against profiles in flight
      - Every configuration word costs an input cycle, and holding a write

@@ -26,10 +26,12 @@ slice  second pass             route  -0.8      -1.4      -29.2  0         0    
 top    second pass             route  -84.6     --        -31.6  0         2,398  --          37,068
 slice  third pass              route  -6.2      -17.4     -5.8   0         0    5,973.8     48,767
 top    third pass              route  0.0       0.0       +15.5  0         108  4,808.3     37,013
+slice  fourth pass (ECO)       route  +3.3      0.0       +0.3   0         22   5,973.8     48,767
+top    fourth pass (ECO)       route  0.0       0.0       +15.5  0         0    4,808.3     37,013
 =====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst`` and ``third_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst`` and ``fourth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by

@@ -45,7 +45,7 @@ thp_top,exceptions,12
 thp_top,hold_slack_ns,0.015543
 thp_top,max_delays_ns,0.8888
 thp_top,period_ns,0.8888
-thp_top,power_mw,372.749
+thp_top,power_mw,95.2132
 thp_top,setup_slack_ns,0
 thp_top,synth_cells,24986
 thp_top,timed_endpoints,33577

@@ -11,52 +11,53 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off.** Release 1.0 is the third pass
-(`runs/third_pass.rst`). Its figures come from the sign-off runs of both
-levels on the routed databases that the scripts of commit 1172f20 built;
-later commits changed only records, documents and pending rows.
-The slice reads SIGNOFF OPEN: 27 checks pass and two slack items, setup
--6.2 ps on one path and hold -5.8 ps into its reset register, are open. The top
-passes setup, hold and removal in every mode and corner (worst setup
-0.0 ps at a lockup latch, hold +15.5 ps), port skew (29.1 ps), clock slew
-(55.1 ps), static IR (1.72%), equivalence, the RTL comparison, LVS and the
-bench. It stands open on eight pins over the slew limit at the moved
-realignment enable register, 108 DRC markers and one routing spacing marker
-where the ECO stage widened a fixed via over the top's own SRAMs, and on
-the slice being open. Its run read SIGNOFF FAIL, because three pending rows
-(slack, clocks, rtl) had nothing left under them and the routing marker
-had no row; the rows were brought up to date after the run. The flat timing
-of both levels misses setup by 11.5 ps on slice-to-top paths.
-Every miss stands in `signoff/pending` with its figure, its cause and the
-attempts made. `make signoff` from a clean checkout was not run for this
-release: the levels were built stage by stage from the second pass's
-placements, with each stage's inputs committed.
+**Status: not signed off.** Release 1.0 is the fourth pass
+(`runs/fourth_pass.rst`): the third pass's routed databases (layouts of
+commit 1172f20) with the ECO stage rerun at both levels by the scripts of
+commit e5d65f3, from which every figure below comes. Both levels now meet setup and hold in every mode and corner,
+and flat timing of both levels passes. Two items stay open, each in
+`signoff/pending` with its figure, its cause and three attempts:
+
+- the slice's DRC: 22 M4.AUX.3 markers where the M4 patches over the
+  grid's via plates step out of the SRAMs' 96 nm rails (the top's DRC
+  passes);
+- the top's slew: 12 pins over the 320 ps limit at SS (1 at TT), worst
+  511 ps on the scan enable of the realignment enable register that the
+  clock plan moves beside its gate.
+
+The slice's last whole run reads SIGNOFF OPEN (27 checks pass, `drc` open). The top's whole run read
+SIGNOFF FAIL: 27 checks pass, `electrical` is open, and `levels` failed
+because the slice's DRC row was added while that run was going; the top's
+`levels` row now stands for it. The figures below name their runs; `make
+signoff` from a clean checkout was not run for this release: each level's
+stages were run from the committed scripts one at a time, and sign-off,
+the netlist simulations and the figures were run on their results.
 
 ## Targets
 
-The figures below come from the third pass's sign-off runs of both levels
-(`runs/third_pass.rst`) unless another run is named.
+The figures below come from the fourth pass's sign-off runs of both levels
+(`runs/fourth_pass.rst`) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (second pass, RTL unchanged) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (second pass, RTL unchanged since) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2% | sign-off `coverage` |
-| Setup, routed, slow corner | no violation | slice -6.2 ps (4 endpoints), top 0.0 ps (no endpoint misses) | sign-off `slack` |
-| Hold, routed, every corner | no violation | slice -5.8 ps (SS, reset input), top +15.5 ps (FF), removal +106.1 ps | sign-off `slack` |
+| Setup, routed, slow corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
+| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +15.5 ps (FF), removal +29.2 ps (FF) | sign-off `slack` |
 | Port skew at port registers | 44.4 ps | slice 19.7 ps, top 29.1 ps | sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | slice 25.7 ps, top 55.1 ps (TAP registers) | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | slice pass, top 8 pins over at SS (worst 511 ps, realign_enable scan enable) | sign-off `electrical` |
+| Slew, capacitance, fanout | within limits | slice pass, top 12 pins over at SS, 1 at TT (worst 511 ps, realign_enable scan enable) | sign-off `electrical` |
 | Static IR at workload power, slice / top | 0.4% / 2.0% | 0.226% / 1.72% (estimates: SRAM power from the specification) | sign-off `ir` |
 | Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.405%, VSS 2.406% (estimates) | `make figures` |
-| Idle standard-cell power | at most 15% of full load | 1.13% (1.632 of 144.391 mW) | `make figures` |
-| SLVT share of all placed cells | at most 35% | 9.71% (22,543 of 232,081) | `make figures` |
-| Flat timing, both levels | no violation | func setup -11.5 ps at SS (slice to top), hold +3.6 ps; shift and capture pass | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.24% (1.804 of 145.735 mW) | `make figures` |
+| SLVT share of all placed cells | at most 35% | 13.65% (31,670 of 232,081) | `make figures` |
+| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.6 ps | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` |
-| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
-| DRC, LVS, routing | clean | slice pass (0 markers); top LVS pass, DRC 108 markers (M4.AUX.3), routing 1 M4 spacing marker | sign-off `drc`, `lvs`, `routing` |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the fourth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
+| DRC, LVS, routing | clean | slice LVS and routing pass, DRC 22 markers (M4.AUX.3, patches over via plates); top DRC, LVS and routing pass | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
 | Top hold buffers | brought down by the tree, not margins | 3,601 after the tree (second pass 9,420, first 12,071) | flow log of the tree stage |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
@@ -66,7 +67,7 @@ The figures below come from the third pass's sign-off runs of both levels
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from the third pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from the fourth pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
