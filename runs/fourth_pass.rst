@@ -192,7 +192,11 @@ after it, and a second run read::
 
    SIGNOFF OPEN thp_slice (not signed off): 27 passed; open: drc
 
-with the same 22 markers.
+with the same 22 markers. A run of the top's ``levels`` alone
+(``--only levels --out build/signoff/levels_check``) then read::
+
+   OPEN  levels       0 of 1 items passed, 9 s
+           fail thp_slice: build/signoff/thp_slice/report.json says OPEN [open: ...]
 
 ==========================  =====================  =====================
 Figure (top)                Third pass             Fourth pass
