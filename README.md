@@ -14,8 +14,9 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 **Status: not signed off.** Release 1.0 is the fourth pass
 (`runs/fourth_pass.rst`): the third pass's routed databases (layouts of
 commit 1172f20) with the ECO stage rerun at both levels by the scripts of
-commit e5d65f3, from which every figure below comes. Both levels now meet setup and hold in every mode and corner,
-and flat timing of both levels passes. Two items stay open, each in
+commit e5d65f3, from which the fourth pass's figures below come. Both
+levels now meet setup and hold in every mode and corner, and flat timing
+of both levels passes. Two items stay open, each in
 `signoff/pending` with its figure, its cause and three attempts:
 
 - the slice's DRC: 22 M4.AUX.3 markers where the M4 patches over the
@@ -25,8 +26,8 @@ and flat timing of both levels passes. Two items stay open, each in
   511 ps on the scan enable of the realignment enable register that the
   clock plan moves beside its gate.
 
-The slice's last whole run reads SIGNOFF OPEN (27 checks pass, `drc` open). The top's whole run read
-SIGNOFF FAIL: 27 checks pass, `electrical` is open, and `levels` failed
+The slice's last whole run reads SIGNOFF OPEN (27 checks pass, `drc`
+open). The top's whole run read SIGNOFF FAIL: 27 checks pass, `electrical` is open, and `levels` failed
 because the slice's DRC row was added while that run was going; the top's
 `levels` row now stands for it. The figures below name their runs; `make
 signoff` from a clean checkout was not run for this release: each level's
@@ -59,10 +60,10 @@ The figures below come from the fourth pass's sign-off runs of both levels
 | Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the fourth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
 | DRC, LVS, routing | clean | slice LVS and routing pass, DRC 22 markers (M4.AUX.3, patches over via plates); top DRC, LVS and routing pass | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 3,601 after the tree (second pass 9,420, first 12,071) | flow log of the tree stage |
+| Top hold buffers | brought down by the tree, not margins | 3,601 after the tree (second pass 9,420, first 12,071) | flow log of the third pass's tree stage |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 33.9% (south of slice 3, 249 of 735 tracks), no overflow | `make top-channels` |
+| Channel track use | within the tracks | at most 33.9% (south of slice 3, 249 of 735 tracks), no overflow | `make top-channels` (third pass; the fourth kept its routing) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
