@@ -17,11 +17,9 @@
 # only the nets that the new buffers touch are routed again.
 #
 # The detailed router takes every net's guides, so on the top this stage
-# reroutes the whole level (THP_ECO_BUFFER = 0 leaves it out).
-if {!$::env(THP_ECO_BUFFER)} {
-    utl::info FLW 959 "eco_buffer: not run (THP_ECO_BUFFER = 0)"
-    exit
-}
+# would reroute the whole level. There (THP_ECO_BUFFER = 0) each such net's
+# driver moves to SLVT of the same footprint instead, which leaves every
+# wire in place.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -77,6 +75,39 @@ foreach line [split $text "\n"] {
 utl::info FLW 963 "eco_buffer: [llength $nets] nets with pins over [format %.1f $limit] ps"
 if {![llength $nets]} {
     # Nothing to repair: the database stays as the swaps left it.
+    exit
+}
+
+# ============================================================================
+# Drivers to SLVT, where no net may be routed again
+# ============================================================================
+
+if {!$::env(THP_ECO_BUFFER)} {
+    set swapped 0
+    foreach net $nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            utl::warn FLW 964 "eco_buffer: net [$net getName] has no driver, left alone"
+            continue
+        }
+        set cell [[$driver getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell found stem flavor]} {
+            utl::warn FLW 968 "eco_buffer: driver [$driver getName] of [$net getName] is $cell already, left alone"
+            continue
+        }
+        replace_cell [get_cells [$driver getName]] [get_lib_cells */${stem}SL]
+        utl::info FLW 969 "eco_buffer: [$net getName] ($pins_of([$net getName])): [$driver getName] $cell to ${stem}SL"
+        incr swapped
+    }
+
+    report_check_types -max_slew -violators -digits 4
+    utl::info FLW 970 "eco_buffer: $swapped drivers to SLVT, no buffers (THP_ECO_BUFFER = 0)"
+    orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
     exit
 }
 

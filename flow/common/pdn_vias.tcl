@@ -1,23 +1,24 @@
 # ============================================================================
-# pdn_vias.tcl : grid vias on the SRAM rails widened to a legal M4 width
+# pdn_vias.tcl : SRAM supply rails drawn in the slice's own layout
 # ============================================================================
 
 # The kit's SRAM abstracts draw their M4 supply rails 96 nm tall, and the
 # grid's V4 arrays onto them take the rail's height for their M4 plate. The
-# deck allows no M4 shape whose vertical width is an even multiple of 24 nm
-# (M4.W.3), and the second pass's top GDS held 2,398 such plates over the
-# slices' SRAMs, whose cells are empty in the slice's GDS. Each such plate
-# gets an M4 patch of the grid's net, 12 nm taller above and below, which
-# leaves the cuts and the rail where they are.
+# deck allows no short M4 shape whose vertical width is an even multiple of
+# 24 nm (M4.W.3). Inside the rail the plate is legal, but the slice's SRAM
+# cells are empty in its GDS, so the top's deck saw each plate alone (2,398
+# markers in the second pass). Each M4 supply rail of every SRAM is
+# therefore drawn again as a special wire of its net, exactly over the
+# LEF's rail, and the plates stay as generated.
 #
-# The via definitions stay as generated. The third pass widened the
-# definition itself (its enclosure), and the top's grid generates a
-# definition of the same name (via4_5_216_96_2_1_250_58): the merged GDS
-# then held one via cell with both plates, and over the top's own SRAMs,
-# which the deck takes as their LEF pins, the 120 nm plate stepped out of
-# the 96 nm rail (108 M4.AUX.3 markers in the third pass, 214 in the fourth
-# with the top's definition unwidened). The top has no such plate alone
-# and runs nothing here (THP_PDN_VIAS = 0).
+# Taller plates failed both ways. Widened definitions (third and fourth
+# passes) and M4 patches over the plates (fourth pass) stepped out of the
+# 96 nm rails, which the slice's deck draws from the LEF pins (M4.AUX.3,
+# "M4 may not bend": 22 markers at the slice, and at the top, whose grid
+# generates a via definition of the same name, 108 and 214); a widened copy
+# under a name of its own read the same 22 at the slice (fifth pass). The
+# top's own SRAMs are black boxes to its deck as well, and it runs nothing
+# here (THP_PDN_VIAS = 0).
 if {!$::env(THP_PDN_VIAS)} {
     utl::info FLW 972 "pdn_vias: not run at this level (THP_PDN_VIAS = 0)"
     exit
@@ -25,51 +26,58 @@ if {!$::env(THP_PDN_VIAS)} {
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
+# A box of a master in the die's coordinates
+proc thp_place_box {inst box} {
+    set bbox   [$inst getBBox]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    switch [$inst getOrient] {
+        R0      { }
+        MX      { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+        MY      { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+        R180    {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        default { utl::error FLW 975 "pdn_vias: [$inst getName] is placed [$inst getOrient]" }
+    }
+    return [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] \
+        [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMin] + $y2}]]
+}
+
 set block [ord::get_db_block]
-set step  [expr {int(round(0.024 * [$block getDefUnits]))}]
-
-# M4 plates of even-multiple height in each via definition, relative to
-# the via's origin
-array unset plates
-foreach via [concat [$block getVias] [[ord::get_db_tech] getVias]] {
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
-        set height [$box getDY]
-        if {$height % $step != 0 || ($height / $step) % 2 != 0} continue
-        lappend plates($via) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-set m4 [[ord::get_db_tech] findLayer M4]
-set patched 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-        set patches {}
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} continue
-            set via [$sbox getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$sbox getTechVia]
-            }
-            if {$via eq "NULL" || ![info exists plates($via)]} continue
-            lassign [$sbox getViaXY] x y
-            foreach plate $plates($via) {
-                lassign $plate x1 y1 x2 y2
-                lappend patches [list [expr {$x + $x1}] [expr {$y + $y1 - $step / 2}] \
-                    [expr {$x + $x2}] [expr {$y + $y2 + $step / 2}]]
-            }
+set drawn 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fake* [$master getName]]} continue
+    incr macros
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 973 "pdn_vias: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
         }
-        foreach patch $patches {
-            odb::dbSBox_create $swire $m4 {*}$patch STRIPE
-            incr patched
+        set swires [$net getSWires]
+        if {![llength $swires]} {
+            utl::error FLW 974 "pdn_vias: supply net [$net getName] has no special wiring"
+        }
+        set swire [lindex $swires 0]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
+                odb::dbSBox_create $swire $layer {*}[thp_place_box $inst $box] STRIPE
+                incr drawn
+            }
         }
     }
 }
-foreach via [array names plates] {
-    utl::info FLW 970 "pdn_vias: [$via getName] has M4 plates of [join [lmap p $plates($via) {expr {[lindex $p 3] - [lindex $p 1]}}] {, }] nm"
-}
-utl::info FLW 971 "pdn_vias: $patched M4 patches over via plates"
+utl::info FLW 971 "pdn_vias: $drawn M4 supply rails drawn over $macros SRAMs"
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb

@@ -17,6 +17,9 @@ set clock_net   [$clock_port getNet]
 set ::thp_trunk_cell  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::thp_repeat_span [expr {60 * $dbu}]
 
+set ::thp_repeater_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set ::thp_repeater_span [expr {40 * $dbu}]
+
 proc thp_center {iterms} {
     set sum_x 0.0
     set sum_y 0.0
@@ -57,6 +60,55 @@ proc thp_trunk_chain {name from_net from_x from_y to_x to_y} {
         set net [thp_clock_buffer ${name}_$stage $x $y $net]
     }
     return $net
+}
+
+# Repeaters on a register input whose driver stands more than 40 um away,
+# one every 40 um along the same path as the trunk chains. Design repair
+# sized such nets at placement, before the register moved, and the router
+# then took them on the lower metals: realign_enable's scan enable read
+# 511 ps of slew at sign-off over 127 um from a BUFx12f.
+proc thp_repeat_input {iterm} {
+    set block [ord::get_db_block]
+    set net   [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return 0
+    }
+    set driver NULL
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            set driver $load
+        }
+    }
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [[$iterm getInst] getLocation] to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {int(ceil(double($length) / $::thp_repeater_span))}]
+    if {$stages < 2} {
+        return 0
+    }
+
+    $iterm disconnect
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_repeater"
+    set name [string map {$ _ . _} $name]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set walked [expr {double($length) * $stage / $stages}]
+        set along  [expr {min($walked, abs($to_x - $from_x))}]
+        set across [expr {$walked - $along}]
+        set x [expr {round($from_x + ($to_x >= $from_x ? $along : -$along))}]
+        set y [expr {round($from_y + ($to_y >= $from_y ? $across : -$across))}]
+        set repeater [odb::dbInst_create $block $::thp_repeater_cell ${name}_$stage]
+        set output   [odb::dbNet_create $block ${name}_${stage}_net]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set net $output
+    }
+    $iterm connect $net
+    return [expr {$stages - 1}]
 }
 
 # ============================================================================
@@ -126,6 +178,14 @@ foreach gate_clock $root_gates {
         # they took realign_enable's output across the die and back, 350 ps.
         foreach cell $between {
             $cell setLocation [expr {$gate_x - $dbu}] $gate_y
+        }
+        foreach iterm [$register getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+                set repeaters [thp_repeat_input $iterm]
+                if {$repeaters > 0} {
+                    utl::info FLW 994 "clock_plan: $repeaters repeaters on [$register getName]/[[$iterm getMTerm] getName]"
+                }
+            }
         }
         set register_clock [$register findITerm CLK]
         set always_on [lsearch -all -inline -not -exact $always_on $register_clock]

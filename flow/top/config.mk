@@ -96,3 +96,15 @@ export MAX_ROUTING_LAYER = M7
 # was built with.
 export MIN_CLK_ROUTING_LAYER = M6
 
+
+# Global routing resolves overflow in up to 100 rounds, not the stock 30.
+# Long-wire buffers sit in the channels between slices, and their nets must
+# detour through the north or south channel, since no horizontal layer is
+# free over a slice: the first route laid 12 such nets across slices on M2
+# at no capacity, and after 30 rounds two were left (386 overflow, fifth
+# pass), while the count still fell from round to round.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Design repair at global route keeps a wider slew margin than placement
+# (global_route_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top/global_route_pre.tcl
