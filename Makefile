@@ -80,18 +80,29 @@ clean:
 # Sign-off of every level from a clean checkout
 # ============================================================================
 
-# The slice is signed off first, since the top's check of levels reads its
-# report. Every step runs, a verdict of FAIL included, and the target fails
-# at the end if any step failed.
-SIGNOFF_STEPS := signoff-slice signoff-top netlist-sim figures bench-icarus-runs
+# The steps run in lanes. Once the slice's views are written, the slice is
+# signed off beside the top's flow, and the netlist simulations run beside
+# the top's sign-off, which must follow the slice's because its check of
+# levels reads the slice's report. The Icarus runs need no layout and go
+# beside everything. Every step runs, a verdict of FAIL included, and the
+# target fails at the end if any step failed (build/signoff/failed lists
+# them).
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 signoff:
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || { status=1; echo "FAIL  $$step"; }; \
-	done; \
-	[ $$status -eq 0 ]
+	@mkdir -p build/signoff; rm -f build/signoff/failed; \
+	step() { echo "=== $$*"; "$$@" || { echo "FAIL  $$*"; echo "$$*" >>build/signoff/failed; }; }; \
+	step $(SIGNOFF_MAKE) bench-icarus-runs & icarus=$$!; \
+	step $(SIGNOFF_MAKE) slice-abstract; \
+	step signoff run signoff/thp_slice.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) & slice=$$!; \
+	step $(SIGNOFF_MAKE) top-eco; \
+	wait $$slice; \
+	step signoff run signoff/thp_top.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) & top=$$!; \
+	step $(SIGNOFF_MAKE) netlist-sim; \
+	wait $$top; \
+	step $(SIGNOFF_MAKE) figures; \
+	wait $$icarus; \
+	if [ -s build/signoff/failed ]; then echo "failed steps:"; cat build/signoff/failed; exit 1; fi
 
 # Every bench run under Icarus as well, four at a time
 bench-icarus-runs:

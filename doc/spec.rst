@@ -710,6 +710,9 @@ target. Its data comes from clock control in the west region, and for the
 realignment's gate it crosses the die within a cycle, so at the gate's own
 clock it would lose the whole branch tree of that cycle. The enable still
 reaches its gate more than half a cycle ahead of the gate's next edge.
+Design repair sized the register's input nets for its placed position, so
+once it moves, each input whose driver stands more than 40 um away (data,
+scan enable and scan input) gets a repeater every 40 um along the way.
 
 The TAP's registers lie along the north channel, and any of them farther
 than 40 um from its leaf buffer of ``jtag_tck`` takes a buffer of its own
