@@ -50,6 +50,13 @@ proc thp_place_box {inst box} {
 }
 
 set block [ord::get_db_block]
+
+# Each drawn rail stops 100 nm short of the LEF rail's ends. The macros'
+# signal pins on M4 sit 24 nm beyond a rail's end on the same track, which
+# the top's deck judges against the drawn rail (M4.S.2, 40 nm: 30 markers
+# at slice 3's coefficient SRAM in the fifth pass); the plates lie well
+# inside the rails.
+set inset [expr {int(round(0.1 * [$block getDefUnits]))}]
 set drawn 0
 set macros 0
 foreach inst [$block getInsts] {
@@ -72,7 +79,11 @@ foreach inst [$block getInsts] {
             foreach box [$mpin getGeometry] {
                 set layer [$box getTechLayer]
                 if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
-                odb::dbSBox_create $swire $layer {*}[thp_place_box $inst $box] STRIPE
+                lassign [thp_place_box $inst $box] x1 y1 x2 y2
+                if {$x2 - $x1 <= $y2 - $y1} {
+                    utl::error FLW 976 "pdn_vias: an M4 rail of [$inst getName] is not horizontal"
+                }
+                odb::dbSBox_create $swire $layer [expr {$x1 + $inset}] $y1 [expr {$x2 - $inset}] $y2 STRIPE
                 incr drawn
             }
         }
