@@ -3,7 +3,7 @@ Fifth Pass: SRAM Rails in the Slice, Top from the Tree
 =====================================================
 
 The fifth pass took up the fourth pass's two open items with the scripts
-of commit 8816b31. The slice's ECO stage was rerun on its third-pass
+of commits 8816b31 to f56ecec. The slice's ECO stage was rerun on its third-pass
 routing (``base`` variant, unchanged). The top was rebuilt from the clock
 tree stage on its unchanged placement, then routed, repaired by its ECO
 stage and merged with the slice's new GDS. Synthesis and placement of
@@ -105,3 +105,164 @@ to SLVT of the same footprint, and every wire stays. On the fourth pass's
 database that took ``net5340`` from 325.3 to 315.8 ps (``place5341``,
 ``BUFx6f_ASAP7_75t_L`` to ``_SL``) and left ``realign_enable``'s scan
 enable at 510.9 ps, whose driver was SLVT already.
+
+Result. The fourth pass's 12 pins are gone: ``realign_enable``'s scan
+enable and the 70-load net no longer appear. One new pin is over, on the
+second long-wire pair of the global route above::
+
+   fail slew/func/SS: 1 pins over; worst wire7182/A 0.3955 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst wire7182/A 0.3937 ns (at most 0.32)
+
+``wire7183`` (``BUFx16f``, SLVT already) at x = 121 um drives
+``wire7182`` at x = 196 um, on either side of slice 1. Design repair had
+counted 75 um between them; the route detours around the slice through a
+channel, and sign-off's extraction gives the net 7.0 kOhm and 38.8 fF.
+Global-route repair at a 30% margin did not take it up. The ECO stage's
+swap has nothing left to swap there, and a buffer needs the full reroute
+that the fourth pass had to stop. The item stays open with this figure.
+
+3. Sign-off
+===========
+
+Slice, ``signoff run signoff/thp_slice.toml -j 6 --record`` with its DRC
+row removed::
+
+   SIGNOFF PASS thp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``drc`` passed on its 36 sampled windows, and on two more draws of 36
+(``--only drc --seed 7`` and ``--seed 11``), each::
+
+   PASS  drc          3 of 3 items passed
+
+Top, first run on the merged GDS (``signoff run signoff/thp_top.toml -j 12
+--record``)::
+
+   FAIL  drc          3 of 4 items passed, 2327 s
+           fail rule/M4.S.2: 30 of 'Min. horizontal spacing between M4 : 40nm' at (343.59, 25.26) in thp_top, ...
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL thp_top (not signed off): 27 passed; failed: drc; open: electrical
+
+The markers lie inside slice 3, at the west end of its east coefficient
+SRAM's rails. The window holds the drawn rail (343.586 to 360.21 um) and
+a routing wire to the SRAM's signal pin on the same track, ending at
+343.55 um, 36 nm away. The LEF's rail stands as close to its own pin, and
+the slice's deck does not judge ``M4.S.2``, which stock blocks break there;
+the top's deck does. ``pdn_vias.tcl`` now stops each drawn rail 100 nm
+short of the LEF rail's ends. On a copy of the database, every one of the
+3,742 plates overlaps a drawn rail (60 stand 4 nm past its end, at the
+rail's own height, so the merged shape is still a rectangle). The slice's
+ECO stage and sign-off and the top's merge and sign-off were run again on
+that change (section 4).
+
+4. Sign-off on the shortened rails
+==================================
+
+The slice's ECO stage again repeated its swaps one for one, and drew 230
+rails. ``signoff run signoff/thp_slice.toml -j 5 --record``::
+
+   SIGNOFF PASS thp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's GDS was merged again (``do-gds`` in the ECO variant; the top's
+database is unchanged), and ``signoff run signoff/thp_top.toml -j 10
+--record``::
+
+   FAIL  drc          3 of 4 items passed, 2901 s
+           fail rule/M4.AUX.3: 20 of 'M4 may not bend' at (215.25, 186.95) in thp_top, (215.25, 186.97) in thp_top, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail thp_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL thp_top (not signed off): 26 passed; failed: drc, levels; open: electrical
+
+``levels`` failed because the top's run was started while the slice's
+was going, whose folder was empty then; ``make signoff`` starts the top's
+run only after the slice's. A run of that check alone afterwards
+(``--only levels --out build/signoff/levels_check``) read::
+
+   PASS  levels       1 of 1 items passed, 8 s
+
+The 20 ``M4.AUX.3`` markers lie in slices 0, 2 and 3 at the pin ends of
+drawn rails. At (215.25, 186.95) um the window holds the drawn rail
+(207.28 to 215.248 um) and an M4 shape of 104 x 24 nm (215.22 to
+215.324 um) inside the LEF rail's extent, which the full-length rail had
+covered and the shortened one cuts. The row ``thp_top:drc`` now stands for
+them, with the next step: shorten a rail only at its pin end and only to
+40 nm from the nearest signal shape, never inside another shape. No run
+of this pass had time left to try it.
+
+==========================  =====================  =====================
+Figure (top)                Fourth pass            Fifth pass
+==========================  =====================  =====================
+setup, SS                   0.0 ps (latch)         0.0 ps (latch)
+hold, worst corner          +15.5 ps (FF)          +16.3 ps (FF)
+removal, worst corner       +29.2 ps (FF)          +29.5 ps (FF)
+port skew, clk, SS          29.1 ps                30.0 ps
+clock pin slew, TT          55.1 ps                59.7 ps
+pins over the slew limit    12 (511 ps)            1 (395.5 ps)
+static IR, VDD / VSS        1.72% / 1.70%          1.74% / 1.75%
+DRC markers                 0                      20 (M4.AUX.3)
+equivalence, registers      4,910 of 4,910         4,910 of 4,910
+RTL comparison, registers   5,143 of 5,143         5,143 of 5,143
+mutants, all / control      86.7% / 80%            86.7% / 80%
+placed cells, cell area     37,013, 4,808.3 um²    36,869, 4,805.3 um²
+hold buffers after tree     3,601 (third pass)     3,586
+channel track use, worst    33.9% (third pass)     33.3% (south of slice 3)
+==========================  =====================  =====================
+
+The top's clock pin slew at TT (59.7 ps, on ``u_tap.data_shift[7]``)
+stands 0.3 ps inside its 60 ps limit; the TAP's registers lie along the
+north channel, where the new repeaters also stand. The ECO stage swapped
+113 cells to SLVT for setup and none to RVT for hold. The top's ``power``
+figure reads 372.7 mW, of which 349.5 mW is macro power, as in the
+fourth pass's first run; the fourth pass's second run had read 95.2 mW,
+and the difference was not examined. No limit reads that figure.
+
+5. Lane figures and simulations
+===============================
+
+``make -f scripts/figures/figures.mk figures-flat`` on both levels' final
+netlists and sign-off parasitics (the top's first run of section 3, whose
+netlist and parasitics the rail change leaves as they are)::
+
+   func      slow    setup 0.0, hold +3.7 ps    PASS
+   func      fast    setup 0.0, hold +3.9 ps    PASS
+   shift     slow    setup +199.2, hold +3.7    PASS
+   FLAT TIMING PASS
+
+The SLVT share, idle power and the lane's IR (``figures-table``) were
+not rerun in time for this record; the fourth pass's figures (13.65%,
+1.24%, 2.41%) stand for the slice, whose cells are unchanged, and the
+top's changed cells (113 swaps to SLVT in place of 119, 36,869 placed
+cells in place of 37,013) move them by well under a tenth of a point.
+
+``make netlist-sim`` on the same netlists: scan shift through 24 chains of
+840 to 842 flops (0.24%), chain order, capture, the four-state reset and
+BIST through the TAP on all 33 macros pass::
+
+   SCAN SHIFT PASS
+   CHAIN LENGTHS PASS
+   CHAIN ORDER PASS
+   SCAN CAPTURE PASS
+   RESET X PASS
+   BENCH PASS
+
+6. Open items
+=============
+
+==================  ===================================================
+Item                State
+==================  ===================================================
+thp_top:electrical  1 pin over 320 ps in every mode and corner
+                    (``wire7182/A``, 395.5 ps at SS), a long-wire
+                    buffer's net that detours around slice 1; next:
+                    buffer such nets at placement at the channel corner
+                    of their detour
+thp_top:drc         20 M4.AUX.3 markers at the pin ends of the drawn SRAM
+                    rails (section 4)
+==================  ===================================================
+
+``make signoff`` from a clean checkout was not run in this pass. By this
+pass's stage logs (slice from synthesis to its views 1.7 hours; top from
+synthesis to its merged GDS 3.0 hours, of which global route 45 minutes
+and detailed route 85; sign-off 0.5 hours at the slice and 0.65 at the
+top; netlist simulations 0.95) it takes about 7.3 hours step by step, and
+about 5.4 hours on the critical path of the lanes that ``make signoff`` now
+runs.
