@@ -51,14 +51,78 @@ proc thp_place_box {inst box} {
 
 set block [ord::get_db_block]
 
-# Each drawn rail stops 100 nm short of the LEF rail's ends. The macros'
-# signal pins on M4 sit 24 nm beyond a rail's end on the same track, which
-# the top's deck judges against the drawn rail (M4.S.2, 40 nm: 30 markers
-# at slice 3's coefficient SRAM in the fifth pass); the plates lie well
-# inside the rails.
+# A drawn rail stops short of the LEF rail's ends, because the macros'
+# signal pins on M4 sit 24 nm beyond a rail's pin end on the same track,
+# which the top's deck judges against the drawn rail (M4.S.2, 40 nm: 30
+# markers at slice 3's coefficient SRAM with full-length rails in the fifth
+# pass). A fixed inset of 100 nm at both ends cut through the M4 plate of a
+# one-row via of the grid at the pin end (104 x 24 nm, 24 nm inside the
+# LEF rail's end), and rail and plate then formed a bend (M4.AUX.3: 20
+# markers at the top in the fifth pass). So each end starts 100 nm inside
+# the LEF rail and then moves out over every M4 shape of the rail's own net
+# that it would cut, to that shape's outer edge: the drawn rail then adds
+# no M4 beyond what the grid's plates already draw there, and no plate
+# steps out of it.
 set inset [expr {int(round(0.1 * [$block getDefUnits]))}]
+
+# M4 boxes of a supply net's special wiring, via plates included, as
+# {x1 y1 x2 y2} lists.
+proc thp_m4_boxes {net} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                lassign [$sbox getViaXY] vx vy
+                foreach shape [$via getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] eq "M4"} {
+                        lappend boxes [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+                            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+                    }
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "M4"} {
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Ends of a rail from x1 to x2 (y1 to y2), moved out over the boxes that
+# they cut. Returns the new ends and how many moves were made.
+proc thp_rail_ends {x1 y1 x2 y2 inset boxes} {
+    set west [expr {$x1 + $inset}]
+    set east [expr {$x2 - $inset}]
+    set moves 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$by2 <= $y1 || $by1 >= $y2} continue
+            if {$bx1 < $west && $bx2 > $west} {
+                set west $bx1
+                set changed 1
+                incr moves
+            }
+            if {$bx1 < $east && $bx2 > $east} {
+                set east $bx2
+                set changed 1
+                incr moves
+            }
+        }
+    }
+    return [list $west $east $moves]
+}
+
 set drawn 0
 set macros 0
+set moved 0
+array unset boxes_of
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || ![string match fake* [$master getName]]} continue
@@ -74,6 +138,9 @@ foreach inst [$block getInsts] {
         if {![llength $swires]} {
             utl::error FLW 974 "pdn_vias: supply net [$net getName] has no special wiring"
         }
+        if {![info exists boxes_of([$net getName])]} {
+            set boxes_of([$net getName]) [thp_m4_boxes $net]
+        }
         set swire [lindex $swires 0]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
@@ -83,12 +150,19 @@ foreach inst [$block getInsts] {
                 if {$x2 - $x1 <= $y2 - $y1} {
                     utl::error FLW 976 "pdn_vias: an M4 rail of [$inst getName] is not horizontal"
                 }
-                odb::dbSBox_create $swire $layer [expr {$x1 + $inset}] $y1 [expr {$x2 - $inset}] $y2 STRIPE
+                lassign [thp_rail_ends $x1 $y1 $x2 $y2 $inset $boxes_of([$net getName])] west east moves
+                if {$west < $x1 || $east > $x2} {
+                    utl::warn FLW 977 "pdn_vias: a plate of [$net getName] stands out of [$inst getName]'s rail at y [expr {$y1 / double([$block getDefUnits])}];\
+                        the drawn rail ends with it"
+                }
+                odb::dbSBox_create $swire $layer $west $y1 $east $y2 STRIPE
+                incr moved $moves
                 incr drawn
             }
         }
     }
 }
+utl::info FLW 978 "pdn_vias: $moved rail ends moved out over a plate that they would cut"
 utl::info FLW 971 "pdn_vias: $drawn M4 supply rails drawn over $macros SRAMs"
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
