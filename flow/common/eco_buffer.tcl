@@ -8,18 +8,21 @@
 # hold for every net that this stage does not touch. A pin whose slew lies
 # within THP_ECO_SLEW_MARGIN percent of the slew limit, or over it, gets a
 # buffer on its net:
-#   - a net of at most four loads: one buffer halfway between the driver and
-#     the loads' centre, driving them all, which halves the wire that each
-#     driver sees (the slew of a long resistive wire goes with its square);
+#   - a net of at most four loads: one buffer halfway along the routed wire
+#     from the driver to the furthest load (halfway between the driver and
+#     the loads' centre if the net has no wire), driving them all, which
+#     halves the wire that each driver sees (the slew of a long resistive
+#     wire goes with its square);
 #   - a larger net: one buffer at the centre of the loads that lie further
 #     from the driver than the median load, driving those.
 # New cells go into free sites, every other cell stays where it is, and
 # only the nets that the new buffers touch are routed again.
 #
-# The detailed router takes every net's guides, so on the top this stage
-# would reroute the whole level. There (THP_ECO_BUFFER = 0) each such net's
+# The detailed router takes every net's guides, so at the top this stage
+# reroutes the whole level from its wires (about 25 minutes for the first
+# iteration on eight threads). With THP_ECO_BUFFER = 0 each such net's
 # driver moves to SLVT of the same footprint instead, which leaves every
-# wire in place.
+# wire in place (the top's fifth pass).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -132,6 +135,132 @@ global_route -start_incremental
 proc thp_xy {iterm} {
     return [[$iterm getInst] getLocation]
 }
+
+# The routed path of a net as a graph: each wire point is a node (by its
+# x and y; a via joins two layers at one point), and each wire segment an
+# edge of its Manhattan length.
+proc thp_wire_graph {net} {
+    array set adjacent {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set node [join $point ,]
+            if {![info exists adjacent($node)]} {
+                set adjacent($node) {}
+            }
+            if {$last ne "" && $last ne $node} {
+                lassign [split $last ,] x0 y0
+                lassign $point x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                lappend adjacent($node) $last $length
+                lappend adjacent($last) $node $length
+            }
+            set last $node
+        }
+    }
+    return [array get adjacent]
+}
+
+# The graph's node nearest to the centre of a pin's instance.
+proc thp_nearest_node {graph iterm} {
+    set box [[$iterm getInst] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach {node edges} $graph {
+        lassign [split $node ,] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Shortest routed path from node to node (Dijkstra), as a list of the
+# path's nodes and its length, or {} if the two are not joined.
+proc thp_route_path {graph from to} {
+    array set adjacent $graph
+    array set distance [list $from 0]
+    array set previous {}
+    array set open [list $from 1]
+    while {[array size open]} {
+        set node {}
+        foreach candidate [array names open] {
+            if {$node eq "" || $distance($candidate) < $distance($node)} {
+                set node $candidate
+            }
+        }
+        unset open($node)
+        if {$node eq $to} break
+        foreach {next length} $adjacent($node) {
+            set through [expr {$distance($node) + $length}]
+            if {![info exists distance($next)] || $through < $distance($next)} {
+                set distance($next) $through
+                set previous($next) $node
+                set open($next) 1
+            }
+        }
+    }
+    if {![info exists distance($to)]} {
+        return {}
+    }
+    set path [list $to]
+    while {[lindex $path 0] ne $from} {
+        set path [linsert $path 0 $previous([lindex $path 0])]
+    }
+    return [list $path $distance($to)]
+}
+
+# The point halfway along the routed path from a net's driver to the load
+# that lies furthest along the route, or {} when the net has no wire.
+proc thp_route_midpoint {net driver loads} {
+    set graph [thp_wire_graph $net]
+    if {![llength $graph]} {
+        return {}
+    }
+    set from [thp_nearest_node $graph $driver]
+    set best {}
+    set best_length -1
+    foreach load $loads {
+        set result [thp_route_path $graph $from [thp_nearest_node $graph $load]]
+        if {[llength $result] && [lindex $result 1] > $best_length} {
+            lassign $result best best_length
+        }
+    }
+    if {$best_length <= 0} {
+        return {}
+    }
+    set half [expr {$best_length / 2.0}]
+    set walked 0.0
+    set node [lindex $best 0]
+    foreach next [lrange $best 1 end] {
+        lassign [split $node ,] x0 y0
+        lassign [split $next ,] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $length >= $half} {
+            set t [expr {($half - $walked) / double($length)}]
+            return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}] $best_length]
+        }
+        set walked [expr {$walked + $length}]
+        set node $next
+    }
+    return {}
+}
 set buffer_cell [get_lib_cells */$::env(THP_ECO_BUFFER_CELL)]
 set count 0
 foreach net $nets {
@@ -168,8 +297,17 @@ foreach net $nets {
     set cx [expr {$sx / [llength $chosen]}]
     set cy [expr {$sy / [llength $chosen]}]
     if {[llength $loads] <= 4} {
-        set bx [expr {($dx + $cx) / 2.0}]
-        set by [expr {($dy + $cy) / 2.0}]
+        # Halfway along the routed wire, which can detour round a macro
+        # (fifth pass: 75 um between driver and load, 190 um routed round
+        # slice 1); halfway in a straight line if the net has no wire.
+        set midpoint [thp_route_midpoint $net $driver $loads]
+        if {[llength $midpoint]} {
+            lassign $midpoint bx by routed
+            utl::info FLW 979 "eco_buffer: [$net getName] routed [format %.1f [expr {$routed / double($dbu)}]] um to its furthest load"
+        } else {
+            set bx [expr {($dx + $cx) / 2.0}]
+            set by [expr {($dy + $cy) / 2.0}]
+        }
     } else {
         set bx $cx
         set by $cy

@@ -21,11 +21,13 @@ include $(THP_ROOT)/flow/common/asap7.mk
 # The top's SRAM grid keeps its via plates as generated (pdn_vias.tcl).
 export THP_PDN_VIAS = 0
 
-# No slew buffers at the top's ECO stage: the detailed router took the
-# guides of all 37,953 nets, its first iteration ran 28 minutes and read
-# 687 violations, and it was stopped for memory (15 GB) in the second
-# (runs/fourth_pass.rst, section 3).
-export THP_ECO_BUFFER = 0
+# Slew buffers at the top's ECO stage go halfway along a net's routed
+# wire, which reaches the channel round a slice where the wire detours
+# (sixth pass). The detailed router then takes the guides of every net, but
+# starts from their wires: its first iteration takes about 25 minutes on
+# eight threads (runs/sixth_pass.rst; in the fourth pass a run beside
+# sign-off and flat timing was stopped there for memory, at 15 GB).
+export THP_ECO_BUFFER = 1
 
 # ============================================================================
 # Synthesis
