@@ -122,24 +122,38 @@ signoff-top: top-eco
 
 # Every step runs; the summary line counts them and the target fails on any
 # failed step. The early sign-off of the slice reads its globally placed
-# database, that of the top its synthesized netlist.
-CI_STEPS := ci-lock ci-cases ci-bench-top ci-bench-slice ci-mutants ci-flow-slice ci-early-slice ci-early-top
+# database, that of the top its synthesized netlist. The steps run in two
+# lanes: the flow lane (the slice to global placement, then both early
+# sign-offs) on FLOW_CORES threads, and beside it the simulation lane (both
+# benches and the mutants) on CI_SIM_J, so that the two together stay
+# within the machine's cores. Each step's log and time in seconds are kept
+# in build/ci.
+CI_FLOW_STEPS := ci-lock ci-cases ci-flow-slice ci-early-slice ci-early-top
+CI_SIM_STEPS  := ci-bench-top ci-bench-slice ci-mutants
+CI_STEPS      := $(CI_FLOW_STEPS) $(CI_SIM_STEPS)
+CI_SIM_J      ?= 6
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	@mkdir -p build/ci; rm -f build/ci/*.status; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
+	@mkdir -p build/ci; rm -f build/ci/*.status build/ci/*.time; \
+	lane() { for step in "$$@"; do \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step >build/ci/$$step.log 2>&1; then \
-	        echo pass >build/ci/$$step.status; echo "pass  $$step"; \
-	    else \
-	        echo fail >build/ci/$$step.status; echo "FAIL  $$step"; tail -25 build/ci/$$step.log; \
-	    fi; \
+	        echo pass >build/ci/$$step.status; else echo fail >build/ci/$$step.status; fi; \
+	    echo $$(( $$(date +%s) - start )) >build/ci/$$step.time; \
+	    echo "$$(cat build/ci/$$step.status)  $$step  $$(cat build/ci/$$step.time) s"; \
+	done; }; \
+	lane $(CI_FLOW_STEPS) & flow=$$!; \
+	SIGNOFF_J=$(CI_SIM_J) lane $(CI_SIM_STEPS) & sim=$$!; \
+	wait $$flow; wait $$sim; \
+	for step in $(CI_STEPS); do \
+	    if ! grep -q pass build/ci/$$step.status 2>/dev/null; then echo "FAIL  $$step"; tail -25 build/ci/$$step.log; fi; \
 	done; \
-	pass=$$(grep -l pass build/ci/*.status | wc -l); fail=$$(grep -l fail build/ci/*.status | wc -l); \
-	echo "$$pass passed, $$fail failed"; \
-	[ $$fail -eq 0 ]
+	pass=$$(grep -l pass build/ci/*.status | wc -l); fail=$$(grep -L pass build/ci/*.status | wc -l); \
+	missing=$$(( $(words $(CI_STEPS)) - pass - fail )); \
+	echo "$$pass passed, $$fail failed, $$missing without a result"; \
+	[ $$fail -eq 0 ] && [ $$missing -eq 0 ]
 
 ci-lock:
 	signoff lock
