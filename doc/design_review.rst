@@ -95,7 +95,7 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - passes on the fifth pass's final netlists, 33 macros (``make
+     - passes on the sixth pass's final netlists, 33 macros (``make
        netlist-sim-mbist``)
    * - DR-7
      - Scan controls passed through scan flops
@@ -106,7 +106,7 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - passes on the fifth pass's final netlists, 24 chains of 840 to 842
+     - passes on the sixth pass's final netlists, 24 chains of 840 to 842
        flops (``make netlist-sim-scan``)
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
@@ -118,7 +118,7 @@ latest covering run, and "not yet run" where none has happened.
      - ``shift`` timing of the chain ends at both levels and flat
      - passes: shift and capture setup and hold meet at both levels'
        sign-off and flat (shift setup +199.2 ps, hold +3.7 ps at SS,
-       fifth pass, ``make figures``)
+       sixth pass, ``make figures``)
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -130,8 +130,8 @@ latest covering run, and "not yet run" where none has happened.
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
      - passes: slice 0.228% of 0.4%, top 1.75% of 2.0% (sign-off ``ir``,
-       fifth pass), lane 2.41% of 3% at 1.25 times full load (``make
-       figures``, fourth pass)
+       sixth pass), lane 2.475% of 3% at 1.25 times full load (``make
+       figures``, sixth pass)
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required
@@ -146,8 +146,8 @@ latest covering run, and "not yet run" where none has happened.
        4.4).
      - synthesis of the loop alone at the slow corner, SLVT count on the
        final netlists
-     - loop meets timing after the prefix adders; SLVT 13.65% of all
-       placed cells (fourth pass, after the ECO's threshold swaps)
+     - loop meets timing after the prefix adders; SLVT 13.67% of all
+       placed cells (sixth pass, after the ECO's threshold swaps)
    * - DR-11
      - Configuration at full load against profiles in flight
      - Every configuration word costs an input cycle, and holding a write

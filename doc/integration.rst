@@ -6,8 +6,8 @@ Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
 partitions in a row and a top level around them, and it holds 33 SRAM
 macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the fifth pass it has
-48,767 placed cells in each slice and 36,869 of the top's own, about
+slice and 14,000 of the top's own). As built in the sixth pass it has
+48,767 placed cells in each slice and 36,870 of the top's own, about
 232,000 in all, because the two-engine slice synthesized to 43,300
 cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
 drives the IFFT bus on its east edge. The ports, packets, registers and reset
@@ -160,17 +160,16 @@ section 7.
 7. Sign-off Status
 ==================
 
-The block is not signed off. The fifth pass (run record
-``runs/fifth_pass.rst``) judged both levels with ``signoff``. The slice
-reads SIGNOFF PASS. Both levels meet setup, hold and removal in every mode
-and corner, port skew, clock slew and static IR, and pass equivalence, the
-RTL comparison, LVS and routing; flat timing of both levels passes in
-every mode and corner. Two items are open at the top: 20 DRC markers
-(M4.AUX.3) at the pin ends of the SRAM supply rails that the slice draws
-in its own layout, and the input of one long-wire buffer, which reads
-395.5 ps of slew at SS against the 320 ps limit because its net detours
-through a channel around slice 1. The open items, their causes and the
-attempts made stand in ``signoff/pending``.
+Both levels read SIGNOFF PASS in the sixth pass (run record
+``runs/sixth_pass.rst``): the slice with 28 checks and the top with 29,
+among them setup, hold and removal in every mode and corner, port skew,
+clock slew, slew, capacitance and fanout, static IR, equivalence, the RTL
+comparison, DRC, LVS and routing. Flat timing of both levels passes in
+every mode and corner. The databases were built one stage at a time from
+the committed scripts; one ``make signoff`` from a clean checkout and the
+release runs of ``signoff`` are still to be run. Nothing is open in
+``signoff/pending``. The top's clock pin slew at TT (59.949 ps on a TAP
+register, against 60 ps) has almost no margin.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their
@@ -178,14 +177,15 @@ power is taken from the estimates of the requirements (2.0 mW per
 single-port 128x64, 2.2 per two-port 128x64, 1.0 per 32x46, 1.2 per 64x64
 and 1.5 per 256x32), so every IR and power figure that includes them is an
 estimate. The drop at workload power is 0.228% (VDD) in the slice and
-1.75% (VSS) at the top, and 2.41% for the lane (fourth pass) at 1.25 times full-load
-power against 3%. Idle standard-cell power of a parked lane is 1.24% of
-full load (``make figures``, fifth pass).
+1.754% (VSS) at the top, and 2.475% (VSS) for the lane at 1.25 times
+full-load power against 3%. Idle standard-cell power of a parked lane is
+1.24% of full load (``make figures``, sixth pass).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
-top's registers are clocked 442.7 ps after the ``clk`` port on average at
-SS once routed (sign-off, fifth pass), and the slices' registers about
+top's port registers are clocked 442.9 ps after the ``clk`` port on
+average at SS once routed (sign-off ``clocks``, sixth pass), and the
+slices' registers about
 40 to 50 ps later.
 
 8. Test Through the TAP

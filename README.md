@@ -11,69 +11,60 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off.** Release 1.0 is the fifth pass
-(`runs/fifth_pass.rst`), built by the scripts of commits 8816b31 to
-f56ecec: the slice's third-pass routing with its ECO stage rerun, and the
-top rebuilt from its clock tree stage on its third-pass placement. The
-slice reads SIGNOFF PASS (28 checks). The top's last whole run read
-SIGNOFF FAIL: 26 checks pass, `drc` and `levels` failed and `electrical`
-is open; `levels` failed only because that run was started while the
-slice's was going, and a run of that check alone afterwards passed. Two
-items stay open in `signoff/pending` with their figures, causes and
-attempts:
+**Status: both levels read SIGNOFF PASS** in the sixth pass
+(`runs/sixth_pass.rst`, `runs/signoff_sixth.rst`): the slice with 28
+checks, the top with 29, on databases built by the scripts of commits
+138cc74 and 0f9d985. Those databases were built one stage at a time from
+the committed scripts (the slice's third-pass routing with its ECO stage
+rerun; the top rebuilt from its clock tree stage in the fifth pass, with
+its slew buffer placed and routed by the ECO stage's buffer step in the
+sixth), not by one `make signoff` from a clean checkout, and `signoff
+run --release` has not been run at the top. Release 1.0 is therefore not
+yet marked: it waits for that clean run and the release runs. Nothing
+stands in `signoff/pending`.
 
-- the top's DRC: 20 M4.AUX.3 markers inside the slices, at the pin ends
-  of the SRAM supply rails that the slice draws in its own layout (the
-  slice's own DRC passes);
-- the top's slew: 1 pin over the 320 ps limit in every mode and corner,
-  the input of a long-wire buffer whose net detours around slice 1
-  (395.5 ps at SS).
-
-Both levels meet setup, hold and removal in every mode and corner, and
-flat timing of both levels passes. The figures below name their runs.
-`make signoff` from a clean checkout was not run for this release: each
-level's stages were run from the committed scripts one at a time, and
-sign-off, the netlist simulations and the figures were run on their
-results. By this pass's stage logs it takes about 5.4 hours with its
-steps in lanes (slice to its views 1.7 h, top to its GDS 3.0 h, top
-sign-off 0.65 h on the critical path), about 7.3 hours one step after
-another.
+Flat timing of both levels, the scan, reset and BIST simulations on the
+final netlists and the Icarus runs pass; the figures below name their
+runs. By the stage logs, `make signoff` from a clean checkout takes about
+5.4 hours with its steps in lanes (slice to its views 1.7 h, top to its
+GDS 3.0 h with the ECO stage's detailed route about another hour, top
+sign-off 0.75 h on the critical path).
 
 ## Targets
 
-The figures below come from the fifth pass's sign-off runs of both levels
-(`runs/fifth_pass.rst`) unless another run is named.
+The figures below come from the sixth pass's sign-off runs of both levels
+(`runs/sixth_pass.rst`) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (fifth pass) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (fifth pass; the RTL and bench are unchanged since) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | slice 99.2% / 99.2% | sign-off `coverage` |
+| Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, slow corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
-| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +16.3 ps (FF), removal +29.5 ps (FF) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 30.0 ps | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 59.7 ps (TAP registers) | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | slice pass, top 1 pin over in every mode and corner (395.5 ps at SS, a long-wire buffer's input beside slice 1) | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.75% (estimates: SRAM power from the specification) | sign-off `ir` |
-| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.405%, VSS 2.406% (estimates) | `make figures` (fourth pass; not rerun in the fifth) |
-| Idle standard-cell power | at most 15% of full load | 1.24% (1.804 of 145.735 mW) | `make figures` (fourth pass; not rerun in the fifth) |
-| SLVT share of all placed cells | at most 35% | 13.65% (31,670 of 232,081) | `make figures` (fourth pass; not rerun in the fifth) |
-| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.7 ps | `make figures` |
-| Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` |
-| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the fifth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
-| DRC, LVS, routing | clean | slice DRC, LVS and routing pass; top LVS and routing pass, DRC 20 markers (M4.AUX.3, at the ends of the slice's drawn SRAM rails) | sign-off `drc`, `lvs`, `routing` |
+| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +16.3 ps (FF) | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 30.2 ps (clk, SS) | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 59.949 ps (`u_tap.data_shift[7]`, 0.05 ps inside the limit) | sign-off `clocks` |
+| Slew, capacitance, fanout | within limits | slice and top pass in every mode and corner | sign-off `electrical` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.754% (estimates: SRAM power from the specification) | sign-off `ir` |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.455%, VSS 2.475% (estimates) | `make figures` (sixth pass) |
+| Idle standard-cell power | at most 15% of full load | 1.24% (1.810 of 145.700 mW) | `make figures` (sixth pass) |
+| SLVT share of all placed cells | at most 35% | 13.67% (31,705 of 231,938) | `make figures` (sixth pass) |
+| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.7 ps | `make figures` (sixth pass) |
+| Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` (sixth pass) |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the sixth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` (sixth pass) |
+| DRC, LVS, routing | clean | both levels pass (markers only in the classes that stock blocks break) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 3,586 after the tree (third pass 3,601, second 9,420, first 12,071) | flow log of the fifth pass's tree stage |
+| Top hold buffers | brought down by the tree, not margins | 3,586 after the tree (third pass 3,601, second 9,420, first 12,071) | flow log of the fifth pass's tree stage (the tree was not rebuilt in the sixth) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow | `make top-channels` (fifth pass) |
+| Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow | `make top-channels` (fifth pass; the sixth pass added one buffer and rerouted from the same global route) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from the fourth pass's sign-off runs and was not rerun in the fifth; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from the sixth pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
