@@ -218,9 +218,19 @@ time on an idle machine should be shorter; it was not measured.
 =============
 
 Nothing stands in ``signoff/pending``. Still to run: one ``make signoff``
-from a clean checkout (about 5.4 hours by the stage logs, with the ECO
-stage's detailed route at the top about an hour more than in the fifth
-pass), ``signoff run --release`` at both levels, and ``make views`` after
-that run. The top's ECO stage as a whole (``make`` from the base
-variant's filled database) has not been run with the buffer step on; its
-buffer step was run alone as section 2 says.
+from a clean checkout, ``signoff run --release`` at both levels after it,
+and ``make views`` on its results. The top's ECO stage as a whole
+(``make`` from the base variant's filled database) has not been run with
+the buffer step on; its buffer step was run alone, as section 2 says.
+
+By the stage logs, that clean run now takes longer than before: the
+slice to its views 1.7 hours, the top to its merged GDS 3.0 hours, the
+top's ECO stage about 1.25 hours (its buffer step's detailed route
+55 minutes, since the router sweeps the whole die three times however
+small the change), and the top's sign-off 0.75 hours, about 6.7 hours on
+the critical path of ``make signoff``'s lanes. Ways to shorten it, none
+tried: route only the changed nets in a session where every other net's
+wiring is held as special wiring (``signoff help closing``, ECOs,
+describes it for a smaller block), or buffer nets that detour
+round a slice before the base detailed route, so that the ECO stage finds
+none.

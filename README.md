@@ -25,10 +25,10 @@ stands in `signoff/pending`.
 
 Flat timing of both levels, the scan, reset and BIST simulations on the
 final netlists and the Icarus runs pass; the figures below name their
-runs. By the stage logs, `make signoff` from a clean checkout takes about
-5.4 hours with its steps in lanes (slice to its views 1.7 h, top to its
-GDS 3.0 h with the ECO stage's detailed route about another hour, top
-sign-off 0.75 h on the critical path).
+runs. By the stage logs, `make signoff` from a clean checkout now takes
+about 6.7 hours on the critical path of its lanes (slice to its views
+1.7 h, top to its GDS 3.0 h, the top's ECO stage 1.25 h, of which its
+buffer step's detailed route is 55 minutes, top sign-off 0.75 h).
 
 ## Targets
 
