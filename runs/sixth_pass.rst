@@ -106,6 +106,19 @@ slice's had finished. Their lines are in ``signoff_sixth.rst``::
    SIGNOFF PASS thp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS thp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run --release`` was then run at each level on the same
+databases, each into a folder of its own (``--out
+build/signoff/slice_release`` and ``build/signoff/top_release``); the
+release bars add the comparison with ``runs/signoff.csv`` (``record``)::
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS thp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS thp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are release runs on databases built stage by stage, not on the
+results of one ``make signoff`` from a clean checkout.
+
 A first top run with both rows still in ``signoff/pending`` had passed
 ``electrical`` but for the row itself (``nothing fails under the pending
 row thp_top:electrical: remove the row``); it was stopped, both rows were

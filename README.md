@@ -18,10 +18,11 @@ checks, the top with 29, on databases built by the scripts of commits
 the committed scripts (the slice's third-pass routing with its ECO stage
 rerun; the top rebuilt from its clock tree stage in the fifth pass, with
 its slew buffer placed and routed by the ECO stage's buffer step in the
-sixth), not by one `make signoff` from a clean checkout, and `signoff
-run --release` has not been run at the top. Release 1.0 is therefore not
-yet marked: it waits for that clean run and the release runs. Nothing
-stands in `signoff/pending`.
+sixth), not by one `make signoff` from a clean checkout. `signoff run
+--release` on the same databases also passes at both levels (slice 29
+checks, top 30). Release 1.0 is not yet marked: it waits for one `make
+signoff` from a clean checkout and the release runs on its results.
+Nothing stands in `signoff/pending`.
 
 Flat timing of both levels, the scan, reset and BIST simulations on the
 final netlists and the Icarus runs pass; the figures below name their
