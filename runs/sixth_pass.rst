@@ -247,3 +247,28 @@ wiring is held as special wiring (``signoff help closing``, ECOs,
 describes it for a smaller block), or buffer nets that detour
 round a slice before the base detailed route, so that the ECO stage finds
 none.
+
+7. A clean run begun
+====================
+
+A clean clone of commit af12c7b (scripts as in this record) began ``make
+signoff`` with an empty HOME at 12:17 and was stopped after 1 hour 45
+minutes, before this pass's submission, with the slice's sign-off and the
+top's placement under way. Its databases were compared with the ones
+that this record signs off, by the SHA-1 that the flow prints for each
+stage's database:
+
+- slice ``1_synth`` to ``4_1_cts``, ``5_2_route``, ``5_3_fillcell``,
+  ``6_1_fill``, and the ECO stage's ``6_final.odb`` and ``6_final.v``: the
+  same;
+- slice ``5_1_grt``: a different database, but a log that is the same
+  line for line but for run times, and the next stage's database is the
+  same again;
+- slice ``6_final.gds``: other bytes, the same geometry (KLayout's layout
+  comparison); the LEF view the same, the Liberty views within 0.003 ps;
+- top ``1_synth`` to ``2_4_floorplan_pdn``: the same.
+
+Its slice sign-off had passed ``lvs``, ``parasitics``, ``electrical``,
+``slack`` and ``corners`` when it was stopped. The run's folder is kept
+outside the repository and is not part of any figure here.
+
