@@ -72,6 +72,14 @@ and 4, 3 and 2 on ``ingress_enable``, 2, 2 and 5 on ``config_enable``
 (38 in all). The tree stage then read setup 0.00 ps and hold +24.9 ps on
 placement parasitics, with 3,586 hold buffers (3,601 in the third pass).
 
+.. note:: Correction, from the release record (``release_1_0.rst``): the
+   hold buffer figures of this record (3,601 and 3,586) are the closing
+   line of the flow's hold repair (RSZ-0032), whose count restarts during
+   the repair. The tree stage's database held about 9,200 cells named
+   ``hold*`` (9,208 in the fifth pass's, counted by ``make
+   top-clock-report``), so mending the enable path did not bring the
+   hold buffers down as stated.
+
 Global route. The first global route after the new tree stopped::
 
    M2   ...   1 / 0 / 250

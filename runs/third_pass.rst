@@ -71,6 +71,14 @@ with the register, and design repair runs once more after the moves. The
 tree stage then read setup 0.00 ps and hold +24.7 ps, with 3,601 hold
 buffers against 9,420 before the enable path was mended.
 
+.. note:: Correction, from the release record (``release_1_0.rst``): the
+   hold buffer figures of this record (3,601 and 3,586) are the closing
+   line of the flow's hold repair (RSZ-0032), whose count restarts during
+   the repair. The tree stage's database held about 9,200 cells named
+   ``hold*`` (9,208 in the fifth pass's, counted by ``make
+   top-clock-report``), so mending the enable path did not bring the
+   hold buffers down as stated.
+
 The TAP's far registers (5 leaves, 22 registers) got leaf buffers of their
 own, and the reset synchronizer's reset pins four delay buffers.
 

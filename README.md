@@ -57,7 +57,7 @@ The figures below come from the sixth pass's sign-off runs of both levels
 | Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the sixth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` (sixth pass) |
 | DRC, LVS, routing | clean | both levels pass (markers only in the classes that stock blocks break) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 3,586 after the tree (third pass 3,601, second 9,420, first 12,071) | flow log of the fifth pass's tree stage (the tree was not rebuilt in the sixth) |
+| Top hold buffers | brought down by the tree, not margins | 9,062 cells named hold* after the tree in the release run (first pass 12,071, second 9,458, sixth-pass database 9,208); most stand on scan inputs, which the flow times at the functional period with `scan_en` free. The 3,586 and 3,601 shown before were the hold repair's closing line, whose count restarts during the repair, not cells in the database | `make top-clock-report` on the release run's tree stage |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
 | Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow | `make top-channels` (fifth pass; the sixth pass added one buffer and rerouted from the same global route) |
