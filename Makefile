@@ -86,8 +86,13 @@ clean:
 # levels reads the slice's report. The Icarus runs need no layout and go
 # beside everything. Every step runs, a verdict of FAIL included, and the
 # target fails at the end if any step failed (build/signoff/failed lists
-# them).
+# them). The netlist simulations beside the top's sign-off read the flow's
+# final netlists, which the top's ECO stage has written by then: sign-off
+# writes its own copy of them (layout/final.v, the same file) only some
+# time after it starts, and a first clean run's simulations, started
+# beside it, stopped on the missing file.
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
+SIGNOFF_NETLISTS := NETLIST_SIM_SLICE=$(slice_final)/6_final.v NETLIST_SIM_TOP=$(top_final)/6_final.v
 
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed; \
@@ -98,7 +103,7 @@ signoff:
 	step $(SIGNOFF_MAKE) top-eco; \
 	wait $$slice; \
 	step signoff run signoff/thp_top.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) & top=$$!; \
-	step $(SIGNOFF_MAKE) netlist-sim; \
+	step $(SIGNOFF_MAKE) netlist-sim $(SIGNOFF_NETLISTS); \
 	wait $$top; \
 	step $(SIGNOFF_MAKE) figures; \
 	wait $$icarus; \

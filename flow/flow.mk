@@ -47,7 +47,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-report slice-check slice-scan-check
-.PHONY: pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
+.PHONY: top-detours pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -209,6 +209,12 @@ top-clock-report:
 top-channels:
 	$(call orfs,top,$(top_variant),2) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/channel_tracks.tcl \
 	    THP_STAGE=$(or $(THP_STAGE),5_1_grt) RUN_LOG_NAME_STEM=channel_tracks
+
+# Signal nets whose global route detours far beyond their pins, on the
+# stage given (THP_STAGE, 5_1_grt by default); a stage without guides
+# stops with FLW-0968.
+top-detours:
+	THP_ODB=$(top_results)/$(or $(THP_STAGE),5_1_grt).odb openroad -no_init -exit $(FLOW_ROOT)/scripts/detours.tcl
 
 # Supply bump feed points for the top's sign-off, from its floorplan
 top-bumps:
