@@ -75,7 +75,10 @@ latest covering run, and "not yet run" where none has happened.
        run
      - passes: no overflow at global route, 249 nets on 735 tracks
        across the south channel beside slice 3 (``make top-channels``,
-       third pass)
+       third pass; 333 in the clean run). The clean run's global route
+       sent 231 nets of the realignment region round by the channels
+       (``make top-detours``), and the top missed setup on them
+       (``runs/clean_run.rst``): open
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -131,7 +134,9 @@ latest covering run, and "not yet run" where none has happened.
      - sign-off ``ir`` at the slice and the top
      - passes: slice 0.228% of 0.4%, top 1.75% of 2.0% (sign-off ``ir``,
        sixth pass), lane 2.475% of 3% at 1.25 times full load (``make
-       figures``, sixth pass)
+       figures``, sixth pass). The clean run's top read 2.050% at VDD
+       beside the realignment banks, with more repair buffers and SLVT
+       cells there (``runs/clean_run.rst``): open
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required

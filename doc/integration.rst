@@ -165,11 +165,15 @@ Both levels read SIGNOFF PASS in the sixth pass (run record
 among them setup, hold and removal in every mode and corner, port skew,
 clock slew, slew, capacitance and fanout, static IR, equivalence, the RTL
 comparison, DRC, LVS and routing. Flat timing of both levels passes in
-every mode and corner. The databases were built one stage at a time from
-the committed scripts; one ``make signoff`` from a clean checkout and the
-release runs of ``signoff`` are still to be run. Nothing is open in
-``signoff/pending``. The top's clock pin slew at TT (59.949 ps on a TAP
-register, against 60 ps) has almost no margin.
+every mode and corner. Those databases were built one stage at a time, and
+the top's placement was never rebuilt by the committed flow. One ``make
+signoff`` from a clean checkout (run record ``runs/clean_run.rst``) passed
+at the slice and missed setup at the top by 351.7 ps at SS, on nets of the
+realignment region that global routing sends round by the channels. The
+design is therefore not signed off, and the views of the sixth pass are
+the latest that passed. Nothing is open in ``signoff/pending``. The top's
+clock pin slew at TT (59.949 ps on a TAP register in the sixth pass,
+against 60 ps) has almost no margin.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their

@@ -72,7 +72,7 @@ and 4, 3 and 2 on ``ingress_enable``, 2, 2 and 5 on ``config_enable``
 (38 in all). The tree stage then read setup 0.00 ps and hold +24.9 ps on
 placement parasitics, with 3,586 hold buffers (3,601 in the third pass).
 
-.. note:: Correction, from the release record (``release_1_0.rst``): the
+.. note:: Correction, from the clean run's record (``clean_run.rst``): the
    hold buffer figures of this record (3,601 and 3,586) are the closing
    line of the flow's hold repair (RSZ-0032), whose count restarts during
    the repair. The tree stage's database held about 9,200 cells named

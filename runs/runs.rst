@@ -32,10 +32,12 @@ slice  fifth pass (ECO)        route  +3.3      0.0       +0.3   0         0    
 top    fifth pass, from tree   route  0.0       0.0       +16.3  0         20   4,805.3     36,869
 slice  sixth pass (ECO)        route  +3.3      0.0       +0.3   0         0    5,973.8     48,767
 top    sixth pass (ECO)        route  0.0       0.0       +16.3  0         0    4,805.4     36,870
+slice  clean run (ECO)         route  +3.3      0.0       +0.3   0         0    5,973.8     48,767
+top    clean run (ECO)         route  -295.9    -10,740   +15.5  0         0    5,005.5     37,613
 =====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst`` and ``sixth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst`` and ``clean_run.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by

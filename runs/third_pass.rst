@@ -71,7 +71,7 @@ with the register, and design repair runs once more after the moves. The
 tree stage then read setup 0.00 ps and hold +24.7 ps, with 3,601 hold
 buffers against 9,420 before the enable path was mended.
 
-.. note:: Correction, from the release record (``release_1_0.rst``): the
+.. note:: Correction, from the clean run's record (``clean_run.rst``): the
    hold buffer figures of this record (3,601 and 3,586) are the closing
    line of the flow's hold repair (RSZ-0032), whose count restarts during
    the repair. The tree stage's database held about 9,200 cells named

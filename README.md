@@ -11,56 +11,60 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: both levels read SIGNOFF PASS** in the sixth pass
-(`runs/sixth_pass.rst`, `runs/signoff_sixth.rst`): the slice with 28
-checks, the top with 29, on databases built by the scripts of commits
-138cc74 and 0f9d985. Those databases were built one stage at a time from
-the committed scripts (the slice's third-pass routing with its ECO stage
-rerun; the top rebuilt from its clock tree stage in the fifth pass, with
-its slew buffer placed and routed by the ECO stage's buffer step in the
-sixth), not by one `make signoff` from a clean checkout. `signoff run
---release` on the same databases also passes at both levels (slice 29
-checks, top 30). Release 1.0 is not yet marked: it waits for one `make
-signoff` from a clean checkout and the release runs on its results.
-Nothing stands in `signoff/pending`.
+**Status: not signed off.** One `make signoff` from a clean checkout of
+commit af12c7b (`runs/clean_run.rst`) gave SIGNOFF PASS at the slice (28
+checks; its `--release` run 29) but not at the top, whose sign-off fails
+`slack` (setup in mode func: -295.9 ps at SS on 402 endpoints, -89.0 ps at
+TT) and `ir` (VDD drop 2.050% against 2.0%); flat timing also reads a hold
+miss of 1.1 ps at FF on one path from the top into slice 0. The top's clean placement
+routes a few hundred nets of the realignment region round by the channels
+and the die's edges, and the critical ones among them miss by up to
+300 ps; the cause and the next steps are in section 4 of that record.
+Release 1.0 is not marked. Nothing stands in `signoff/pending`, since
+the miss has not yet had the three attempts that a pending row needs.
 
-Flat timing of both levels, the scan, reset and BIST simulations on the
-final netlists and the Icarus runs pass; the figures below name their
-runs. By the stage logs, `make signoff` from a clean checkout now takes
-about 6.7 hours on the critical path of its lanes (slice to its views
-1.7 h, top to its GDS 3.0 h, the top's ECO stage 1.25 h, of which its
-buffer step's detailed route is 55 minutes, top sign-off 0.75 h).
+Both levels had read SIGNOFF PASS in the sixth pass (`runs/sixth_pass.rst`,
+`runs/signoff_sixth.rst`: slice 28 checks, top 29; `--release` 29 and 30)
+on databases built one stage at a time. The top's placement in those
+databases was made with the slice's clock-tree-stage views before the
+views came from the routed slice, and was never rebuilt by the committed
+flow, so `make` does not give them; the figures below come from them
+unless another run is named. The clean run's critical path took about 7 hours over two sessions
+(slice to its views 1.6 h, top to its GDS 3.6 h, the top's ECO stage
+1.0 h, top sign-off 0.8 h).
 
 ## Targets
 
 The figures below come from the sixth pass's sign-off runs of both levels
-(`runs/sixth_pass.rst`) unless another run is named.
+(`runs/sixth_pass.rst`), on the stage-built databases, unless another run
+is named; the clean run's top (`runs/clean_run.rst`) misses the rows so
+marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (fifth pass; the RTL and bench are unchanged since) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (fifth pass, and 12 of 12 again in the clean run) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
-| Setup, routed, slow corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
+| Setup, routed, slow corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses). **Clean run: top -295.9 ps at SS, 402 endpoints; -89.0 ps at TT (miss)** | sign-off `slack` |
 | Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +16.3 ps (FF) | sign-off `slack` |
 | Port skew at port registers | 44.4 ps | slice 19.7 ps, top 30.2 ps (clk, SS) | sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | slice 25.7 ps, top 59.949 ps (`u_tap.data_shift[7]`, 0.05 ps inside the limit) | sign-off `clocks` |
 | Slew, capacitance, fanout | within limits | slice and top pass in every mode and corner | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.754% (estimates: SRAM power from the specification) | sign-off `ir` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.754% (estimates: SRAM power from the specification). **Clean run: top VDD 2.050% (miss)** | sign-off `ir` |
 | Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.455%, VSS 2.475% (estimates) | `make figures` (sixth pass) |
 | Idle standard-cell power | at most 15% of full load | 1.24% (1.810 of 145.700 mW) | `make figures` (sixth pass) |
 | SLVT share of all placed cells | at most 35% | 13.67% (31,705 of 231,938) | `make figures` (sixth pass) |
-| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.7 ps | `make figures` (sixth pass) |
+| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.7 ps. **Clean run: func setup -316.3 ps at SS, hold -1.1 ps at FF on one boundary path (miss)** | `make figures` (sixth pass; clean run partial, `runs/clean_run.rst`) |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` (sixth pass) |
 | Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the sixth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` (sixth pass) |
 | DRC, LVS, routing | clean | both levels pass (markers only in the classes that stock blocks break) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 9,062 cells named hold* after the tree in the release run (first pass 12,071, second 9,458, sixth-pass database 9,208); most stand on scan inputs, which the flow times at the functional period with `scan_en` free. The 3,586 and 3,601 shown before were the hold repair's closing line, whose count restarts during the repair, not cells in the database | `make top-clock-report` on the release run's tree stage |
+| Top hold buffers | brought down by the tree, not margins | 9,208 cells named hold* after the sixth pass's tree (first pass 12,071, second 9,458; 9,062 in the clean run); most stand on scan inputs, which the flow times at the functional period with `scan_en` free. The 3,586 and 3,601 shown before were the hold repair's closing line, whose count restarts during the repair, not cells in the database | `make top-clock-report` on each tree stage (`runs/clean_run.rst`) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow | `make top-channels` (fifth pass; the sixth pass added one buffer and rerouted from the same global route) |
+| Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow; clean run 45.3% (333 of 735), no overflow, but 231 nets detoured (`make top-detours`) | `make top-channels` (fifth pass; the sixth pass added one buffer and rerouted from the same global route) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
@@ -99,6 +103,7 @@ and the `signoff` command, which is the project's sign-off.
 | `make netlist-sim` | scan shift, chain lengths, four-state reset and BIST on the final netlists |
 | `make figures` | flat timing, utilization, die, SLVT share, idle power and IR figures |
 | `make top-channels` | track use in the top's channels after global routing |
+| `make top-detours` | nets whose global route runs far beyond their pins at the top |
 | `make netlist-sim-bad`, `make -f scripts/figures/figures.mk figures-bad`, `make slice-scan-check`, `make bench-negative` | the project's own checks on bad inputs, each of which must fail |
 | `make ci` | the test command of continuous integration |
 
