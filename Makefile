@@ -165,6 +165,7 @@ ci-lock:
 
 ci-cases: cases-check
 	$(PYTHON) model/thp_schedule.py
+	$(MAKE) --no-print-directory grt-gate-check
 
 ci-bench-top:
 	signoff run signoff/thp_top.toml --only lock,design,bench --out build/signoff/ci_bench_top -j $(SIGNOFF_J)

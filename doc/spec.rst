@@ -668,7 +668,11 @@ third pass was still planned on that figure.
 At the top, a trunk of buffers runs from the ``clk`` port along the north
 channel, with a repeater every 60 um, to one buffer midway between the clock
 pins of slices 0 and 1 and one between those of slices 2 and 3, so that both
-pins of a pair are reached over equal wires. Separate chains of the trunk
+pins of a pair are reached over equal wires, and a buffer beside each slice
+clock pin drives that pin alone. The slice's views hold single input
+constraints taken with a sharp edge at the clock pin; driven straight from
+the midpoint, slice 0's pin had a 66 ps edge at FF in the clean run, and the
+slice's first buffer took 11 ps more than in the view. Separate chains of the trunk
 reach each top root gate (ingress and distributor, realignment,
 configuration) and the always-on registers. Each root gate stands at the
 centre of its branch's sinks, and the tree builder builds only the trees
@@ -676,6 +680,16 @@ below the root gates and the always-on registers. Each slice's six lockup
 latches take the top's clock from a buffer of their own on their pair's
 trunk net, ahead of the top's registers, which gives the data into them a
 hold margin of nearly the whole tree.
+
+A slice's view gives each input one hold value, while the registers behind
+its inputs are clocked anywhere between the view's shortest and longest
+clock tree paths (151.5 to 173.3 ps at FF, rise and fall). On the path from
+``u_distributor.u_grid.tok_profile[1]`` into slice 0 the view's value lay
+10.5 ps under the one that the slice's own timing gives for its register.
+The top's repairs (tree stage, global route, ECO stage) therefore time hold
+at the slice clock pins with the clock's 8 ps uncertainty plus that spread
+(21.8 ps), read from the fast view (``flow/top/slice_hold_margin.tcl``);
+sign-off's constraints are not changed, and flat timing judges the result.
 
 Each top branch is then delayed once, by a chain of buffers ahead of the
 last trunk buffer beside its gate, toward the mean clock arrival of the
@@ -848,7 +862,7 @@ from a register, except ``in_ready``, which the reset also gates (section
 The die is a 2:1 rectangle with the four slices in a row from west to east
 in engine order, all in the same orientation. The top's logic sits in a west
 region, an east region and channels of at most 12 um around and between the
-slices.
+slices (12 um north and south of the row, 4 um between slices).
 
 =============  ===========================================================  ==============
 Region         Contents                                                     First size
@@ -867,19 +881,29 @@ The slice size follows from 54% utilization of its cells and its six macros
 synthesized to 43,300 cells against the 22,000 first estimated, so the
 outline is larger than the first sizes above. The outline that the flow
 derives is listed below. The slice keeps the plan's proportion of 58 to 150,
-the die is the slice row with a 12 um channel north and south and is twice
-as wide as it is tall, and the width left beside the row is shared between
-the west and east regions in the plan's proportion of 35 to 45.
+and the die is the slice row with a 12 um channel north and south and is
+twice as wide as it is tall. The west region keeps the 40.23 um that the
+plan's proportion of 35 to 45 first gave it, with 12 um between the slices.
+The slices now stand 4 um apart, and the east region takes the rest of the
+width: with 12 um gaps, the logic column between its bank columns was
+24.5 um wide, and global routing overflowed there on the vertical layers
+and sent a few hundred of the realignment's nets round by the channels and
+the die's edges (clean run), while the gaps between the first three slices
+carried under 1% of their tracks. The east region's logic column is now
+48.5 um wide.
 
 ===========================  =======================  ============
 Part                         Size                     Area
 ===========================  =======================  ============
 slice                        71.14 x 182.25 um        12,965 um²
-slice row with channels      320.56 x 182.25 um
+slice row with its gaps      296.56 x 182.25 um
 west region                  40.23 x 206.25 um
-east region                  51.72 x 206.25 um
+east region                  75.72 x 206.25 um
 die                          412.51 x 206.25 um       85,081 um²
 ===========================  =======================  ============
+
+The first outline had 12 um between the slices (slice row 320.56 um, east
+region 51.72 um); the runs up to the clean run were made with it.
 
 Each engine's three macros stand against the slice's outer edge with their
 pins facing the engine's logic, clear of the handoff ports. The slice routes

@@ -47,7 +47,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-report slice-check slice-scan-check
-.PHONY: top-detours pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
+.PHONY: top-grt grt-gate-check top-detours pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -183,11 +183,32 @@ top-place: top-synth
 top-cts: top-synth
 	$(call orfs,top,$(top_variant)) cts
 
-top-route: top-synth
+# Detailed routing starts only when the setup repair at global route left a
+# miss of at most THP_GRT_SETUP_LIMIT_PS: it costs about an hour at the top,
+# and the ECO stage recovers no wire delay. The clean run went on from
+# -437.1 ps there and ended at -295.9 ps (runs/clean_run.rst); the sixth
+# pass went on from -24.3 ps and closed.
+THP_GRT_SETUP_LIMIT_PS ?= 50
+
+top-grt: top-synth
+	$(call orfs,top,$(top_variant)) grt
+	python3 $(FLOW_ROOT)/scripts/grt_gate.py $(FLOW_BUILD)/top/logs/asap7/thp_top/$(top_variant)/5_1_grt.log $(THP_GRT_SETUP_LIMIT_PS)
+
+top-route: top-grt
 	$(call orfs,top,$(top_variant)) route
 
-top-final: top-synth
+top-final: top-grt
 	$(call orfs,top,$(top_variant)) finish
+
+# The gate on the logs of tests/cases/grt_gate: the two excerpts of real
+# runs and the two cut ones must give the verdict written in each case's
+# name (met and no_violations pass, the others fail).
+grt-gate-check:
+	for case in met:0 no_violations:0 miss:1 no_final:1 no_table:1; do \
+	    name=$${case%%:*}; expected=$${case##*:}; \
+	    python3 $(FLOW_ROOT)/scripts/grt_gate.py $(FLOW_ROOT)/tests/cases/grt_gate/$$name.log $(THP_GRT_SETUP_LIMIT_PS); \
+	    status=$$?; [ $$status -eq $$expected ] || { echo "FAIL grt gate on $$name: exit $$status, expected $$expected"; exit 1; }; \
+	done
 
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_BUILD)/top/results/asap7/thp_top/eco/6_final.odb

@@ -38,6 +38,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::env(SIGNOFF_MODE) $::env(THP_ECO_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
+# A level's own additions to the SDC in its repairs (THP_AFTER_SDC_TCL)
+if {[info exists ::env(THP_AFTER_SDC_TCL)] && $::env(THP_AFTER_SDC_TCL) ne ""} {
+    source $::env(THP_AFTER_SDC_TCL)
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 report_worst_slack -max

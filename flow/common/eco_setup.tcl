@@ -23,6 +23,10 @@ read_spef $::env(THP_ECO_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
+# A level's own additions to the SDC in its repairs (THP_AFTER_SDC_TCL)
+if {[info exists ::env(THP_AFTER_SDC_TCL)] && $::env(THP_AFTER_SDC_TCL) ne ""} {
+    source $::env(THP_AFTER_SDC_TCL)
+}
 set_propagated_clock [all_clocks]
 
 # Cells of the clock network keep their threshold, so that the tree's

@@ -109,6 +109,10 @@ if {[info exists ::env(THP_TREE_ONLY)] && $::env(THP_TREE_ONLY)} {
 # the built tree. The flow has dropped SDC_FILE by now.
 set ::clock_tree_built 1
 read_sdc $::env(THP_SDC)
+# A level's own additions to the SDC in its repairs (THP_AFTER_SDC_TCL)
+if {[info exists ::env(THP_AFTER_SDC_TCL)] && $::env(THP_AFTER_SDC_TCL) ne ""} {
+    source $::env(THP_AFTER_SDC_TCL)
+}
 estimate_parasitics -placement
 
 # The top's scan paths cross between branches whose trees differ by up to

@@ -217,14 +217,23 @@ set channel_y [expr {$port_y - 4 * $dbu}]
 set trunk_net [thp_clock_buffer clktrunk_root $port_x $channel_y $clock_net]
 
 # Slice pairs: one buffer midway between the two pins drives both, so the
-# two wires are equal.
+# two wires are equal, and each pin is driven by a buffer of its own beside
+# it. The slice's timing view holds its input constraints as single values,
+# taken with a sharp edge at its clock pin. Driven straight from the
+# midpoint over 40 um, slice 0's pin read 66 ps of slew at FF in the clean
+# run; the slice's first buffer then took 45 ps, not the view's 25, and flat
+# timing read a hold miss of 1.1 ps into slice 0 where the top's sign-off
+# on the views read +19.3 ps on the same path.
 foreach {west_pin east_pin} $slice_pins pair {west east} {
     lassign [$west_pin getAvgXY] found west_x west_y
     lassign [$east_pin getAvgXY] found east_x east_y
     set pair_x   [expr {($west_x + $east_x) / 2}]
     set pair_net [thp_trunk_chain clktrunk_$pair $trunk_net $port_x $channel_y $pair_x $channel_y]
-    $west_pin connect $pair_net
-    $east_pin connect $pair_net
+    foreach pin [list $west_pin $east_pin] {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set position [lsearch -exact $slice_pins $pin]
+        $pin connect [thp_clock_buffer clktrunk_slice_$position $pin_x [expr {$pin_y + $dbu}] $pair_net]
+    }
     lappend ::thp_pair_roots clktrunk_$pair [thp_driver $pair_net] [list $west_pin $east_pin]
     set pair_nets([[$west_pin getInst] getName]) $pair_net
     set pair_nets([[$east_pin getInst] getName]) $pair_net

@@ -43,9 +43,17 @@ export VERILOG_FILES  = $(THP_RTL_FILES) $(sort $(wildcard $(THP_ROOT)/models/*.
 # ============================================================================
 
 # The die is the slice row with a 12 um channel north and south, twice as
-# wide as it is tall. The floorplan script shares the width between the
-# west region, the slices with their channels and the east region.
-export THP_CHANNEL = 12.0
+# wide as it is tall. The west region keeps the 40.23 um of the first
+# outline, in which its cells fill at most about 40% of each 8 um square
+# (clean run's placement). The slices stand 4 um apart, and the east region
+# takes the rest of the width, 75.72 um: with 12 um gaps its logic column
+# between the bank columns was 24.5 um wide, and global routing overflowed
+# there on the vertical layers before its rounds sent a few hundred nets
+# round by the channels and the die's edges (runs/clean_run.rst; the gaps
+# themselves used at most 0.3% of their tracks but beside slice 3).
+export THP_CHANNEL    = 12.0
+export THP_SLICE_GAP  = 4.0
+export THP_WEST_WIDTH = 40.23
 THP_SLICE_SIZE    := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(THP_BLOCK_LEFS) 2>/dev/null)
 THP_DIE_HEIGHT    := $(shell echo $(THP_SLICE_SIZE) | awk '{printf "%.3f", $$2 + 2 * $(THP_CHANNEL)}')
 THP_DIE_WIDTH     := $(shell echo $(THP_DIE_HEIGHT) | awk '{printf "%.3f", 2 * $$1}')
@@ -83,6 +91,10 @@ export THP_MAX_WIRE_LENGTH = 100
 # slices' latency; the TAP clock's far leaves and the reset synchronizer's
 # reset pins get buffers of their own (post_tree.tcl).
 export PRE_CTS_TCL       = $(THP_ROOT)/flow/top/cts_pre.tcl
+
+# The top's repairs add the slice view's spread of clock tree paths to the
+# hold uncertainty at the slice clock pins (slice_hold_margin.tcl).
+export THP_AFTER_SDC_TCL = $(THP_ROOT)/flow/top/slice_hold_margin.tcl
 export THP_POST_TREE_TCL = $(THP_ROOT)/flow/top/post_tree.tcl
 
 # ============================================================================

@@ -21,8 +21,8 @@ set halo    1.0
 # ============================================================================
 
 # Four slices in a row, west to east in engine order, all in the same
-# orientation, with a channel between each two. The width left over goes to
-# the west and east regions in the plan's proportion of 35 to 45.
+# orientation, with a gap of THP_SLICE_GAP between each two. The west region
+# keeps THP_WEST_WIDTH, and the east region takes the rest of the width.
 set slices [thp_macros_of thp_slice]
 if {[llength $slices] != 4} {
     utl::error FLW 950 "top floorplan: expected four slices, found [llength $slices]"
@@ -30,32 +30,38 @@ if {[llength $slices] != 4} {
 set slice_master [[$block findInst [lindex $slices 0]] getMaster]
 set slice_width  [thp_um [$slice_master getWidth]]
 set slice_height [thp_um [$slice_master getHeight]]
-set row_width    [expr {4 * $slice_width + 3 * $channel}]
-set west_width   [expr {($die_x1 - $row_width) * 35.0 / 80.0}]
+set gap          $::env(THP_SLICE_GAP)
+set west_width   $::env(THP_WEST_WIDTH)
+set row_width    [expr {4 * $slice_width + 3 * $gap}]
 set east_x0      [expr {$west_width + $row_width}]
+if {$die_x1 - $east_x0 < $west_width} {
+    utl::error FLW 954 "top floorplan: east region [format %.2f [expr {$die_x1 - $east_x0}]] um narrower than the west region"
+}
 
 # Slice s is found by its position in the generate loop.
 foreach name $slices {
     if {![regexp {g_slice\\?\[(\d+)\\?\]} $name -> position]} {
         utl::error FLW 951 "top floorplan: no slice position in the name $name"
     }
-    set slice_x [expr {$west_width + $position * ($slice_width + $channel)}]
+    set slice_x [expr {$west_width + $position * ($slice_width + $gap)}]
     thp_place_macro $name $slice_x $channel R0 $halo
 }
 
-# Channels between slices
+# Gaps between slices
 #
 # No signal crosses a slice east to west below M7, so a gate placed in the
-# channel between two slices reaches the east or west region only around
-# the slice. Left open, the global placer put the realignment's slot logic
-# in the channel west of slice 3, 80 um from its registers, and global
-# routing overflowed on 4,369 edges over slice 3. Soft blockages keep the
-# logic out and still let repair buffers in.
+# gap between two slices reaches the east or west region only around the
+# slice. Left open, the global placer put the realignment's slot logic in
+# the channel west of slice 3, 80 um from its registers, and global routing
+# overflowed on 4,369 edges over slice 3. Soft blockages keep the logic out
+# and still let repair buffers in. The gaps carry only the handoff wires
+# across them: with 12 um gaps, global route used at most 0.3% of the
+# tracks through the first two (clean run, make top-channels).
 set dbu [$block getDefUnits]
 for {set position 0} {$position < 3} {incr position} {
-    set channel_x0 [expr {$west_width + ($position + 1) * $slice_width + $position * $channel}]
-    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($channel * $dbu)}] \
-        [expr {round(($channel_x0 + $channel) * $dbu)}] [expr {round(($channel + $slice_height) * $dbu)}]]
+    set gap_x0 [expr {$west_width + ($position + 1) * $slice_width + $position * $gap}]
+    set blockage [odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round($channel * $dbu)}] \
+        [expr {round(($gap_x0 + $gap) * $dbu)}] [expr {round(($channel + $slice_height) * $dbu)}]]
     $blockage setSoft
 }
 

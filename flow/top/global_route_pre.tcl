@@ -8,3 +8,7 @@
 # 320 ps limit on sign-off's extraction (fourth pass), 27% above the flow's
 # estimate.
 set ::env(SLEW_MARGIN) 30
+
+# The hold margin at the slices' clock pins (slice_hold_margin.tcl), on the
+# SDC that the tree stage wrote
+source $::env(THP_AFTER_SDC_TCL)
