@@ -47,7 +47,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-report slice-check slice-scan-check
-.PHONY: top-grt grt-gate-check top-detours pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
+.PHONY: top-grt grt-gate-check top-congestion-start top-detours pictures top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-check top-channels top-bumps top-clock-report views
 .PHONY: ci-flow flow-clean
 
 # ============================================================================
@@ -230,6 +230,15 @@ top-clock-report:
 top-channels:
 	$(call orfs,top,$(top_variant),2) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/channel_tracks.tcl \
 	    THP_STAGE=$(or $(THP_STAGE),5_1_grt) RUN_LOG_NAME_STEM=channel_tracks
+
+# The global router's first route of the tree stage (THP_STAGE, 4_cts by
+# default), before its rounds, summed by region: where demand exceeds the
+# tracks.
+top-congestion-start:
+	$(call orfs,top,$(top_variant),4) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/congestion_start.tcl \
+	    THP_STAGE=$(or $(THP_STAGE),4_cts) THP_CONGESTION_REPORT=$(FLOW_BUILD)/top/reports/congestion_start.rpt \
+	    RUN_LOG_NAME_STEM=congestion_start
+	python3 $(FLOW_ROOT)/scripts/congestion_map.py $(FLOW_BUILD)/top/reports/congestion_start.rpt
 
 # Signal nets whose global route detours far beyond their pins, on the
 # stage given (THP_STAGE, 5_1_grt by default); a stage without guides
