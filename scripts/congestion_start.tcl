@@ -11,7 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(THP_STAGE)] ? $::env(THP_STAGE) : "4_cts"}]
 if {![info exists ::env(THP_CONGESTION_REPORT)]} {
-    utl::error FLW 966 "congestion_start: THP_CONGESTION_REPORT is not set"
+    utl::error FLW 947 "congestion_start: THP_CONGESTION_REPORT is not set"
 }
 load_design $stage.odb $stage.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl

@@ -65,7 +65,14 @@ foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line found name lim slew slack]} {
         continue
     }
+    # The report writes instance names without the database's escapes of
+    # the brackets that name a generate block (g_bank[2].g_tail[0]...).
     set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set slash [string last / $name]
+        set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [$block findITerm "$instance[string range $name $slash end]"]
+    }
     if {$iterm eq "NULL"} {
         utl::error FLW 961 "eco_buffer: pin $name of the slew report is not in the database"
     }

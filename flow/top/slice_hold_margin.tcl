@@ -22,7 +22,7 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
     set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\($number\\);\\s*.\\s*cell_fall\\(scalar\\)\\s*.\\s*values\\($number\\)"
     set found [regexp -all -inline $pattern $view_text]
     if {[llength $found] != 3} {
-        utl::error FLW 985 "slice_hold_margin: no single $kind in $view_file"
+        utl::error FLW 944 "slice_hold_margin: no single $kind in $view_file"
     }
     set tree_values($kind) [lrange $found 1 2]
 }
@@ -36,8 +36,8 @@ foreach slice [get_cells -filter "ref_name == thp_slice" *] {
     lappend slice_clock_pins [get_pins "[get_full_name $slice]/clk"]
 }
 if {[llength $slice_clock_pins] != 4} {
-    utl::error FLW 986 "slice_hold_margin: expected four slice clock pins, found [llength $slice_clock_pins]"
+    utl::error FLW 945 "slice_hold_margin: expected four slice clock pins, found [llength $slice_clock_pins]"
 }
 set_clock_uncertainty -hold [expr {$base_uncertainty + $spread}] $slice_clock_pins
-utl::info FLW 987 "slice_hold_margin: hold uncertainty [format %.1f [expr {$base_uncertainty + $spread}]] ps\
+utl::info FLW 946 "slice_hold_margin: hold uncertainty [format %.1f [expr {$base_uncertainty + $spread}]] ps\
     at the slice clock pins (view's tree spread [format %.1f $spread] ps)"
