@@ -183,16 +183,18 @@ top-place: top-synth
 top-cts: top-synth
 	$(call orfs,top,$(top_variant)) cts
 
-# Detailed routing starts only when the setup repair at global route left a
-# miss of at most THP_GRT_SETUP_LIMIT_PS: it costs about an hour at the top,
-# and the ECO stage recovers no wire delay. The clean run went on from
-# -437.1 ps there and ended at -295.9 ps (runs/clean_run.rst); the sixth
-# pass went on from -24.3 ps and closed.
+# Detailed routing starts only when sign-off's functional mode misses setup
+# by at most THP_GRT_SETUP_LIMIT_PS at global route (the global-route stage
+# writes the figure, flow/top/global_route_post.tcl): detailed routing costs
+# about an hour at the top, and the ECO stage recovers no wire delay. The
+# clean run's repair went on from -437.1 ps and ended at -295.9 ps
+# (runs/clean_run.rst). The repair's own closing line is not the figure: it
+# times scan_en at the functional period, which sign-off never does.
 THP_GRT_SETUP_LIMIT_PS ?= 50
 
 top-grt: top-synth
 	$(call orfs,top,$(top_variant)) grt
-	python3 $(FLOW_ROOT)/scripts/grt_gate.py $(FLOW_BUILD)/top/logs/asap7/thp_top/$(top_variant)/5_1_grt.log $(THP_GRT_SETUP_LIMIT_PS)
+	python3 $(FLOW_ROOT)/scripts/grt_gate.py $(top_results)/5_1_grt_func_slack.txt $(THP_GRT_SETUP_LIMIT_PS)
 
 top-route: top-grt
 	$(call orfs,top,$(top_variant)) route
@@ -200,13 +202,12 @@ top-route: top-grt
 top-final: top-grt
 	$(call orfs,top,$(top_variant)) finish
 
-# The gate on the logs of tests/cases/grt_gate: the two excerpts of real
-# runs and the two cut ones must give the verdict written in each case's
-# name (met and no_violations pass, the others fail).
+# The gate on the files of tests/cases/grt_gate, each of which must give the
+# verdict listed here (0 passes, 1 fails); 'absent' names no file.
 grt-gate-check:
-	for case in met:0 no_violations:0 miss:1 no_final:1 no_table:1; do \
+	for case in met:0 miss:1 no_tns:1 unreadable:1 other_format:1 absent:1; do \
 	    name=$${case%%:*}; expected=$${case##*:}; \
-	    python3 $(FLOW_ROOT)/scripts/grt_gate.py $(FLOW_ROOT)/tests/cases/grt_gate/$$name.log $(THP_GRT_SETUP_LIMIT_PS); \
+	    python3 $(FLOW_ROOT)/scripts/grt_gate.py $(FLOW_ROOT)/tests/cases/grt_gate/$$name.txt $(THP_GRT_SETUP_LIMIT_PS); \
 	    status=$$?; [ $$status -eq $$expected ] || { echo "FAIL grt gate on $$name: exit $$status, expected $$expected"; exit 1; }; \
 	done
 

@@ -122,3 +122,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # Design repair at global route keeps a wider slew margin than placement
 # (global_route_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top/global_route_pre.tcl
+
+# The global-route stage ends by writing sign-off's functional-mode setup
+# slack for the gate before detailed routing (make top-grt).
+export POST_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top/global_route_post.tcl
