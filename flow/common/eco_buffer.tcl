@@ -365,7 +365,28 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_buffer_drc.rpt -verbose 1
+# The router can stop on a pin of a net that the stage did not touch, which
+# it then finds without an access point (DRT-1231; the top's ECO stage of
+# the seventh pass, on a region-7 register's scan enable). That net loses
+# its wire too, and the route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_buffer_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} "$message $route_log" found pin_name]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error "eco_buffer: $message, and no wire to take off its pin"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    utl::warn FLW 948 "eco_buffer: route stopped on $pin_name without an access point; its net\
+        [[$iterm getNet] getName] is routed again (attempt [expr {$attempt + 1}])"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
