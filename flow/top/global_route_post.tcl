@@ -11,8 +11,10 @@
 # register in the same way), so they are set here, the worst setup slack
 # and the TNS are written to 5_1_grt_func_slack.txt for the gate before
 # detailed routing (scripts/grt_gate.py), and the values are taken off
-# again. In a clean run, the flow's repair closed at -78.0 ps on scan_en's
-# tree (u_distributor.u_grid.grid_start/SE) while func had no miss.
+# again. In a clean run of the 4 um floorplan, the flow's repair closed at
+# -78.0 ps with a scan enable pin as its worst endpoint
+# (u_distributor.u_grid.grid_start/SE, 685 endpoints); the func figure of
+# that route was not taken, since its parasitics were not kept.
 set scan_mode_register [get_cells -filter "ref_name =~ DFF*" u_tap.test_mode*]
 if {[llength $scan_mode_register] != 1} {
     utl::error FLW 955 "global_route_post: expected one scan-mode register, found [llength $scan_mode_register]"
