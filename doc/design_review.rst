@@ -76,9 +76,16 @@ latest covering run, and "not yet run" where none has happened.
      - passes: no overflow at global route, 249 nets on 735 tracks
        across the south channel beside slice 3 (``make top-channels``,
        third pass; 333 in the clean run). The clean run's global route
-       sent 231 nets of the realignment region round by the channels
-       (``make top-detours``), and the top missed setup on them
-       (``runs/clean_run.rst``): open
+       sent nets of the realignment region round by the channels, and the
+       top missed setup on them (``runs/clean_run.rst``); its first route
+       overflowed in the region's logic column (``make
+       top-congestion-start``). With the slices 4 um apart and the east
+       region 75.72 um wide, the first route's overflow on edges with
+       tracks fell from 87,925 to 27,500, global route ended without
+       overflow (243 of 735 tracks beside slice 3) and without a setup
+       miss after repair, and the routed top passed ``slack`` (seventh
+       pass, ``runs/seventh_pass.rst``, a run without ``drc``). Open until
+       a clean ``make signoff`` of that flow passes
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -136,7 +143,9 @@ latest covering run, and "not yet run" where none has happened.
        sixth pass), lane 2.475% of 3% at 1.25 times full load (``make
        figures``, sixth pass). The clean run's top read 2.050% at VDD
        beside the realignment banks, with more repair buffers and SLVT
-       cells there (``runs/clean_run.rst``): open
+       cells there (``runs/clean_run.rst``); the seventh pass's top,
+       with the wider east region, read 1.856% (sign-off ``ir``, a run
+       without ``drc``). Open until a clean ``make signoff`` passes
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required

@@ -168,12 +168,15 @@ comparison, DRC, LVS and routing. Flat timing of both levels passes in
 every mode and corner. Those databases were built one stage at a time, and
 the top's placement was never rebuilt by the committed flow. One ``make
 signoff`` from a clean checkout (run record ``runs/clean_run.rst``) passed
-at the slice and missed setup at the top by 351.7 ps at SS, on nets of the
-realignment region that global routing sends round by the channels. The
-design is therefore not signed off, and the views of the sixth pass are
-the latest that passed. Nothing is open in ``signoff/pending``. The top's
-clock pin slew at TT (59.949 ps on a TAP register in the sixth pass,
-against 60 ps) has almost no margin.
+at the slice and missed setup at the top by 295.9 ps at SS, on nets of the
+realignment region that global routing sent round by the channels. The
+seventh pass (``runs/seventh_pass.rst``) moved the slices 4 um apart and
+gave the east region 75.72 um; on that flow, built stage by stage, the
+top passed every check run but ``drc``, which was not run because the ECO
+stage's buffer route left 260 router markers, and flat timing missed by
+0.7 ps (setup) and 1.2 ps (hold) on two port paths. The design is
+therefore not signed off, and the views of the sixth pass (first outline)
+are the latest that passed. Nothing is open in ``signoff/pending``.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their

@@ -11,33 +11,35 @@ overflow that of global routing and DRC the router's markers. Area is
 standard-cell area without macros; cells are placed cells, or synthesized
 ones where marked (s).
 
-=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
-Level  Run                     Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um²)  Cells
-=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
-slice  loop trial              synth  +0.7      0         --     --        --   --          4,404
-slice  first full RTL          place  -63.7     -1,062.6  --     --        --   5,621.5     44,720
-slice  queue and credit fixes  place  0.0       0.0       --     --        --   5,458.5     42,811
-top    first full RTL          place  +57.0     0.0       --     --        --   3,738.2     25,381
-slice  full pass, round 1      route  -24.4     -132.5    -21.7  0         0    5,648.8     42,117 s
-slice  full pass, round 2      route  -32.8     -50.3     -20.4  --        --   --          42,255 s
-slice  full pass, round 3      route  -22.7     -44.4     -12.5  0         0    6,072.0     50,112
-top    full pass               route  -552.5    -400,200  -68.4  0         0    4,851.9     38,725
-slice  second pass             route  -0.8      -1.4      -29.2  0         0    5,974.0     48,772
+=====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
+Level  Run                     Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area (um²)  Cells
+=====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
+slice  loop trial              synth  +0.7      0         --     --        --     --          4,404
+slice  first full RTL          place  -63.7     -1,062.6  --     --        --     5,621.5     44,720
+slice  queue and credit fixes  place  0.0       0.0       --     --        --     5,458.5     42,811
+top    first full RTL          place  +57.0     0.0       --     --        --     3,738.2     25,381
+slice  full pass, round 1      route  -24.4     -132.5    -21.7  0         0      5,648.8     42,117 s
+slice  full pass, round 2      route  -32.8     -50.3     -20.4  --        --     --          42,255 s
+slice  full pass, round 3      route  -22.7     -44.4     -12.5  0         0      6,072.0     50,112
+top    full pass               route  -552.5    -400,200  -68.4  0         0      4,851.9     38,725
+slice  second pass             route  -0.8      -1.4      -29.2  0         0      5,974.0     48,772
 top    second pass             route  -84.6     --        -31.6  0         2,398  --          37,068
-slice  third pass              route  -6.2      -17.4     -5.8   0         0    5,973.8     48,767
-top    third pass              route  0.0       0.0       +15.5  0         108  4,808.3     37,013
-slice  fourth pass (ECO)       route  +3.3      0.0       +0.3   0         22   5,973.8     48,767
-top    fourth pass (ECO)       route  0.0       0.0       +15.5  0         0    4,808.3     37,013
-slice  fifth pass (ECO)        route  +3.3      0.0       +0.3   0         0    5,973.8     48,767
-top    fifth pass, from tree   route  0.0       0.0       +16.3  0         20   4,805.3     36,869
-slice  sixth pass (ECO)        route  +3.3      0.0       +0.3   0         0    5,973.8     48,767
-top    sixth pass (ECO)        route  0.0       0.0       +16.3  0         0    4,805.4     36,870
-slice  clean run (ECO)         route  +3.3      0.0       +0.3   0         0    5,973.8     48,767
-top    clean run (ECO)         route  -295.9    -10,740   +15.5  0         0    5,005.5     37,613
-=====  ======================  =====  ========  ========  =====  ========  ===  ==========  ========
+slice  third pass              route  -6.2      -17.4     -5.8   0         0      5,973.8     48,767
+top    third pass              route  0.0       0.0       +15.5  0         108    4,808.3     37,013
+slice  fourth pass (ECO)       route  +3.3      0.0       +0.3   0         22     5,973.8     48,767
+top    fourth pass (ECO)       route  0.0       0.0       +15.5  0         0      4,808.3     37,013
+slice  fifth pass (ECO)        route  +3.3      0.0       +0.3   0         0      5,973.8     48,767
+top    fifth pass, from tree   route  0.0       0.0       +16.3  0         20     4,805.3     36,869
+slice  sixth pass (ECO)        route  +3.3      0.0       +0.3   0         0      5,973.8     48,767
+top    sixth pass (ECO)        route  0.0       0.0       +16.3  0         0      4,805.4     36,870
+slice  clean run (ECO)         route  +3.3      0.0       +0.3   0         0      5,973.8     48,767
+top    clean run (ECO)         route  -295.9    -10,740   +15.5  0         0      5,005.5     37,613
+top    seventh pass            grt    0.0       0.0       +25.0  0         --     --          --
+top    seventh pass (ECO)      route  0.0       0.0       +13.0  0         260    4,794.0     36,916
+=====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst`` and ``clean_run.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst`` and ``seventh_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
