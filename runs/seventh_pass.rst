@@ -157,7 +157,15 @@ buffer was placed halfway along the wire. The stage then stopped twice:
   18 shorts, 3 end-of-line spacing, about 70 of them on ``net7130`` itself
   and most of the rest between region-7 clock nets and the supply rails.
   The base route of the same database had none, so the retry in the same
-  session is not a repair; a fresh session is the next thing to try.
+  session is not a repair. A fresh session that read the ECO stage's
+  routed database and ran the detailed router again from its wires (an
+  analysis run, not part of the flow) stood at 137 markers after its
+  first two rounds and was stopped. Of the 260 markers, 226 lie on M1
+  and M2 and 150 name a clock net, most of them a tree's root net
+  (``clknet_0_*``, ``clk_config``, ``clk_ingress``) against a rail or a
+  neighbour across the die; the tree's root nets carry a non-default
+  rule, whose spacing the router holds and sign-off's ``routing`` check
+  does not (its note: held to the LEF's spacing).
 
 5. Sign-off of the routed top, without DRC
 ==========================================
@@ -250,10 +258,21 @@ A second clean clone, of 67a6f6b, began ``make signoff`` at 00:07 (``nice``
 =============
 
 - The ECO stage's buffer route: DRT-1231 on an untouched pin, and 260
-  markers after a retry in the same session. ``eco_reroute.tcl`` (a fresh
-  session that routes again from the wires) is being tried.
+  router markers after a retry in the same session, 137 after a fresh
+  session's first rounds. Next: a route of the new buffer's nets alone
+  with the other wires held, or a scan order that leaves no 244 um scan
+  net to buffer.
 - Flat timing: -0.7 ps setup and -1.2 ps hold on two port paths.
 - A clean ``make signoff`` of the changed flow, then the release runs,
   ``make views`` and release 1.0.
 - The slice's views differ in their last digits from one writing to the
   next, which changes the top's placement.
+
+9. Continuous integration
+=========================
+
+A clean clone of 954163d ran ``bash .ci/run`` with an empty HOME beside
+the top's DRC run: 8 steps passed, none failed. The flow lane took
+1,101 s (lock 2, cases 12 with the gate's six cases, the slice to global
+placement 798, early sign-off of the slice 81 and of the top 208), the
+simulation lane 619 s.
