@@ -201,6 +201,10 @@ rtl), whose inputs did not change, for time::
 
 The func setup of 0.0 ps is a lockup latch borrowing; no endpoint misses.
 
+A run of ``drc`` alone on the same database (``--only drc -j 4``) was
+stopped at the end of the session with 73 of its 177 windows done, so the
+markers of section 4 are not yet judged by sign-off's deck.
+
 6. Flat timing
 ==============
 
