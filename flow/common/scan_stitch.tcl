@@ -144,10 +144,25 @@ proc thp_scan_length {entry units exit} {
     return [expr {$length + abs($x - $px) + abs($y - $py)}]
 }
 
-# Units sorted west to east, split into two halves of equal flop count
-proc thp_scan_halves {units} {
+# Units sorted west to east, split into two halves of equal flop count, or
+# at the widest gap in x where that exceeds gap_limit
+proc thp_scan_halves {units {gap_limit 0}} {
     set units [lsort -integer -index 1 [lsort -index 2 $units]]
     set units [lsort -integer -index 0 $units]
+    if {$gap_limit > 0 && [llength $units] > 1} {
+        set widest 0
+        set cut 0
+        for {set i 1} {$i < [llength $units]} {incr i} {
+            set gap [expr {[lindex $units $i 0] - [lindex $units [expr {$i - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        if {$widest > $gap_limit} {
+            return [list [lrange $units 0 [expr {$cut - 1}]] [lrange $units $cut end]]
+        }
+    }
     set total [thp_scan_count $units]
     set west {}
     set east {}
@@ -392,10 +407,17 @@ for {set rank 0} {$rank < $segment_count} {incr rank} {
 
 # Each band is run as a U: down one half and up the other, or the reverse,
 # whichever gives the shortest path from the entry to the exit.
+#
+# At the top a band can hold flops of the west and east regions, with the
+# slices between them. Halves of equal count would then each span the die,
+# and every row of their serpentine would cross the slices, where the top
+# has no horizontal track below M8. Such a band is cut at that gap instead,
+# so that its path crosses the slices once.
+set gap_limit [expr {$level eq "top" ? 40 * $dbu : 0}]
 set chains {}
 foreach segment $segments band $bands {
     lassign $segment rank k input_net entry exit sink
-    lassign [thp_scan_halves $band] west east
+    lassign [thp_scan_halves $band $gap_limit] west east
     set best {}
     foreach first {west east} {
         set second [expr {$first eq "west" ? "east" : "west"}]
