@@ -3,14 +3,18 @@
 # ============================================================================
 
 # Times in ps, loads in fF. SIGNOFF_MODE selects func, shift or capture. The
-# implementation flow leaves it unset and runs at the functional period with
-# scan_en and test_mode free, so that shift paths also get hold repair.
+# implementation flow leaves it unset and is timed in the functional mode.
+# Every mode holds scan_en, so its tree is never timed, and the scan flops'
+# SI arcs do not depend on SE, so shift paths keep their setup and hold
+# checks at the functional period. A flow mode with scan_en free timed its
+# tree at the functional period, which no mode checks, and the top's repair
+# at global route spent most of its rounds on it.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
-    set mode flow
+    set mode func
 }
-if {$mode ni {flow func shift capture}} {
+if {$mode ni {func shift capture}} {
     error "thp_top.sdc: unknown mode $mode"
 }
 
@@ -132,12 +136,8 @@ set_output_delay {*}$outside -min 0.0   [get_ports ifft_*]
 # Scan
 # ============================================================================
 
-# 2.0 ns of the 5 ns shift cycle outside, the same share in the other modes.
-# The flow times scan_en at the functional period, where its tree gets the
-# whole cycle, because it only switches between patterns.
-set enable_share [expr {$mode eq "flow" ? 0.0 : 0.4}]
-set_input_delay  {*}$outside -max [expr {$enable_share * $period}] [get_ports scan_en]
-set_input_delay  {*}$outside -max [expr {0.4 * $period}] [get_ports scan_in*]
+# 2.0 ns of the 5 ns shift cycle outside, the same share in the other modes
+set_input_delay  {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0.0                   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0                   [get_ports scan_out*]
