@@ -4,9 +4,9 @@
 
 # THP_CHECK_MODE is flow, func, shift or capture. The SDC is read as
 # written, in the mode that sign-off sets through SIGNOFF_MODE.
-set mode $::env(THP_CHECK_MODE)
-if {$mode ne "flow"} {
-    set ::env(SIGNOFF_MODE) $mode
+set check_mode $::env(THP_CHECK_MODE)
+if {$check_mode ne "flow"} {
+    set ::env(SIGNOFF_MODE) $check_mode
 }
 
 source $::env(THP_ROOT)/flow/common/load.tcl
@@ -14,14 +14,14 @@ set sdc_log [thp_load_stage $::env(THP_STAGE)]
 set block [ord::get_db_block]
 set failures {}
 
-proc thp_verdict {failures mode} {
+proc thp_verdict {failures check_mode} {
     foreach failure $failures {
         puts "FAIL $failure"
     }
     if {[llength $failures]} {
-        utl::error FLW 930 "check_flow ($mode, $::env(THP_STAGE)): [llength $failures] faults"
+        utl::error FLW 930 "check_flow ($check_mode, $::env(THP_STAGE)): [llength $failures] faults"
     }
-    utl::info FLW 931 "check_flow ($mode, $::env(THP_STAGE)): clean"
+    utl::info FLW 931 "check_flow ($check_mode, $::env(THP_STAGE)): clean"
     exit
 }
 
@@ -33,28 +33,28 @@ proc thp_verdict {failures mode} {
 # matches nothing, a delay on a port of the wrong direction, a bad value.
 foreach line [split $sdc_log "\n"] {
     if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
-        lappend failures "sdc ($mode): $line"
+        lappend failures "sdc ($check_mode): $line"
     }
 }
 
 # Unconstrained endpoints and unclocked registers. The test modes hold the
 # root gates' test enable at 1, through which OpenSTA passes no clock edge,
 # so those modes are checked for names alone.
-if {$mode in {flow func}} {
+if {$check_mode in {flow func}} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     set setup_log [utl::teeStringEnd]
     foreach line [split $setup_log "\n"] {
         if {[string trim $line] ne ""} {
-            lappend failures "check_setup ($mode): $line"
+            lappend failures "check_setup ($check_mode): $line"
         }
     }
 }
 
 # Macros and supplies do not depend on the mode, so only the flow
 # session checks them.
-if {$mode ne "flow"} {
-    thp_verdict $failures $mode
+if {$check_mode ne "flow"} {
+    thp_verdict $failures $check_mode
 }
 
 # ============================================================================
@@ -177,4 +177,4 @@ foreach net_name {VDD VSS} {
 # Verdict
 # ============================================================================
 
-thp_verdict $failures $mode
+thp_verdict $failures $check_mode
