@@ -367,26 +367,44 @@ foreach inst $locked {
 
 # The router can stop on a pin of a net that the stage did not touch, which
 # it then finds without an access point (DRT-1231; the top's ECO stage of
-# the seventh pass, on a region-7 register's scan enable). That net loses
-# its wire too, and the route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_buffer_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# the seventh pass, on a region-7 register's scan enable). Taking that net's
+# wire off and routing again in the same session got past the pin but left
+# 260 markers there, so the stage then takes every signal wire off and
+# routes the level again from its guides, as the base variant did.
+
+# The router's last count of violations in its own log, which it prints
+# after every round
+proc thp_route_markers {log} {
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+    if {![llength $counts]} {
+        error "eco_buffer: the detailed route printed no count of violations"
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} "$message $route_log" found pin_name]} {
-        error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        error "eco_buffer: $message, and no wire to take off its pin"
-    }
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    utl::warn FLW 948 "eco_buffer: route stopped on $pin_name without an access point; its net\
-        [[$iterm getNet] getName] is routed again (attempt [expr {$attempt + 1}])"
+    return [lindex $counts end]
 }
+
+set drc_report $::env(REPORTS_DIR)/eco_buffer_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed && ![regexp {Pin (\S+) does not have access point} "$message $route_log" found pin_name]} {
+    error $message
+}
+set markers [expr {$failed ? -1 : [thp_route_markers $route_log]}]
+if {$markers != 0} {
+    set reason [expr {$failed ? "stopped on $pin_name without an access point" : "left $markers markers"}]
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    utl::warn FLW 948 "eco_buffer: the route $reason; $destroyed nets are routed again from their guides"
+    utl::teeStringBegin
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [thp_route_markers [utl::teeStringEnd]]
+}
+utl::info FLW 949 "eco_buffer: route ended with $markers markers"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
