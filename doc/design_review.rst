@@ -83,9 +83,11 @@ latest covering run, and "not yet run" where none has happened.
        region 75.72 um wide, the first route's overflow on edges with
        tracks fell from 87,925 to 27,500, global route ended without
        overflow (243 of 735 tracks beside slice 3) and without a setup
-       miss after repair, and the routed top passed ``slack`` (seventh
-       pass, ``runs/seventh_pass.rst``, a run without ``drc``). Open until
-       a clean ``make signoff`` of that flow passes
+       miss after repair, and that routed top passed sign-off (seventh
+       and eighth passes, ``runs/eighth_pass.rst``). The committed flow's
+       top from synthesis stopped at the gate after global route (func
+       setup -237.2 ps) behind repair buffers standing in the 4 um gaps.
+       Open until a clean ``make signoff`` passes
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -144,8 +146,9 @@ latest covering run, and "not yet run" where none has happened.
        figures``, sixth pass). The clean run's top read 2.050% at VDD
        beside the realignment banks, with more repair buffers and SLVT
        cells there (``runs/clean_run.rst``); the seventh pass's top,
-       with the wider east region, read 1.856% (sign-off ``ir``, a run
-       without ``drc``). Open until a clean ``make signoff`` passes
+       with the wider east region, read 1.852% VDD and 1.446% VSS after
+       its ECO stage, lane 2.601% (sign-off ``ir`` and ``make figures``,
+       eighth pass). Open until a clean ``make signoff`` passes
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required

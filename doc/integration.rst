@@ -171,12 +171,14 @@ signoff`` from a clean checkout (run record ``runs/clean_run.rst``) passed
 at the slice and missed setup at the top by 295.9 ps at SS, on nets of the
 realignment region that global routing sent round by the channels. The
 seventh pass (``runs/seventh_pass.rst``) moved the slices 4 um apart and
-gave the east region 75.72 um; on that flow, built stage by stage, the
-top passed every check run but ``drc``, which was not run because the ECO
-stage's buffer route left 260 router markers, and flat timing missed by
-0.7 ps (setup) and 1.2 ps (hold) on two port paths. The design is
-therefore not signed off, and the views of the sixth pass (first outline)
-are the latest that passed. Nothing is open in ``signoff/pending``.
+gave the east region 75.72 um. That top, built stage by stage and taken
+through its ECO stage again in the eighth pass (``runs/eighth_pass.rst``),
+reads SIGNOFF PASS, as does the slice, and flat timing passes in every
+mode and corner. The committed flow does not rebuild that top from a clean
+checkout: it stops at the gate after global route, which stands in
+``signoff/pending``. The design is therefore not signed off, and the views
+gathered by ``make views`` are still those of the sixth pass (first
+outline).
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their

@@ -11,66 +11,59 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout of
-commit af12c7b (`runs/clean_run.rst`) gave SIGNOFF PASS at the slice but
-not at the top, whose global route sent the realignment region's nets round
-by the channels (setup -295.9 ps at SS, VDD drop 2.050%). The seventh pass
-(`runs/seventh_pass.rst`) found the cause in the router's first route (the
-region's logic column, 24.5 um wide, overflowed on the vertical layers),
-moved the slices 4 um apart and gave the east region the freed width
-(logic column 48.5 um), and added a buffer beside each slice clock pin, a
-hold margin at the slice pins in the top's repairs, and a stop after global
-route when sign-off's func mode misses setup by more than 50 ps. On that
-flow, built one stage at a time, the top's global route ended in 19
-minutes without overflow and with no setup miss after repair, and a
-sign-off run of the routed top without `drc` and the RTL checks passed 20
-checks: setup 0.0 ps (a lockup latch borrowing), hold +13.0 ps at FF, VDD
-drop 1.856%, port skew 33.8 ps, clock pin slew 37.9 ps. Still open: the
-ECO stage's buffer route left 260 DRC markers (its retry after DRT-1231 in
-the same session is not a repair), flat timing misses by 0.7 ps (setup, an
-`in_data` port path) and 1.2 ps (hold, a `scan_in` port path), and a clean
-run of the changed flow has not finished (one stopped at the old gate on
-scan_en's tree, section 5 of the record). Release 1.0 is not marked, and
-nothing stands in `signoff/pending`.
+**Status: not signed off from a clean checkout.** Both levels read SIGNOFF
+PASS on databases built one stage at a time (`runs/eighth_pass.rst`): the
+slice of the sixth pass, unchanged since, and the seventh pass's routed top
+(slices 4 um apart) after its ECO stage was run again. On that top, flat
+timing passes in every mode and corner, and the scan shift, capture,
+four-state reset and BIST simulations pass on the final netlists. `make`
+does not give that top from a clean checkout: it was placed with the
+seventh pass's flow, and two runs of the committed flow on the top stopped
+at the gate after global route (func setup -55.9 ps and -237.2 ps at SS),
+behind repair buffers in the 4 um gaps between slices and die-crossing
+paths from the distributor to the realignment. That miss stands in
+`signoff/pending`, and release 1.0 is not marked.
 
-Both levels had read SIGNOFF PASS in the sixth pass (`runs/sixth_pass.rst`,
-`runs/signoff_sixth.rst`: slice 28 checks, top 29; `--release` 29 and 30)
-on databases built one stage at a time, on the first outline (12 um between
-slices); `make` no longer gives that top. The figures below come from the
-sixth pass unless another run is named.
+Earlier results: one `make signoff` from a clean checkout of af12c7b
+(`runs/clean_run.rst`) passed the slice and missed the top (setup -295.9
+ps); the sixth pass (`runs/sixth_pass.rst`) passed both levels on
+stage-built databases of the first outline (12 um between slices).
 
 ## Targets
 
-The figures below come from the sixth pass's sign-off runs of both levels
-(`runs/sixth_pass.rst`), on the stage-built databases, unless another run
-is named; the clean run's top (`runs/clean_run.rst`) misses the rows so
-marked.
+The figures below come from the eighth pass's sign-off runs
+(`runs/eighth_pass.rst`) on the stage-built databases: the top of the
+seventh pass after its ECO stage was run again, and the slice of the sixth
+pass. The lane figures come from `make figures` and `make netlist-sim` on
+the same netlists. A clean checkout does not give this top
+(`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (fifth pass, and 12 of 12 again in the clean run) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (clean run) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
-| Setup, routed, slow corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses). **Clean run: top -295.9 ps at SS, 402 endpoints; -89.0 ps at TT (miss).** Seventh pass, top: 0.0 ps (a lockup latch borrowing), no endpoint misses | sign-off `slack` (seventh pass: run without `drc`) |
-| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +16.3 ps (FF) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 30.2 ps (clk, SS); seventh pass top 33.8 ps | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 59.949 ps (`u_tap.data_shift[7]`, 0.05 ps inside the limit); seventh pass top 37.9 ps | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | slice and top pass in every mode and corner | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.754% (estimates: SRAM power from the specification). **Clean run: top VDD 2.050% (miss).** Seventh pass top 1.856% | sign-off `ir` |
-| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.455%, VSS 2.475% (estimates) | `make figures` (sixth pass) |
-| Idle standard-cell power | at most 15% of full load | 1.24% (1.810 of 145.700 mW) | `make figures` (sixth pass) |
-| SLVT share of all placed cells | at most 35% | 13.67% (31,705 of 231,938) | `make figures` (sixth pass) |
-| Flat timing, both levels | no violation | every mode and corner passes; func setup 0.0 ps at SS (a lockup latch borrowing), hold +3.7 ps. **Clean run: func setup -316.3 ps at SS, hold -1.1 ps at FF on one boundary path (miss). Seventh pass: func setup -0.7 ps at SS on one `in_data` port path, hold -1.2 ps at FF (shift and capture) on one `scan_in` port path (miss); boundary hold into the slices now passes (func hold +5.0 ps)** | `make figures` (sixth pass; clean run partial; seventh pass `figures-flat`, `runs/seventh_pass.rst`) |
-| Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim-chains` (sixth pass) |
-| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift, chain order, capture, four-state reset and BIST through the TAP pass on the sixth pass's netlists; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` (sixth pass) |
-| DRC, LVS, routing | clean | both levels pass (markers only in the classes that stock blocks break). Seventh pass top: LVS and routing pass; the ECO stage's buffer route left 260 router markers, `drc` not run (open) | sign-off `drc`, `lvs`, `routing` |
-| Equivalence with the synthesized netlist | all registers | slice pass, top 4,910 of 4,910 registers; RTL comparison 5,143 of 5,143 | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 9,208 cells named hold* after the sixth pass's tree (first pass 12,071, second 9,458; 9,062 in the clean run); most stand on scan inputs, which the flow times at the functional period with `scan_en` free. The 3,586 and 3,601 shown before were the hold repair's closing line, whose count restarts during the repair, not cells in the database | `make top-clock-report` on each tree stage (`runs/clean_run.rst`) |
+| Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
+| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +15.2 ps (FF) | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 34.4 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 39.0 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | within limits | both levels pass in every mode and corner | sign-off `electrical` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.852% VDD, 0.226% / 1.446% VSS (estimates: SRAM power from the specification) | sign-off `ir`, `make figures` |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.601%, VSS 2.090% (estimates) | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.24% (1.808 of 145.345 mW) | `make figures` |
+| SLVT share of all placed cells | at most 35% | 13.67% (31,713 of 231,984) | `make figures` |
+| Flat timing, both levels | no violation | every mode and corner passes: func setup 0.0 ps at SS (a lockup latch borrowing), hold +5.0 ps; shift and capture hold +1.3 ps at FF | `make figures` |
+| Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim` |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift through 24 chains, capture of 8 patterns (0 mismatches), four-state reset with no control output unknown, and BIST through the TAP pass; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
+| DRC, LVS, routing | clean | both levels pass (top: 0 violations of the deck; the router's 260 markers after the ECO stage are none of them) | sign-off `drc`, `lvs`, `routing` |
+| Equivalence with the synthesized netlist | all registers | both levels pass | sign-off `equiv` |
+| Top hold buffers | brought down by the tree, not margins | 9,381 cells named hold* after the seventh pass's tree (first pass 12,071); most stand on scan inputs | `make top-clock-report` (seventh pass) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 33.3% (south of slice 3, 245 of 735 tracks), no overflow; clean run 45.3% (333 of 735), no overflow, after rounds that detoured the realignment's nets; seventh pass (4 um gaps) 33.1% (243 of 735), no overflow, first-route overflow on edges with tracks 27,500 against the clean run's 87,925 | `make top-channels`, `make top-congestion-start` (fifth, clean and seventh passes) |
+| Channel track use | within the tracks | at most 33.1% (south of slice 3, 243 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` (seventh pass) |
+| Top from a clean checkout | SIGNOFF PASS | stops at the gate after global route, func setup -237.2 ps at SS (miss) | `make signoff` stages (eighth pass, p9) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
