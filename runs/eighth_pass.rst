@@ -35,7 +35,7 @@ and in the east region (``realign_enable``, region 7's tails), and the
 stitching split each band into two halves of equal count. Both halves then
 spanned the die, and every row of their serpentine crossed the slices::
 
-   hops over 60 um on the seventh pass's placement (scripts in section 7)
+   hops over 60 um on the seventh pass's placement (section 8)
    8   4  384.9 um  realign_enable                 (17.2,119.6) -> (367.6,85.0)
    8   5  438.3 um  u_distributor.u_split...[47]   (367.6,85.0) -> (41.3,197.1)
    8   7  347.8 um  ...g_bank[3].g_tail[1]...[43]  (42.9,197.9) -> (344.5,151.7)
@@ -49,9 +49,10 @@ south to a channel before it can turn, so the last 91 um of Manhattan
 distance took 244 um of wire.
 
 ``scan_stitch.tcl`` now cuts a top band at its widest gap in x, when that
-gap exceeds 40 um, instead of at its median (379d690). On the same
-placement segment 8 went from 2,080.2 um to 1,317.5 um, and on the
-eighth pass's own placement it crosses the slices once (436 um). The slice
+gap exceeds 40 um, instead of at its median (379d690). Segment 8's
+stitched length went from 2,080.2 um (seventh pass) to 1,317.5 um on the
+placement of ``p8`` (section 5), where it crosses the slices once
+(436 um). The slice
 is stitched as before (the cut applies at the top only), and every segment
 still holds 200 or 201 flops.
 
@@ -66,8 +67,8 @@ on the retry. ``eco_buffer.tcl`` now takes every signal wire off in that
 case, or when the route ends with markers, and routes the level again from
 its guides (610eb69).
 
-The route from the guides took 61 minutes on eight threads and ended, after
-64 rounds, with 260 markers again, of the same kinds as the seventh pass's
+The route from the guides took 57.5 minutes on eight threads and ended,
+after 64 rounds, with 260 markers again, of the same kinds as the seventh pass's
 (200 metal spacing, 39 end-of-line keep-out, 18 shorts, 3 end-of-line
 spacing; 88 on M1, 138 on M2, 34 on M3)::
 
@@ -79,8 +80,9 @@ spacing; 88 on M1, 138 on M2, 34 on M3)::
 Every short lies on ``net7130``'s way up the 4 um gap between slices 2 and
 3, from ``wire7131`` at mid-height to the north channel, against the nets
 beside it in the gap. The base route had laid the same net along the same
-gap without a marker; the incremental global route of the ECO gives it a
-guide of its own, and the gap has no spare track for it. The clock-net
+gap without a marker; here it was routed from a guide of the ECO's
+incremental global route, and why that route met the other nets in the gap
+was not traced. The clock-net
 markers lie where the clock buffers' and gates' pins are reached on M1 and
 M2, and their wires are those of the base route (``clk_config``: 1.08 um of
 M2 and 0.13 um of M3 in both databases), which the base route's own
@@ -100,15 +102,16 @@ paths keep their setup and hold checks at the functional period in
 slack as it stands. ``check_flow.tcl`` keeps its mode in a variable of its
 own (0bf5e5a): the SDC sets ``mode`` in the same scope, and with the new
 default the flow session would have skipped its macro and supply checks.
-On the eighth pass's placement ``make top-check``'s four sessions read
-clean, the flow session with its macro and supply checks.
+On ``p9``'s global placement the four sessions of ``check_flow.tcl`` (as
+``make top-check`` runs them) read clean, the flow session with its macro
+and supply checks.
 
 5. Two tops to global route, both stopped at the gate
 =====================================================
 
-Both ran from the seventh pass's synthesis on the rewritten views, on
-eight threads. ``p8`` was placed with the new stitching and the old mode,
-``p9`` from synthesis with both changes::
+Both ran on the rewritten views, on eight threads. ``p8`` took the seventh
+pass's floorplan and was placed with the new stitching and the old mode;
+``p9`` ran from synthesis with both changes, as a clean run's top would::
 
                                       seventh pass  p8            p9
    flow mode                          scan_en free  scan_en free  func
@@ -128,18 +131,24 @@ The gate (50 ps) stopped both before detailed routing.
 On ``p8`` an analysis session that routed the repaired database again read
 the worst func paths as die crossings: ``u_distributor.u_grid.grid_kind[0]``
 in the west region to the 32 ``u_realign.slot_is_data`` registers in the
-east region (-60.0 ps; 841 ps of data path through eleven buffers, and the
+east region (-60.0 ps; 841 ps of data path through nine buffers, and the
 capture clock 68.9 ps earlier than the launch clock), and the one slice
 crossing of segment 8 (-59.8 ps at ``...g_tail[2].value[19]/SI``).
 
-On ``p9`` the repair closed all but eight endpoints, all behind two nets of
-the kind that section 2 describes (``make top-detours``)::
+On ``p9`` the repair left eight endpoints, the worst at
+``u_clock_ctrl.ready/D`` in the flow's repair. Timed on placement
+parasitics, the same database's worst func slack is -11.9 ps (at
+``u_ingress.word_empty``), so most of the miss lies in the global route's
+wires. ``make top-detours``
+lists three nets of at most four pins that run far beyond their pins, two
+of them of the kind that section 2 describes::
 
    net6865   span 94.7 um  guides 293.0 um  wire6866 (38.1,118.3) -> wire6864 (112.5,97.5)
    net6675   span 76.0 um  guides 234.8 um  wire6676 (113.1,121.8) -> wire6880 (38.2,122.0)
 
-Both are long-wire repair buffers of the placement stage that stand in the
-gap between slices 0 and 1 at mid-height. The gaps carry soft blockages,
+``wire6864`` and ``wire6676`` are long-wire repair buffers of the placement
+stage that stand in the gap between slices 0 and 1 at mid-height; which of
+the eight endpoints lie behind these nets was not traced. The gaps carry soft blockages,
 which keep the global placer's logic out and let repair buffers in; the
 seventh pass's routed top had 88 cells other than fill in them. A buffer
 there reaches the west region only by a channel, so each such net runs the
@@ -148,8 +157,9 @@ gap's height twice.
 A trial of hard blockages in the gaps (legalizing ``p9``'s resized
 database, an analysis run) failed on one repair buffer
 (``place5258``, DPL-0036) at the legalizer's reach of 500 sites and 100
-rows, so hard gaps need the repair buffers kept out of the gaps in the
-first place.
+rows. Hard gaps would therefore need the repair buffers kept out of the
+gaps where they are made, since the stock flow legalizes again after the
+tree and after global-route repair.
 
 6. Sign-off of the top after the ECO stage
 ==========================================
@@ -235,3 +245,12 @@ run was made.
 The hop list, the gap cells and the detours were read by short analysis
 sessions on the databases named (not part of the flow); ``make
 top-detours`` and ``make top-check`` are the flow's own.
+
+9. Continuous integration
+=========================
+
+A clean clone of 36132a9 ran ``bash .ci/run`` with an empty HOME on an
+otherwise idle machine: 8 steps passed, none failed, in about 19 minutes.
+The flow lane took 896 s (lock 1, cases 11, the slice to global placement
+614, early sign-off of the slice 76 and of the top 194), the simulation
+lane 551 s (benches 40 and 36, mutants 475).
