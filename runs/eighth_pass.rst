@@ -157,9 +157,15 @@ gap's height twice.
 A trial of hard blockages in the gaps (legalizing ``p9``'s resized
 database, an analysis run) failed on one repair buffer
 (``place5258``, DPL-0036) at the legalizer's reach of 500 sites and 100
-rows. Hard gaps would therefore need the repair buffers kept out of the
-gaps where they are made, since the stock flow legalizes again after the
-tree and after global-route repair.
+rows. A second trial (``p10``, from ``p9``'s floorplan) made the gap
+blockages hard right after global placement, in the level's own placement
+hook, and gave the placement stage's legalizer a reach of 200 um; it
+legalized every cell but then failed its own check (DPL-0004, DPL-0033) on
+4,056 row-end cells (``PHY_EDGE_ROW_*``) that the floorplan puts in the
+gaps' rows. Hard gaps therefore need the rows cut over the gaps in the
+floorplan, and the repair buffers kept out of the gaps where they are made,
+since the stock flow legalizes again after the tree and after global-route
+repair with a reach of 500 sites and 100 rows.
 
 6. Sign-off of the top after the ECO stage
 ==========================================
@@ -228,10 +234,10 @@ run was made.
   (``signoff/pending``, ``make_signoff``). The cause seen on ``p9`` is the
   long-wire repair buffers of the placement stage that stand in the 4 um
   gaps at mid-height; the fifth pass met the same kind of net round
-  slice 1 (``fifth_pass.rst``, section 2). Next: keep repair buffers out
-  of the gaps at every legalization, with hard blockages and the buffers
-  placed at the channel ends, or repeaters placed at the channel corners,
-  and judge it at global route. On ``p8`` the die-crossing paths into
+  slice 1 (``fifth_pass.rst``, section 2). Next: cut the rows over the
+  gaps in the floorplan, keep repair buffers out of the gaps where they
+  are made (or place repeaters at the channel corners), and judge it at
+  global route. On ``p8`` the die-crossing paths into
   ``u_realign.slot_is_data`` also read -60 ps with the capture clock
   68.9 ps ahead of the launch clock.
 - The ECO route's 187 clock-net markers, on wires that the base route left
