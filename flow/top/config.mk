@@ -78,6 +78,11 @@ export PLACE_DENSITY = 0.50
 # West-region registers that the placer drew out are moved back.
 export THP_POST_PLACE_TCL = $(THP_ROOT)/flow/top/west_logic.tcl
 
+# Repair buffers over the slices or in the gaps between them move into the
+# channels before every legalization of the placement, tree and global-route
+# stages (channel_cells.tcl).
+export PRE_DETAIL_PLACE_TCL = $(THP_ROOT)/flow/top/channel_cells.tcl
+
 # Wires between buffers stay under 100 um, since the BIST and ingress nets
 # cross the die.
 export THP_MAX_WIRE_LENGTH = 100

@@ -12,3 +12,6 @@ set ::env(SLEW_MARGIN) 30
 # The hold margin at the slices' clock pins (slice_hold_margin.tcl), on the
 # SDC that the tree stage wrote
 source $::env(THP_AFTER_SDC_TCL)
+
+# Repair buffers kept out of the slice row
+source $::env(THP_ROOT)/flow/top/channel_cells.tcl
