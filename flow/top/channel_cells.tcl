@@ -109,7 +109,7 @@ proc thp_move_to_channels {} {
         $inst setLocation [$box xMin] $new_y
         incr moved
     }
-    utl::info FLW 960 "channel_cells: $moved cells moved from the slice row into the channels, $kept handoff cells kept in the gaps"
+    utl::info FLW 905 "channel_cells: $moved cells moved from the slice row into the channels, $kept handoff cells kept in the gaps"
 }
 
 # The stock stages legalize right after their repairs, with no step between

@@ -75,6 +75,10 @@ export PRE_FINAL_REPORT_TCL = $(THP_ROOT)/flow/top/layer_rc.tcl
 
 export PLACE_DENSITY = 0.50
 
+# scan_en gets its port buffer and tree in the resizing step, with the
+# functional mode's case value released there (resize_pre.tcl).
+export PRE_RESIZE_TCL = $(THP_ROOT)/flow/top/resize_pre.tcl
+
 # West-region registers that the placer drew out are moved back.
 export THP_POST_PLACE_TCL = $(THP_ROOT)/flow/top/west_logic.tcl
 

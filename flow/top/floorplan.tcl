@@ -53,10 +53,12 @@ foreach name $slices {
 # gap between two slices reaches the east or west region only around the
 # slice. Left open, the global placer put the realignment's slot logic in
 # the channel west of slice 3, 80 um from its registers, and global routing
-# overflowed on 4,369 edges over slice 3. Soft blockages keep the logic out
-# and still let repair buffers in. The gaps carry only the handoff wires
-# across them: with 12 um gaps, global route used at most 0.3% of the
-# tracks through the first two (clean run, make top-channels).
+# overflowed on 4,369 edges over slice 3. Soft blockages keep the logic out.
+# The rows stay, for hold buffers on the handoff across a gap, and every
+# other repair cell moves to a channel before legalization
+# (channel_cells.tcl). The gaps carry only the handoff wires across them:
+# with 12 um gaps, global route used at most 0.3% of the tracks through the
+# first two (clean run, make top-channels).
 set dbu [$block getDefUnits]
 for {set position 0} {$position < 3} {incr position} {
     set gap_x0 [expr {$west_width + ($position + 1) * $slice_width + $position * $gap}]
