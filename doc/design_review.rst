@@ -87,7 +87,10 @@ latest covering run, and "not yet run" where none has happened.
        and eighth passes, ``runs/eighth_pass.rst``). The committed flow's
        top from synthesis stopped at the gate after global route (func
        setup -237.2 ps) behind repair buffers standing in the 4 um gaps.
-       Open until a clean ``make signoff`` passes
+       With repair cells moved from the slice row into the channels, the
+       clean run's top passed the gate (-0.6 ps, no overflow, no detour;
+       ``runs/ninth_pass.rst``). Open until a clean ``make signoff``
+       passes
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -119,7 +122,11 @@ latest covering run, and "not yet run" where none has happened.
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
      - passes on the sixth pass's final netlists, 24 chains of 840 to 842
-       flops (``make netlist-sim-scan``)
+       flops (``make netlist-sim-scan``). The shift simulation shows no
+       net's slew: in the ninth pass the top's ``scan_en`` port drove all
+       4,839 enable pins without a buffer, because the flow had been timed
+       with its case value since the eighth pass; the resizing step now
+       builds its tree (``runs/ninth_pass.rst``, section 4)
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
      - A low-transparent latch launches at 2.5 ns, which leaves 350 ps for

@@ -39,10 +39,12 @@ top    seventh pass (ECO)      route  0.0       0.0       +13.0  0         260  
 top    eighth pass, p8         grt    -55.9     -2,109.1  --     0         --     --          --
 top    eighth pass, p9         grt    -237.2    -1,685.6  --     0         --     --          --
 top    seventh DB, ECO again   route  0.0       0.0       +15.2  0         0 (s)  4,794.0     36,916
+top    ninth pass, p11         grt    0.0       0.0       --     0         --     --          --
+top    ninth pass, p11         route  --        --        --     0         0      --          --
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst`` and ``eighth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst`` and ``ninth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -50,3 +52,6 @@ The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
 eighth pass the grt rows give sign-off's func mode at global route (the
 gate's figure), and the DRC column of the ECO row is sign-off's ``drc``
 (s); the router left 260 markers there, none of which the deck reports.
+The ninth pass's ``p11`` was not signed off: its ECO stage stopped on the
+scan enable's port net (``ninth_pass.rst``, section 4), and its route row
+gives the router's markers only.
