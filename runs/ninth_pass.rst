@@ -139,3 +139,42 @@ Global-route repair began at -107.0 ps (456 endpoints) and ended at
 
 with no overflow and no net of at most four pins over twice its span
 plus 60 um (``make top-detours`` on the run's database).
+
+Detailed routing of the run's top took 72.4 minutes (4,343 s) and ended
+with no violation and no antenna violation. The ECO stage then swapped
+735 cells to SLVT for the 40 ps setup margin (427 endpoints under it
+before, 18 after) and none to RVT for hold, and its buffer step found four
+nets over 304 ps, first among them the TAP's ``test_mode``::
+
+   [INFO FLW-0965] eco_buffer: test_mode (9 loads; {u_gate_realign.u_icg/SE 1016.3}
+       {g_slice[3].u_slice/test_mode 967.5} {u_gate_config.u_icg/SE 952.7} ...
+
+6. The scan-mode register's net
+===============================
+
+``test_mode`` has the same cause as ``scan_en``: the functional mode holds
+the scan-mode register's output by a case value, so design repair left its
+net, which runs from the west region to the four slices and the three
+root gates, unbuffered. The ECO stage's one buffer halfway along it would
+not be a designed tree, so the run was stopped during the buffer step's
+route, and ``resize_pre.tcl`` now releases that case value as well (commit
+ed0b17f). On ``p9``'s global placement the resizing step then inserted 354
+buffers in 102 nets (351 in 101 before), and the placement estimate read
+28 to 65 ps of slew at the nine loads.
+
+The run's top build folder was moved aside, the checkout moved to ed0b17f,
+and ``make signoff`` started again at 11:55 UTC. It was stopped with the
+session, in the top's flow; the next part resumes it in the same checkout.
+
+7. Open items
+=============
+
+- The top's sign-off from a clean checkout (``signoff/pending``,
+  ``make_signoff``): the run at ed0b17f, then ``make views`` and the top's
+  release run.
+- The stock flow's stage targets do not depend on the hook scripts, so a
+  changed hook needs its level's build folder removed; the clean runs of
+  this pass did so by hand.
+- The ECO route's full reroute and its markers on clock nets (eighth
+  pass) were not met again here; the run at de4b129 was stopped before its
+  route ended.

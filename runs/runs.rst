@@ -41,6 +41,9 @@ top    eighth pass, p9         grt    -237.2    -1,685.6  --     0         --   
 top    seventh DB, ECO again   route  0.0       0.0       +15.2  0         0 (s)  4,794.0     36,916
 top    ninth pass, p11         grt    0.0       0.0       --     0         --     --          --
 top    ninth pass, p11         route  --        --        --     0         0      --          --
+slice  ninth, clean (ECO)      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    ninth, clean de4b129    grt    -0.6      -0.7      --     0         --     --          --
+top    ninth, clean de4b129    route  --        --        --     0         0      --          --
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
@@ -54,4 +57,5 @@ gate's figure), and the DRC column of the ECO row is sign-off's ``drc``
 (s); the router left 260 markers there, none of which the deck reports.
 The ninth pass's ``p11`` was not signed off: its ECO stage stopped on the
 scan enable's port net (``ninth_pass.rst``, section 4), and its route row
-gives the router's markers only.
+gives the router's markers only. The clean run at de4b129 was stopped in
+its ECO stage (``ninth_pass.rst``, sections 5 and 6).

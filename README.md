@@ -16,13 +16,20 @@ PASS on databases built one stage at a time (`runs/eighth_pass.rst`): the
 slice of the sixth pass, unchanged since, and the seventh pass's routed top
 (slices 4 um apart) after its ECO stage was run again. On that top, flat
 timing passes in every mode and corner, and the scan shift, capture,
-four-state reset and BIST simulations pass on the final netlists. `make`
-does not give that top from a clean checkout: it was placed with the
-seventh pass's flow, and two runs of the committed flow on the top stopped
-at the gate after global route (func setup -55.9 ps and -237.2 ps at SS),
-behind repair buffers in the 4 um gaps between slices and die-crossing
-paths from the distributor to the realignment. That miss stands in
-`signoff/pending`, and release 1.0 is not marked.
+four-state reset and BIST simulations pass on the final netlists.
+
+The ninth pass (`runs/ninth_pass.rst`) moved the top's repair cells out of
+the slice row into the channels and gave the top's `scan_en` port its
+buffer tree, which the flow had lost when it was timed in the functional
+mode. `make signoff` from a clean checkout of de4b129 then passed the slice
+(SIGNOFF PASS, and the slice's `--release` run too) and took the top past
+the gate after global route (func setup -0.6 ps at SS, no overflow) and
+through detailed routing without a violation. Its ECO stage found the
+TAP's `test_mode` net unbuffered for the same reason (1,016 ps of slew),
+so the run was stopped, the resizing step now buffers that net too
+(ed0b17f), and `make signoff` started again. The top's sign-off from a
+clean checkout therefore stays open in `signoff/pending`, and release 1.0
+is not marked.
 
 Earlier results: one `make signoff` from a clean checkout of af12c7b
 (`runs/clean_run.rst`) passed the slice and missed the top (setup -295.9
@@ -41,7 +48,7 @@ the same netlists. A clean checkout does not give this top
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (clean run) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (clean run at de4b129) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
@@ -63,7 +70,8 @@ the same netlists. A clean checkout does not give this top
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
 | Channel track use | within the tracks | at most 33.1% (south of slice 3, 243 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` (seventh pass) |
-| Top from a clean checkout | SIGNOFF PASS | stops at the gate after global route, func setup -237.2 ps at SS (miss) | `make signoff` stages (eighth pass, p9) |
+| Top from a clean checkout | SIGNOFF PASS | at de4b129: gate after global route passed (func setup -0.6 ps at SS), routed with no violation, stopped in the ECO stage on the unbuffered `test_mode` net; the run at ed0b17f is under way (open) | `make signoff` (ninth pass) |
+| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks), and the `--release` run passes | `make signoff` at de4b129 (ninth pass) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
