@@ -163,8 +163,11 @@ buffers in 102 nets (351 in 101 before), and the placement estimate read
 28 to 65 ps of slew at the nine loads.
 
 The run's top build folder was moved aside, the checkout moved to ed0b17f,
-and ``make signoff`` started again at 11:55 UTC. It was stopped with the
-session, in the top's flow; the next part resumes it in the same checkout.
+and ``make signoff`` started again at 11:55 UTC. Its global placement has
+``p9``'s sha1 again, and its resizing step released both case values and
+inserted 354 buffers in 102 nets, as on ``p12``. It was stopped at 12:24
+UTC during the top's global route, after the tree stage; the next part
+resumes it in the same checkout, from global route.
 
 7. Open items
 =============
