@@ -102,6 +102,10 @@ export THP_ECO_HOLD_SWAP_MARGIN = 5
 export THP_ECO_SLEW_MARGIN    = 5
 export THP_ECO_BUFFER        ?= 1
 export THP_ECO_BUFFER_CELL    = BUFx6f_ASAP7_75t_L
+# A register's clock pin over 55 ps at SS moves one level down its tree
+# (eco_buffer.tcl): the limit is 60 ps at TT, and the same parasitics are
+# slower at SS.
+export THP_ECO_CLOCK_SLEW     = 55
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

@@ -8,15 +8,29 @@
 # hold for every net that this stage does not touch. A pin whose slew lies
 # within THP_ECO_SLEW_MARGIN percent of the slew limit, or over it, gets a
 # buffer on its net:
-#   - a net of at most four loads: one buffer halfway along the routed wire
-#     from the driver to the furthest load (halfway between the driver and
-#     the loads' centre if the net has no wire), driving them all, which
-#     halves the wire that each driver sees (the slew of a long resistive
-#     wire goes with its square);
+#   - a net of at most four loads, all of them near or over the limit: one
+#     buffer halfway along the routed wire from the driver to the furthest
+#     load (halfway between the driver and the loads' centre if the net has
+#     no wire), driving them all, which halves the wire that each driver
+#     sees (the slew of a long resistive wire goes with its square);
+#   - a net of at most four loads of which only some are near or over: one
+#     buffer for each of those, halfway along the routed wire to it, driving
+#     it alone. The top's test_mode leaf of the ninth pass's clean run ran
+#     from the west region to the realignment unit's root gate in the east
+#     and to two slices' pins in the south; one buffer driving all four from
+#     halfway to the furthest load turned 341 ps at that gate into 575 ps;
 #   - a larger net: one buffer at the centre of the loads that lie further
 #     from the driver than the median load, driving those.
+# A register's clock pin whose slew at this corner exceeds
+# THP_ECO_CLOCK_SLEW, on a net that also drives clock buffers, moves to the
+# output net of the nearest of those buffers, one level down the same tree,
+# where its neighbours hang (the top's ingress tree in the ninth pass's
+# clean run left one flop on a branch net, 50 um from its driver: 73.1 ps
+# at SS and 68.0 ps at TT, against the 60 ps limit at TT). The same
+# parasitics are slower at SS than at TT, so a limit under 60 ps at SS
+# holds at TT as well.
 # New cells go into free sites, every other cell stays where it is, and
-# only the nets that the new buffers touch are routed again.
+# only the nets that the new buffers or moved pins touch are routed again.
 #
 # The detailed router takes every net's guides, so at the top this stage
 # reroutes the whole level from its wires (about 25 minutes for the first
@@ -59,20 +73,28 @@ utl::teeStringBegin
 report_check_types -max_slew -violators -digits 4
 set text [utl::teeStringEnd]
 
-set nets {}
-array unset pins_of
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line found name lim slew slack]} {
-        continue
-    }
-    # The report writes instance names without the database's escapes of
-    # the brackets that name a generate block (g_bank[2].g_tail[0]...).
+# A pin of the timer's reports in the database. The reports write instance
+# names without the database's escapes of the brackets that name a generate
+# block (g_bank[2].g_tail[0]...).
+proc thp_find_iterm {name} {
+    set block [ord::get_db_block]
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
         set slash [string last / $name]
         set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
         set iterm [$block findITerm "$instance[string range $name $slash end]"]
     }
+    return $iterm
+}
+
+set nets {}
+array unset pins_of
+array unset over_pin
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line found name lim slew slack]} {
+        continue
+    }
+    set iterm [thp_find_iterm $name]
     if {$iterm eq "NULL"} {
         utl::error FLW 961 "eco_buffer: pin $name of the slew report is not in the database"
     }
@@ -85,9 +107,22 @@ foreach line [split $text "\n"] {
         lappend nets $net
     }
     lappend pins_of([$net getName]) "$name [format %.1f [expr {$slew * 1.0}]]"
+    set over_pin([$iterm getId]) 1
 }
 utl::info FLW 963 "eco_buffer: [llength $nets] nets with pins over [format %.1f $limit] ps"
-if {![llength $nets]} {
+
+# Registers' clock pins over the clock limit
+set clock_limit $::env(THP_ECO_CLOCK_SLEW)
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_limit} {
+        lappend clock_pins [list [get_full_name $pin] $slew]
+    }
+}
+utl::info FLW 912 "eco_buffer: [llength $clock_pins] register clock pins over [format %.1f $clock_limit] ps"
+
+if {![llength $nets] && ![llength $clock_pins]} {
     # Nothing to repair: the database stays as the swaps left it.
     exit
 }
@@ -97,6 +132,9 @@ if {![llength $nets]} {
 # ============================================================================
 
 if {!$::env(THP_ECO_BUFFER)} {
+    if {[llength $clock_pins]} {
+        utl::error FLW 913 "eco_buffer: register clock pins over the limit need wires moved, which THP_ECO_BUFFER = 0 does not allow: $clock_pins"
+    }
     set swapped 0
     foreach net $nets {
         set driver NULL
@@ -272,8 +310,65 @@ proc thp_route_midpoint {net driver loads} {
     }
     return {}
 }
+# ============================================================================
+# Clock pins one level down their tree
+# ============================================================================
+
+set clock_nets {}
+foreach entry $clock_pins {
+    lassign $entry name slew
+    set iterm [thp_find_iterm $name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 914 "eco_buffer: clock pin $name is not in the database"
+    }
+    set net [$iterm getNet]
+    lassign [thp_xy $iterm] px py
+    set best NULL
+    set best_distance 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 915 "eco_buffer: clock pin $name ([format %.1f $slew] ps) has no clock buffer on its net [$net getName] to move to"
+    }
+    set target [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    foreach touched_net [list $net $target] {
+        if {[lsearch -exact $clock_nets $touched_net] < 0} {
+            lappend clock_nets $touched_net
+        }
+    }
+    utl::info FLW 916 "eco_buffer: clock pin $name ([format %.1f $slew] ps) moved from [$net getName]\
+        to [$target getName] of [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+
+# ============================================================================
+# Buffers on the nets over the slew limit
+# ============================================================================
+
 set buffer_cell [get_lib_cells */$::env(THP_ECO_BUFFER_CELL)]
 set count 0
+proc thp_insert_buffer {net chosen bx by} {
+    global count buffer_cell dbu pins_of
+    set load_pins [lmap iterm $chosen {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set name "eco_slew_$count"
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+        -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] -buffer_name $name -net_name ${name}_net
+    utl::info FLW 965 "eco_buffer: [$net getName] ($pins_of([$net getName])):\
+        $name at ([format %.2f [expr {$bx / $dbu}]], [format %.2f [expr {$by / $dbu}]]) drives [llength $chosen]"
+    incr count
+}
 foreach net $nets {
     set driver NULL
     set loads  {}
@@ -290,46 +385,52 @@ foreach net $nets {
     }
     lassign [thp_xy $driver] dx dy
     if {[llength $loads] <= 4} {
-        set chosen $loads
+        set over [lmap iterm $loads {
+            if {![info exists over_pin([$iterm getId])]} continue
+            set iterm
+        }]
+        if {[llength $over] < [llength $loads]} {
+            set groups [lmap iterm $over {list $iterm}]
+        } else {
+            set groups [list $loads]
+        }
+        foreach group $groups {
+            # Halfway along the routed wire, which can detour round a macro
+            # (fifth pass: 75 um between driver and load, 190 um routed
+            # round slice 1); halfway in a straight line to the group's
+            # centre if the net has no wire.
+            set midpoint [thp_route_midpoint $net $driver $group]
+            if {[llength $midpoint]} {
+                lassign $midpoint bx by routed
+                utl::info FLW 979 "eco_buffer: [$net getName] routed [format %.1f [expr {$routed / double($dbu)}]] um to the furthest of [llength $group] loads"
+            } else {
+                set sx 0.0
+                set sy 0.0
+                foreach iterm $group {
+                    lassign [thp_xy $iterm] x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                set bx [expr {($dx + $sx / [llength $group]) / 2.0}]
+                set by [expr {($dy + $sy / [llength $group]) / 2.0}]
+            }
+            thp_insert_buffer $net $group $bx $by
+        }
     } else {
         set by_distance [lsort -real -index 1 [lmap iterm $loads {
             lassign [thp_xy $iterm] x y
             list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
         }]]
         set chosen [lmap pair [lrange $by_distance [expr {[llength $by_distance] / 2}] end] {lindex $pair 0}]
-    }
-    set sx 0.0
-    set sy 0.0
-    foreach iterm $chosen {
-        lassign [thp_xy $iterm] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set cx [expr {$sx / [llength $chosen]}]
-    set cy [expr {$sy / [llength $chosen]}]
-    if {[llength $loads] <= 4} {
-        # Halfway along the routed wire, which can detour round a macro
-        # (fifth pass: 75 um between driver and load, 190 um routed round
-        # slice 1); halfway in a straight line if the net has no wire.
-        set midpoint [thp_route_midpoint $net $driver $loads]
-        if {[llength $midpoint]} {
-            lassign $midpoint bx by routed
-            utl::info FLW 979 "eco_buffer: [$net getName] routed [format %.1f [expr {$routed / double($dbu)}]] um to its furthest load"
-        } else {
-            set bx [expr {($dx + $cx) / 2.0}]
-            set by [expr {($dy + $cy) / 2.0}]
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $chosen {
+            lassign [thp_xy $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
         }
-    } else {
-        set bx $cx
-        set by $cy
+        thp_insert_buffer $net $chosen [expr {$sx / [llength $chosen]}] [expr {$sy / [llength $chosen]}]
     }
-    set load_pins [lmap iterm $chosen {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set name "eco_slew_$count"
-    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
-        -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] -buffer_name $name -net_name ${name}_net
-    utl::info FLW 965 "eco_buffer: [$net getName] ([llength $loads] loads; $pins_of([$net getName])):\
-        $name at ([format %.2f [expr {$bx / $dbu}]], [format %.2f [expr {$by / $dbu}]]) drives [llength $chosen]"
-    incr count
 }
 
 set added {}
@@ -340,7 +441,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 966 "eco_buffer: [llength $added] cells added"
 
+# The level's own legalization hook: at the top, channel_cells.tcl moves a
+# new cell that lands over a slice or in a gap into the nearer channel, as
+# in the placement stages. A buffer placed halfway in a straight line from
+# the west region's channel to the realignment unit lies over slice 3, and
+# the legalizer alone put it into the 4 um gap beside it.
+if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
+    source $::env(PRE_DETAIL_PLACE_TCL)
+}
 detailed_placement
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    utl::info FLW 917 "eco_buffer: [$inst getName] placed at ([format %.2f [expr {$x / double($dbu)}]], [format %.2f [expr {$y / double($dbu)}]])"
+}
 
 # Nets of the new cells lose their old wires and are routed again.
 set touched {}
@@ -352,13 +465,18 @@ foreach inst $added {
         }
     }
 }
+foreach net $clock_nets {
+    if {[lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+    }
+}
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 967 "eco_buffer: [llength $touched] nets routed again"
+utl::info FLW 967 "eco_buffer: [llength $touched] nets routed again ([llength $clock_nets] clock nets of moved pins)"
 global_route -end_incremental
 
 foreach inst $locked {
