@@ -6,9 +6,9 @@ Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
 partitions in a row and a top level around them, and it holds 33 SRAM
 macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the sixth pass it has
-48,767 placed cells in each slice and 36,870 of the top's own, about
-232,000 in all, because the two-engine slice synthesized to 43,300
+slice and 14,000 of the top's own). As built in the tenth pass's clean run it has
+48,767 placed cells in each slice and 35,989 of the top's own, about
+231,000 in all, because the two-engine slice synthesized to 43,300
 cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
 drives the IFFT bus on its east edge. The ports, packets, registers and reset
 behaviour are specified in Redbud-THP Precoder: Interface.
@@ -160,25 +160,24 @@ section 7.
 7. Sign-off Status
 ==================
 
-Both levels read SIGNOFF PASS in the sixth pass (run record
-``runs/sixth_pass.rst``): the slice with 28 checks and the top with 29,
-among them setup, hold and removal in every mode and corner, port skew,
-clock slew, slew, capacitance and fanout, static IR, equivalence, the RTL
-comparison, DRC, LVS and routing. Flat timing of both levels passes in
-every mode and corner. Those databases were built one stage at a time, and
-the top's placement was never rebuilt by the committed flow. One ``make
-signoff`` from a clean checkout (run record ``runs/clean_run.rst``) passed
-at the slice and missed setup at the top by 295.9 ps at SS, on nets of the
-realignment region that global routing sent round by the channels. The
-seventh pass (``runs/seventh_pass.rst``) moved the slices 4 um apart and
-gave the east region 75.72 um. That top, built stage by stage and taken
-through its ECO stage again in the eighth pass (``runs/eighth_pass.rst``),
-reads SIGNOFF PASS, as does the slice, and flat timing passes in every
-mode and corner. The committed flow does not rebuild that top from a clean
-checkout: it stops at the gate after global route, which stands in
-``signoff/pending``. The design is therefore not signed off, and the views
-gathered by ``make views`` are still those of the sixth pass (first
-outline).
+One ``make signoff`` in a clean clone gives SIGNOFF PASS at both levels
+(run record ``runs/tenth_pass.rst``): the slice with 29 checks and the top
+with 30, among them setup, hold and removal in every mode and corner, port
+skew, clock slew, slew, capacitance and fanout, static IR, equivalence,
+the RTL comparison, DRC, LVS and routing. The run was made in parts in the
+same clone: the slice and the top up to routing at ed0b17f, then the top's
+ECO stage again at 38deffd, whose buffer step was changed after the top's
+first sign-off there failed on one slew pin and one clock pin. The views
+gathered by ``make views`` come from that run. The top's ``--release`` run
+was stopped before its DRC ended, so release 1.0 is not yet marked.
+
+Earlier: the sixth pass (``runs/sixth_pass.rst``) passed both levels on
+stage-built databases of the first outline; one ``make signoff`` from a
+clean checkout (``runs/clean_run.rst``) missed setup at the top by 295.9
+ps on nets of the realignment region that global routing sent round by
+the channels; the seventh pass moved the slices 4 um apart, and the eighth
+and ninth passes brought the committed flow to that outline
+(``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``).
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their
@@ -192,8 +191,8 @@ full-load power against 3%. Idle standard-cell power of a parked lane is
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
-top's port registers are clocked 442.9 ps after the ``clk`` port on
-average at SS once routed (sign-off ``clocks``, sixth pass), and the
+top's port registers are clocked 490.1 ps after the ``clk`` port on
+average at SS once routed (sign-off ``clocks``, tenth pass), and the
 slices' registers about
 40 to 50 ps later.
 

@@ -44,10 +44,15 @@ top    ninth pass, p11         route  --        --        --     0         0    
 slice  ninth, clean (ECO)      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
 top    ninth, clean de4b129    grt    -0.6      -0.7      --     0         --     --          --
 top    ninth, clean de4b129    route  --        --        --     0         0      --          --
+top    tenth, clean ed0b17f    grt    0.0       0.0       --     0         --     --          --
+top    tenth, clean ed0b17f    route  --        --        --     0         0      --          --
+top    tenth, ECO at ed0b17f   route  --        --        --     0         0      --          --
+slice  tenth, clean (ECO)      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    tenth, ECO at 38deffd   route  0.0       0.0       +7.7   0         0 (s)  4,729.5     35,989
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst`` and ``ninth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -58,4 +63,8 @@ gate's figure), and the DRC column of the ECO row is sign-off's ``drc``
 The ninth pass's ``p11`` was not signed off: its ECO stage stopped on the
 scan enable's port net (``ninth_pass.rst``, section 4), and its route row
 gives the router's markers only. The clean run at de4b129 was stopped in
-its ECO stage (``ninth_pass.rst``, sections 5 and 6).
+its ECO stage (``ninth_pass.rst``, sections 5 and 6). In the tenth pass
+the ECO row at ed0b17f failed sign-off's ``electrical`` and ``clocks`` on
+one pin each and was stopped before its end (``tenth_pass.rst``, section
+2); the row at 38deffd is the top of that clean run after its ECO stage
+ran again, SIGNOFF PASS.

@@ -11,72 +11,65 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off from a clean checkout.** Both levels read SIGNOFF
-PASS on databases built one stage at a time (`runs/eighth_pass.rst`): the
-slice of the sixth pass, unchanged since, and the seventh pass's routed top
-(slices 4 um apart) after its ECO stage was run again. On that top, flat
-timing passes in every mode and corner, and the scan shift, capture,
-four-state reset and BIST simulations pass on the final netlists.
+**Status: signed off from a clean checkout; release 1.0 not yet marked.**
+`make signoff` in a clean clone gave SIGNOFF PASS at `thp_slice` (29
+checks) and at `thp_top` (30 checks), with flat timing, scan shift
+and capture, chain lengths, the four-state reset and BIST on the final
+netlists passing (`runs/tenth_pass.rst`). The run was made in parts in the
+same clone: the slice and the top's stages up to routing at ed0b17f (ninth
+pass), then the top's ECO stage at 38deffd, which changed only that stage's
+buffer step after the top's first sign-off there failed on one
+`test_mode` pin's slew and one clock pin's slew. The top's `--release`
+run was started and stopped before its DRC ended, to leave the machine to
+the run above, so release 1.0 is not marked; the slice's `--release` run
+passed in the ninth pass on the same slice.
 
-The ninth pass (`runs/ninth_pass.rst`) moved the top's repair cells out of
-the slice row into the channels and gave the top's `scan_en` port its
-buffer tree, which the flow had lost when it was timed in the functional
-mode. `make signoff` from a clean checkout of de4b129 then passed the slice
-(SIGNOFF PASS, and the slice's `--release` run too) and took the top past
-the gate after global route (func setup -0.6 ps at SS, no overflow) and
-through detailed routing without a violation. Its ECO stage found the
-TAP's `test_mode` net unbuffered for the same reason (1,016 ps of slew),
-so the run was stopped, the resizing step now buffers that net too
-(ed0b17f), and `make signoff` started again. The top's sign-off from a
-clean checkout therefore stays open in `signoff/pending`, and release 1.0
-is not marked.
-
-Earlier results: one `make signoff` from a clean checkout of af12c7b
-(`runs/clean_run.rst`) passed the slice and missed the top (setup -295.9
-ps); the sixth pass (`runs/sixth_pass.rst`) passed both levels on
-stage-built databases of the first outline (12 um between slices).
+Earlier results: the eighth pass (`runs/eighth_pass.rst`) passed both
+levels on stage-built databases; one `make signoff` from a clean checkout
+of af12c7b (`runs/clean_run.rst`) passed the slice and missed the top
+(setup -295.9 ps); the sixth pass (`runs/sixth_pass.rst`) passed both
+levels on stage-built databases of the first outline (12 um between
+slices).
 
 ## Targets
 
-The figures below come from the eighth pass's sign-off runs
-(`runs/eighth_pass.rst`) on the stage-built databases: the top of the
-seventh pass after its ECO stage was run again, and the slice of the sixth
-pass. The lane figures come from `make figures` and `make netlist-sim` on
-the same netlists. A clean checkout does not give this top
-(`signoff/pending`).
+The figures below come from the tenth pass's `make signoff` in a clean
+clone (`runs/tenth_pass.rst`): sign-off of the slice and of the top after
+its ECO stage at 38deffd, and `make figures` and `make netlist-sim` of the
+same run on the final netlists.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (clean run at de4b129) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (tenth pass) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
-| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +15.2 ps (FF) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 34.4 ps | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 39.0 ps | sign-off `clocks` |
+| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 32.8 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 45.1 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | within limits | both levels pass in every mode and corner | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.852% VDD, 0.226% / 1.446% VSS (estimates: SRAM power from the specification) | sign-off `ir`, `make figures` |
-| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.601%, VSS 2.090% (estimates) | `make figures` |
-| Idle standard-cell power | at most 15% of full load | 1.24% (1.808 of 145.345 mW) | `make figures` |
-| SLVT share of all placed cells | at most 35% | 13.67% (31,713 of 231,984) | `make figures` |
-| Flat timing, both levels | no violation | every mode and corner passes: func setup 0.0 ps at SS (a lockup latch borrowing), hold +5.0 ps; shift and capture hold +1.3 ps at FF | `make figures` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.591% VDD, 0.226% / 1.590% VSS (estimates: SRAM power from the specification) | sign-off `ir` |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.601%, VSS 2.090% (estimates) | `make figures` (eighth pass; the tenth pass's run of it had not ended at this commit) |
+| Idle standard-cell power | at most 15% of full load | 1.24% (1.808 of 145.345 mW) | `make figures` (eighth pass; the tenth pass's run of it had not ended at this commit) |
+| SLVT share of all placed cells | at most 35% | 13.86% (32,022 of 231,057) | `make figures` |
+| Flat timing, both levels | no violation | every mode and corner passes: func setup 0.0 ps at SS (a lockup latch borrowing), hold +5.0 ps at FF; shift and capture setup +389.5 ps, hold +5.0 ps | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim` |
 | Scan shift, capture, reset and BIST on the final netlists | pass | scan shift through 24 chains, capture of 8 patterns (0 mismatches), four-state reset with no control output unknown, and BIST through the TAP pass; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
-| DRC, LVS, routing | clean | both levels pass (top: 0 violations of the deck; the router's 260 markers after the ECO stage are none of them) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | both levels pass (top: 0 violations of the deck; the ECO route ended with 0 markers) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | both levels pass | sign-off `equiv` |
 | Top hold buffers | brought down by the tree, not margins | 9,381 cells named hold* after the seventh pass's tree (first pass 12,071); most stand on scan inputs | `make top-clock-report` (seventh pass) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
 | Channel track use | within the tracks | at most 33.1% (south of slice 3, 243 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` (seventh pass) |
-| Top from a clean checkout | SIGNOFF PASS | at de4b129: gate after global route passed (func setup -0.6 ps at SS), routed with no violation, stopped in the ECO stage on the unbuffered `test_mode` net; the run at ed0b17f is under way (open) | `make signoff` (ninth pass) |
-| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks), and the `--release` run passes | `make signoff` at de4b129 (ninth pass) |
+| Top from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (30 checks), after the ECO stage ran again at 38deffd; the `--release` run was stopped before its DRC ended (open) | `make signoff` (tenth pass) |
+| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks); the `--release` run passes (ninth pass, same slice) | `make signoff` (ninth and tenth passes) |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from the sixth pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from the tenth pass's clean run; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
