@@ -185,9 +185,9 @@ power is taken from the estimates of the requirements (2.0 mW per
 single-port 128x64, 2.2 per two-port 128x64, 1.0 per 32x46, 1.2 per 64x64
 and 1.5 per 256x32), so every IR and power figure that includes them is an
 estimate. The drop at workload power is 0.228% (VDD) in the slice and
-1.754% (VSS) at the top, and 2.475% (VSS) for the lane at 1.25 times
+1.591% (VDD) at the top, and 2.274% (VDD) for the lane at 1.25 times
 full-load power against 3%. Idle standard-cell power of a parked lane is
-1.24% of full load (``make figures``, sixth pass).
+1.28% of full load (``make figures``, tenth pass).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the

@@ -165,7 +165,12 @@ levels' netlists and sign-off's parasitics, ``build/figures``)::
 and from the layouts: SLVT 13.86% of the lane's placed logic cells
 (32,022 of 231,057; 3,178 of the top's 35,989 and 7,211 of each slice's
 48,767), slice utilization 47.08% (58.07% with macros), top die 412.506 x
-206.253 um (2.0000:1). The power and IR part of ``make figures`` had not ended when this record was written.
+206.253 um (2.0000:1).
+Idle standard-cell power of a parked lane is 1.28% of full load (1.862
+of 145.157 mW), and the lane's static IR at 1.25 times full-load power
+is 2.274% (VDD) and 2.270% (VSS), both estimates resting on the SRAM power
+of the specification. ``make signoff`` ended at 18:33 UTC with no failed
+step.
 
 6. Views and release runs
 =========================

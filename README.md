@@ -51,8 +51,8 @@ same run on the final netlists.
 | Clock pin slew at TT | 60 ps | slice 25.7 ps, top 45.1 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | within limits | both levels pass in every mode and corner | sign-off `electrical` |
 | Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.591% VDD, 0.226% / 1.590% VSS (estimates: SRAM power from the specification) | sign-off `ir` |
-| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.601%, VSS 2.090% (estimates) | `make figures` (eighth pass; the tenth pass's run of it had not ended at this commit) |
-| Idle standard-cell power | at most 15% of full load | 1.24% (1.808 of 145.345 mW) | `make figures` (eighth pass; the tenth pass's run of it had not ended at this commit) |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.274%, VSS 2.270% (estimates) | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.28% (1.862 of 145.157 mW) | `make figures` |
 | SLVT share of all placed cells | at most 35% | 13.86% (32,022 of 231,057) | `make figures` |
 | Flat timing, both levels | no violation | every mode and corner passes: func setup 0.0 ps at SS (a lockup latch borrowing), hold +5.0 ps at FF; shift and capture setup +389.5 ps, hold +5.0 ps | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim` |
