@@ -187,7 +187,11 @@ proc thp_xy {iterm} {
 
 # The routed path of a net as a graph: each wire point is a node (by its
 # x and y; a via joins two layers at one point), and each wire segment an
-# edge of its Manhattan length.
+# edge of its Manhattan length. The router starts a branch anywhere along
+# another segment (a via that lands inside an M5 run, say), not only at
+# one of its points, so each segment is split at every node that lies
+# inside it; without that split the graph of the TAP's test_mode leaf fell
+# into three parts, and no load beyond the first branch was reached.
 proc thp_wire_graph {net} {
     array set adjacent {}
     set wire [$net getWire]
@@ -197,6 +201,7 @@ proc thp_wire_graph {net} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set last {}
+    set segments {}
     while {1} {
         set op [$decoder next]
         if {$op == $odb::dbWireDecoder_END_DECODE} break
@@ -210,13 +215,31 @@ proc thp_wire_graph {net} {
                 set adjacent($node) {}
             }
             if {$last ne "" && $last ne $node} {
-                lassign [split $last ,] x0 y0
-                lassign $point x1 y1
-                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-                lappend adjacent($node) $last $length
-                lappend adjacent($last) $node $length
+                lappend segments [concat [split $last ,] $point]
             }
             set last $node
+        }
+    }
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        # The segment's own ends and every node inside it, in order along it
+        set points [list [list 0 $x0 $y0] [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $x1 $y1]]
+        foreach node [array names adjacent] {
+            lassign [split $node ,] x y
+            if {($x == $x0 && $y == $y0) || ($x == $x1 && $y == $y1)} continue
+            if {$x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)} {
+                lappend points [list [expr {abs($y - $y0)}] $x $y]
+            } elseif {$y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1)} {
+                lappend points [list [expr {abs($x - $x0)}] $x $y]
+            }
+        }
+        set points [lsort -integer -index 0 $points]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set from [join [lrange $a 1 2] ,]
+            set to [join [lrange $b 1 2] ,]
+            set length [expr {[lindex $b 0] - [lindex $a 0]}]
+            lappend adjacent($from) $to $length
+            lappend adjacent($to) $from $length
         }
     }
     return [array get adjacent]
