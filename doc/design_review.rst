@@ -73,24 +73,18 @@ latest covering run, and "not yet run" where none has happened.
        in the north channel.
      - global route congestion map and channel track use of the first placed
        run
-     - passes: no overflow at global route, 249 nets on 735 tracks
-       across the south channel beside slice 3 (``make top-channels``,
-       third pass; 333 in the clean run). The clean run's global route
-       sent nets of the realignment region round by the channels, and the
-       top missed setup on them (``runs/clean_run.rst``); its first route
-       overflowed in the region's logic column (``make
-       top-congestion-start``). With the slices 4 um apart and the east
-       region 75.72 um wide, the first route's overflow on edges with
-       tracks fell from 87,925 to 27,500, global route ended without
-       overflow (243 of 735 tracks beside slice 3) and without a setup
-       miss after repair, and that routed top passed sign-off (seventh
-       and eighth passes, ``runs/eighth_pass.rst``). The committed flow's
-       top from synthesis stopped at the gate after global route (func
-       setup -237.2 ps) behind repair buffers standing in the 4 um gaps.
-       With repair cells moved from the slice row into the channels, the
-       clean run's top passed the gate (-0.6 ps, no overflow, no detour;
-       ``runs/ninth_pass.rst``). Open until a clean ``make signoff``
-       passes
+     - passes: no overflow at global route, and at most 242 nets on 735
+       tracks (32.9%, M2, M4 and M6) across the south channel beside slice
+       3, 0.4% through the 4 um gaps (``make top-channels`` on the global
+       route of the tenth pass's clean run, ``runs/eleventh_pass.rst``).
+       Earlier: 249 nets in the third pass, 333 in the first clean run,
+       whose global route sent nets of the realignment region round by the
+       channels and missed setup (``runs/clean_run.rst``); the slices 4 um
+       apart and the east region 75.72 um wide cured that (seventh and
+       eighth passes), and repair cells moved from the slice row into the
+       channels let the committed flow pass the gate after global route
+       (ninth pass). The clean run's top then passed sign-off
+       (``runs/tenth_pass.rst``)
    * - DR-5
      - Parking froze ``in_ready`` at 1
      - With the ingress gate off, its register held ``in_ready`` at 1, and
@@ -110,8 +104,9 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - passes on the sixth pass's final netlists, 33 macros (``make
-       netlist-sim-mbist``)
+     - passes on the final netlists of the tenth pass's clean run, 33
+       macros (``make netlist-sim-mbist``); the fault run, in which exactly
+       the faulty macros read fail, passes in sign-off ``gatesim``
    * - DR-7
      - Scan controls passed through scan flops
      - A registered ``scan_en`` and a synchronized ``test_mode`` became scan
@@ -121,12 +116,14 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - passes on the sixth pass's final netlists, 24 chains of 840 to 842
-       flops (``make netlist-sim-scan``). The shift simulation shows no
-       net's slew: in the ninth pass the top's ``scan_en`` port drove all
-       4,839 enable pins without a buffer, because the flow had been timed
-       with its case value since the eighth pass; the resizing step now
-       builds its tree (``runs/ninth_pass.rst``, section 4)
+     - passes on the final netlists of the tenth pass's clean run, 24
+       chains of 840 to 842 flops (``make netlist-sim-scan``), and scan
+       capture of 8 patterns with 0 mismatches. The shift simulation shows
+       no net's slew: in the ninth pass the top's ``scan_en`` port drove
+       all 4,839 enable pins without a buffer, because the flow had been
+       timed with its case value since the eighth pass; the resizing step
+       now builds its tree (``runs/ninth_pass.rst``, section 4), and the
+       tenth pass's sign-off ``electrical`` passes on it
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
      - A low-transparent latch launches at 2.5 ns, which leaves 350 ps for
@@ -136,8 +133,8 @@ latest covering run, and "not yet run" where none has happened.
        the slice (8.1).
      - ``shift`` timing of the chain ends at both levels and flat
      - passes: shift and capture setup and hold meet at both levels'
-       sign-off and flat (shift setup +199.2 ps, hold +3.7 ps at SS,
-       sixth pass, ``make figures``)
+       sign-off and flat (shift setup +389.5 ps, hold +5.1 ps at SS and
+       +5.0 ps at FF, ``make figures`` of the tenth pass's clean run)
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -148,14 +145,13 @@ latest covering run, and "not yet run" where none has happened.
        and 0.4% at workload power), bumps modelled as pads, wider M8 and M9
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
-     - passes: slice 0.228% of 0.4%, top 1.75% of 2.0% (sign-off ``ir``,
-       sixth pass), lane 2.475% of 3% at 1.25 times full load (``make
-       figures``, sixth pass). The clean run's top read 2.050% at VDD
-       beside the realignment banks, with more repair buffers and SLVT
-       cells there (``runs/clean_run.rst``); the seventh pass's top,
-       with the wider east region, read 1.852% VDD and 1.446% VSS after
-       its ECO stage, lane 2.601% (sign-off ``ir`` and ``make figures``,
-       eighth pass). Open until a clean ``make signoff`` passes
+     - passes: slice 0.228% VDD and 0.226% VSS of 0.4%, top 1.591% VDD
+       and 1.590% VSS of 2.0% (sign-off ``ir``), lane 2.274% VDD and
+       2.270% VSS of 3% at 1.25 times full load (``make figures``), all
+       from the tenth pass's clean run; SRAM power is the specification's
+       estimate. Earlier: the first clean run's top read 2.050% VDD beside
+       the realignment banks (``runs/clean_run.rst``), which the wider east
+       region of the seventh pass cured
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required
@@ -170,8 +166,9 @@ latest covering run, and "not yet run" where none has happened.
        4.4).
      - synthesis of the loop alone at the slow corner, SLVT count on the
        final netlists
-     - loop meets timing after the prefix adders; SLVT 13.67% of all
-       placed cells (sixth pass, after the ECO's threshold swaps)
+     - loop meets timing after the prefix adders; SLVT 13.86% of all
+       placed cells (32,022 of 231,057; ``make figures`` of the tenth
+       pass's clean run, after the ECO's threshold swaps)
    * - DR-11
      - Configuration at full load against profiles in flight
      - Every configuration word costs an input cycle, and holding a write
