@@ -55,7 +55,8 @@ bench: build/bench/Vthp_tb
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    extra=""; \
-	    if [ $$run = mbist_fault ]; then extra="+sram_fault=fakeram7_128x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +fault_mask=1ffffffff"; fi; \
+	    if [ $$run = mbist ]; then extra="+sram_collision=fakeregfile_32x46,fakeregfile_128x64"; fi; \
+	    if [ $$run = mbist_fault ]; then extra="+sram_fault=fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +sram_coupling=fakeram7_128x64 +fault_mask=1ffffffff"; fi; \
 	    build/bench/Vthp_tb +test=$$run $$extra +period_ns=0.8889 >build/bench/$$run.log 2>&1; \
 	    if [ "$$(grep -v "^- " build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
 	        pass=$$((pass+1)); echo "pass  $$run"; \

@@ -63,8 +63,8 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=park",
-      "+test=mbist",
-      "+test=mbist_fault +sram_fault=fakeram7_128x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +fault_mask=1ffffffff",
+      "+test=mbist +sram_collision=fakeregfile_32x46,fakeregfile_128x64",
+      "+test=mbist_fault +sram_fault=fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +sram_coupling=fakeram7_128x64 +fault_mask=1ffffffff",
       "+test=tap",
       "+test=random"
     ]

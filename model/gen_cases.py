@@ -60,7 +60,8 @@ events.hex, one line per bench action, in order, 320 bits:
     KIND_POLL_MBIST   reads MBIST_STATUS until done, at most arg times, and
                       compares under mask with value, twice. flags[0]: the
                       fail bits named by +fault_bit and +fault_mask are
-                      added to value, and the run needs +sram_fault
+                      added to value, and the run needs +sram_fault or
+                      +sram_coupling
     KIND_POLL_LANE    reads LANE_STATUS until the bits under mask equal
                       value, at most arg times
     KIND_WAIT_CYCLES  waits delay cycles
@@ -774,6 +775,31 @@ def run_reconfig():
     run.data()
     run.data()
     run.switch(1)
+    run.data()
+    run.data()
+
+    # Symbols 33 cycles apart, then engine 2's queue filled with coefficient
+    # rows while data waits behind them. Each pass starts from a quiet reset,
+    # which keeps the tables, and the second pass waits one cycle longer
+    # after its first symbol, so the two meet the credit counts on opposite
+    # cycle parities. The wait must fall between symbols, because a parked
+    # lane stops the distributor's clock. Profile 0 has no inter-symbol term,
+    # so the slot that each symbol takes leaves its output unchanged.
+    spaced = Profile(full_loads(), rng, c2_zero=True)
+    run.configure(0, spaced)
+    run.wait_cycles(SETTLE)
+    for delay in (3, 4):
+        run.drain(extra=50)
+        run.core_reset(keep_tables=True)
+        run.data()
+        run.data(idles=[delay])
+        for _ in range(10):
+            run.data(idles=[3])
+        for profile_index in (3, 1):
+            run.write_rows(profile_index, 2, Profile(full_loads(), rng).rows[2])
+        for _ in range(4):
+            run.data(idles=[3])
+    run.switch(3)
     run.data()
     run.data()
     return run

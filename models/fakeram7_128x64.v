@@ -13,25 +13,41 @@ module fakeram7_128x64 (
 
 reg [63:0] mem [0:127];
 
-// Fault injection for the BIST test: bit 0 of word 5 of every instance reads
-// as 0 when +sram_fault= names this macro in its comma-separated list.
-reg fault_on;
-string fault_list;
-integer fault_start;
-integer fault_index;
+// Fault injection for the BIST runs. Each plusarg below holds a
+// comma-separated list of macro names, and the fault is present in every
+// instance of a listed macro.
+//   +sram_fault=     bit 0 of word 5 reads as 0
+//   +sram_coupling=  a write that takes a bit of word 100 from 0 to 1 also
+//                    sets that bit of word 70
+// The aggressor lies above the victim, so March C- detects the coupling
+// fault only in a descending element, at the read of word 70 in the first.
+localparam [6:0] COUPLING_VICTIM    = 7'd70;
+localparam [6:0] COUPLING_AGGRESSOR = 7'd100;
+
+reg    fault_on;
+reg    coupling_on;
+string fault_names;
+
+function automatic logic listed(input string names);
+    integer start;
+    listed = 1'b0;
+    start = 0;
+    for (integer index = 0; index <= names.len(); index = index + 1) begin
+        if (index == names.len() || names.substr(index, index) == ",") begin
+            if (names.substr(start, index - 1) == "fakeram7_128x64")
+                listed = 1'b1;
+            start = index + 1;
+        end
+    end
+endfunction
 
 initial begin
     fault_on = 1'b0;
-    if ($value$plusargs("sram_fault=%s", fault_list)) begin
-        fault_start = 0;
-        for (fault_index = 0; fault_index <= fault_list.len(); fault_index = fault_index + 1) begin
-            if (fault_index == fault_list.len() || fault_list.substr(fault_index, fault_index) == ",") begin
-                if (fault_list.substr(fault_start, fault_index - 1) == "fakeram7_128x64")
-                    fault_on = 1'b1;
-                fault_start = fault_index + 1;
-            end
-        end
-    end
+    coupling_on = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_names))
+        fault_on = listed(fault_names);
+    if ($value$plusargs("sram_coupling=%s", fault_names))
+        coupling_on = listed(fault_names);
 end
 
 function [63:0] fault_mask;
@@ -41,9 +57,14 @@ function [63:0] fault_mask;
     end
 endfunction
 
+wire coupling = coupling_on & (addr_in == COUPLING_AGGRESSOR);
+
 always @(posedge clk) begin
-    if (ce_in & we_in)
+    if (ce_in & we_in) begin
         mem[addr_in] <= wd_in;
+        if (coupling)
+            mem[COUPLING_VICTIM] <= mem[COUPLING_VICTIM] | (wd_in & ~mem[addr_in]);
+    end
 end
 
 always @(posedge clk) begin

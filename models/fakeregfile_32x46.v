@@ -16,25 +16,38 @@ module fakeregfile_32x46 (
 
 reg [45:0] mem [0:31];
 
-// Fault injection for the BIST test: bit 0 of word 5 of every instance reads
-// as 0 when +sram_fault= names this macro in its comma-separated list.
-reg fault_on;
-string fault_list;
-integer fault_start;
-integer fault_index;
+// Fault injection for the BIST runs. Each plusarg below holds a
+// comma-separated list of macro names, and the fault is present in every
+// instance of a listed macro.
+//   +sram_fault=      bit 0 of word 5 reads as 0
+//   +sram_collision=  a read of the row that the write port writes in the
+//                     same cycle returns the complement of the old word
+// March C- never reads and writes one row in the same cycle, so BIST must
+// pass a macro that has only the collision fault.
+reg    fault_on;
+reg    collision_on;
+string fault_names;
+
+function automatic logic listed(input string names);
+    integer start;
+    listed = 1'b0;
+    start = 0;
+    for (integer index = 0; index <= names.len(); index = index + 1) begin
+        if (index == names.len() || names.substr(index, index) == ",") begin
+            if (names.substr(start, index - 1) == "fakeregfile_32x46")
+                listed = 1'b1;
+            start = index + 1;
+        end
+    end
+endfunction
 
 initial begin
     fault_on = 1'b0;
-    if ($value$plusargs("sram_fault=%s", fault_list)) begin
-        fault_start = 0;
-        for (fault_index = 0; fault_index <= fault_list.len(); fault_index = fault_index + 1) begin
-            if (fault_index == fault_list.len() || fault_list.substr(fault_index, fault_index) == ",") begin
-                if (fault_list.substr(fault_start, fault_index - 1) == "fakeregfile_32x46")
-                    fault_on = 1'b1;
-                fault_start = fault_index + 1;
-            end
-        end
-    end
+    collision_on = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_names))
+        fault_on = listed(fault_names);
+    if ($value$plusargs("sram_collision=%s", fault_names))
+        collision_on = listed(fault_names);
 end
 
 function [45:0] fault_mask;
@@ -55,10 +68,12 @@ always @(posedge wclk) begin
     end
 end
 
+wire collision = collision_on & wen_in & (waddr_in == raddr_in);
+
 // A read of the word written in the same cycle returns the old word.
 always @(posedge rclk) begin
     if (ren_in)
-        rdata_out <= mem[raddr_in] & ~fault_mask(raddr_in);
+        rdata_out <= (mem[raddr_in] & ~fault_mask(raddr_in)) ^ {46{collision}};
 end
 
 endmodule

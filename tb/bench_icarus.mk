@@ -8,8 +8,9 @@ BENCH_ICARUS_PENDING ?= tb/icarus_misses
 BENCH_ICARUS_TIMEOUT ?= 1800
 BENCH_ICARUS_RESULTS := $(patsubst %,$(BENCH_ICARUS_DIR)/%.result,$(BENCH_RUNS))
 
-BENCH_ICARUS_ARGS_mbist_fault := +sram_fault=fakeram7_128x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 \
-    +fault_mask=1ffffffff
+BENCH_ICARUS_ARGS_mbist       := +sram_collision=fakeregfile_32x46,fakeregfile_128x64
+BENCH_ICARUS_ARGS_mbist_fault := +sram_fault=fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 \
+    +sram_coupling=fakeram7_128x64 +fault_mask=1ffffffff
 
 .PHONY: bench-icarus $(BENCH_ICARUS_RESULTS)
 

@@ -1093,9 +1093,9 @@ initial begin : main
         if (event_kind(e) == KIND_POLL_MBIST && event_flags(e) == 8'd1)
             fault_expected = 1'b1;
     if (fault_expected) begin
-        sram_fault_given = $test$plusargs("sram_fault=");
+        sram_fault_given = $test$plusargs("sram_fault=") || $test$plusargs("sram_coupling=");
         if (!sram_fault_given)
-            fail("this run needs +sram_fault=<macro>");
+            fail("this run needs +sram_fault=<macro> or +sram_coupling=<macro>");
         if (fault_mask == 33'd0)
             fail("this run needs +fault_bit=<0 to 32> or +fault_mask=<33-bit hex>");
     end
