@@ -49,10 +49,13 @@ top    tenth, clean ed0b17f    route  --        --        --     0         0    
 top    tenth, ECO at ed0b17f   route  --        --        --     0         0      --          --
 slice  tenth, clean (ECO)      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
 top    tenth, ECO at 38deffd   route  0.0       0.0       +7.7   0         0 (s)  4,729.5     35,989
+top    release 2a05c4f         grt    0.0       0.0       --     0         --     --          --
+slice  release 2a05c4f (ECO)   route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    release 2a05c4f (ECO)   route  0.0       0.0       +7.7   0         0 (s)  4,729.5     35,989
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst`` and ``eleventh_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -68,3 +71,6 @@ the ECO row at ed0b17f failed sign-off's ``electrical`` and ``clocks`` on
 one pin each and was stopped before its end (``tenth_pass.rst``, section
 2); the row at 38deffd is the top of that clean run after its ECO stage
 ran again, SIGNOFF PASS.
+The release rows come from one uninterrupted ``make signoff`` from a clean
+checkout of 2a05c4f with the release bars, SIGNOFF PASS at both levels
+(``eleventh_pass.rst``, section 4).

@@ -11,18 +11,17 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: signed off from a clean checkout; release 1.0 not yet marked.**
-`make signoff` in a clean clone gave SIGNOFF PASS at `thp_slice` (29
-checks) and at `thp_top` (30 checks), with flat timing, scan shift
-and capture, chain lengths, the four-state reset and BIST on the final
-netlists passing (`runs/tenth_pass.rst`). The run was made in parts in the
-same clone: the slice and the top's stages up to routing at ed0b17f (ninth
-pass), then the top's ECO stage at 38deffd, which changed only that stage's
-buffer step after the top's first sign-off there failed on one
-`test_mode` pin's slew and one clock pin's slew. The top's `--release`
-run was started and stopped before its DRC ended, to leave the machine to
-the run above, so release 1.0 is not marked; the slice's `--release` run
-passed in the ninth pass on the same slice.
+**Status: signed off. Release 1.0 is commit 2a05c4f.** One uninterrupted
+`make signoff` from a clean clone of 2a05c4f, with the release bars
+applied to both sign-off runs (`SIGNOFF_FLAGS=--release`), gave SIGNOFF
+PASS at `thp_slice` (29 checks) and at `thp_top` (30 checks), and its
+flat timing, scan shift and capture, chain lengths, four-state reset, BIST
+on the final netlists and the Icarus runs passed (`runs/eleventh_pass.rst`).
+Its databases equal those of the tenth pass's run (`runs/tenth_pass.rst`)
+up to the top's ECO stage, where the buffer step's route graph was
+corrected (7fda434); the release runs on the tenth pass's databases passed
+at both levels as well. Commit 8fe7682, after the release, changes only the
+bench and the SRAM models' fault injection, which catch three more mutants.
 
 Earlier results: the eighth pass (`runs/eighth_pass.rst`) passed both
 levels on stage-built databases; one `make signoff` from a clean checkout
@@ -33,21 +32,21 @@ slices).
 
 ## Targets
 
-The figures below come from the tenth pass's `make signoff` in a clean
-clone (`runs/tenth_pass.rst`): sign-off of the slice and of the top after
-its ECO stage at 38deffd, and `make figures` and `make netlist-sim` of the
-same run on the final netlists.
+The figures below come from release 1.0's `make signoff` in a clean clone
+of 2a05c4f (`runs/eleventh_pass.rst`): sign-off of both levels with the
+release bars, and `make figures` and `make netlist-sim` of the same run on
+the final netlists. The figures of the tenth pass's run were the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (tenth pass) |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (release run) |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20 | sign-off `mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20; after the release, slice 27 / 18 and top 27 / 16 (8fe7682); the survivors are listed in the run record | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
 | Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 32.8 ps | sign-off `clocks` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 32.9 ps | sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | slice 25.7 ps, top 45.1 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | within limits | both levels pass in every mode and corner | sign-off `electrical` |
 | Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.591% VDD, 0.226% / 1.590% VSS (estimates: SRAM power from the specification) | sign-off `ir` |
@@ -62,14 +61,14 @@ same run on the final netlists.
 | Top hold buffers | brought down by the tree, not margins | 9,381 cells named hold* after the seventh pass's tree (first pass 12,071); most stand on scan inputs | `make top-clock-report` (seventh pass) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 33.1% (south of slice 3, 243 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` (seventh pass) |
-| Top from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (30 checks), after the ECO stage ran again at 38deffd; the `--release` run was stopped before its DRC ended (open) | `make signoff` (tenth pass) |
-| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks); the `--release` run passes (ninth pass, same slice) | `make signoff` (ninth and tenth passes) |
+| Channel track use | within the tracks | at most 32.9% (south of slice 3, 242 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` on the tenth pass's global route, which the release run's equals |
+| Top from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (30 checks) with the release bars | `make signoff SIGNOFF_FLAGS=--release` at 2a05c4f |
+| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks) with the release bars | `make signoff SIGNOFF_FLAGS=--release` at 2a05c4f |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from the tenth pass's clean run; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from release 1.0's run; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
