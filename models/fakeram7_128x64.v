@@ -21,8 +21,10 @@ reg [63:0] mem [0:127];
 //                    sets that bit of word 70
 // The aggressor lies above the victim, so March C- detects the coupling
 // fault only in a descending element, at the read of word 70 in the first.
-localparam [6:0] COUPLING_VICTIM    = 7'd70;
-localparam [6:0] COUPLING_AGGRESSOR = 7'd100;
+// The two addresses are wires, not parameters: synthesis reads this file with
+// the macro as a black box, whose Liberty cell has no parameters.
+wire [6:0] coupling_victim    = 7'd70;
+wire [6:0] coupling_aggressor = 7'd100;
 
 reg    fault_on;
 reg    coupling_on;
@@ -57,13 +59,13 @@ function [63:0] fault_mask;
     end
 endfunction
 
-wire coupling = coupling_on & (addr_in == COUPLING_AGGRESSOR);
+wire coupling = coupling_on & (addr_in == coupling_aggressor);
 
 always @(posedge clk) begin
     if (ce_in & we_in) begin
         mem[addr_in] <= wd_in;
         if (coupling)
-            mem[COUPLING_VICTIM] <= mem[COUPLING_VICTIM] | (wd_in & ~mem[addr_in]);
+            mem[coupling_victim] <= mem[coupling_victim] | (wd_in & ~mem[addr_in]);
     end
 end
 
