@@ -6,7 +6,7 @@ Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
 partitions in a row and a top level around them, and it holds 33 SRAM
 macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the tenth pass's clean run it has
+slice and 14,000 of the top's own). As built in the release run it has
 48,767 placed cells in each slice and 35,989 of the top's own, about
 231,000 in all, because the two-engine slice synthesized to 43,300
 cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
@@ -16,7 +16,7 @@ behaviour are specified in Redbud-THP Precoder: Interface.
 1. Block Outline
 ================
 
-The physical figures are listed below, as built in the first full pass.
+The physical figures are listed below, as built in the release run.
 
 ========================  ==================================================
 Figure                    Value
@@ -160,23 +160,26 @@ section 7.
 7. Sign-off Status
 ==================
 
-One ``make signoff`` in a clean clone gives SIGNOFF PASS at both levels
-(run record ``runs/tenth_pass.rst``): the slice with 29 checks and the top
-with 30, among them setup, hold and removal in every mode and corner, port
-skew, clock slew, slew, capacitance and fanout, static IR, equivalence,
-the RTL comparison, DRC, LVS and routing. The run was made in parts in the
-same clone: the slice and the top up to routing at ed0b17f, then the top's
-ECO stage again at 38deffd, whose buffer step was changed after the top's
-first sign-off there failed on one slew pin and one clock pin. The views
-gathered by ``make views`` come from that run. The top's ``--release`` run
-was stopped before its DRC ended, so release 1.0 is not yet marked.
+Release 1.0 is commit 2a05c4f. One ``make signoff`` from a clean clone of
+that commit, with the release bars (``SIGNOFF_FLAGS=--release``), gave
+SIGNOFF PASS at both levels without a stop (run record
+``runs/eleventh_pass.rst``, section 4): the slice with 29 checks and the
+top with 30, among them setup, hold and removal in every mode and corner,
+port skew, clock slew, slew, capacitance and fanout, static IR,
+equivalence, the RTL comparison, DRC, LVS and routing. Setup is 0.0 ps at
+the top (a lockup latch borrowing) and +3.3 ps in the slice, hold +7.7 ps
+and +0.3 ps at FF. The views gathered by ``make views`` come from that
+run. Later commits change only the benches, the SRAM simulation models
+and the documents; no input of the flow.
 
-Earlier: the sixth pass (``runs/sixth_pass.rst``) passed both levels on
-stage-built databases of the first outline; one ``make signoff`` from a
-clean checkout (``runs/clean_run.rst``) missed setup at the top by 295.9
-ps on nets of the realignment region that global routing sent round by
-the channels; the seventh pass moved the slices 4 um apart, and the eighth
-and ninth passes brought the committed flow to that outline
+Earlier: the tenth pass (``runs/tenth_pass.rst``) passed both levels on
+databases built in parts, which have the same sha1 as the release run's up
+to the top's filled route; the sixth pass (``runs/sixth_pass.rst``) passed
+both levels on stage-built databases of the first outline; one ``make
+signoff`` from a clean checkout (``runs/clean_run.rst``) missed setup at
+the top by 295.9 ps on nets of the realignment region that global routing
+sent round by the channels; the seventh pass moved the slices 4 um apart,
+and the eighth and ninth passes brought the committed flow to that outline
 (``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``).
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
@@ -187,12 +190,12 @@ and 1.5 per 256x32), so every IR and power figure that includes them is an
 estimate. The drop at workload power is 0.228% (VDD) in the slice and
 1.591% (VDD) at the top, and 2.274% (VDD) for the lane at 1.25 times
 full-load power against 3%. Idle standard-cell power of a parked lane is
-1.28% of full load (``make figures``, tenth pass).
+1.28% of full load (``make figures`` of the release run).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
 top's port registers are clocked 490.1 ps after the ``clk`` port on
-average at SS once routed (sign-off ``clocks``, tenth pass), and the
+average at SS once routed (sign-off ``clocks`` of the release run), and the
 slices' registers about
 40 to 50 ps later.
 
@@ -235,7 +238,7 @@ views. A scan test is run as follows:
    written the SRAMs.
 
 The TAP's registers are not in the chains, so ``test_mode`` holds through
-the whole test. In the first full pass every chain holds 835 to 837 flops:
-195 or 196 of the top, the lockup latch, and 640 or 641 of its slice. The
+the whole test. In the release run every chain holds 840 to 842 flops:
+200 or 201 of the top, the lockup latch, and 640 or 641 of its slice. The
 chain order is written by ``make netlist-sim-chains`` from the final
 netlists, one line for each flop.
