@@ -1215,6 +1215,67 @@ def run_random():
     return run
 
 
+def burst_mask(rng):
+    """A coefficient write's row mask, of one of eight kinds."""
+    kind = rng.choice(("full", "no29", "random_no29", "random_29", "sparse", "head", "tail", "zero"))
+    full = (1 << ENGINE_TONES) - 1
+    if kind == "full":
+        return full
+    if kind == "no29":
+        return full & ~(1 << 29)
+    if kind == "random_no29":
+        return (rng.getrandbits(30) | 1) & ~(1 << 29)
+    if kind == "random_29":
+        return rng.getrandbits(30) | 1 | (1 << 29)
+    if kind == "sparse":
+        mask = 0
+        for _ in range(rng.randint(1, 4)):
+            mask |= 1 << rng.randint(0, 29)
+        return mask
+    if kind == "head":
+        return (1 << rng.randint(1, 29)) - 1
+    if kind == "tail":
+        return full & ~((1 << rng.randint(1, 28)) - 1)
+    return 1
+
+
+def run_config_burst():
+    """Known miss, outside the sign-off bench: after the setup, 43 coefficient
+    writes to engine 3 with masks of eight kinds, mixed with symbols at full
+    load, then symbols on both written profiles. The
+    first take of a configuration slot whose rows start off a row boundary,
+    with bit 0 of its mask set, needs three queue rows read in the three
+    cycles from the slot's start; when the engine's other slot is a
+    configuration slot too, its reads can take one of them, and tone 0's row
+    is written from stale bytes (the queue's take assertion fires in the
+    RTL). The bench fails this run until the queue is corrected."""
+    run = Run("config_burst", 31212)
+    rng = run.rng
+    active = Profile(full_loads(), rng, c2_zero=True)
+    other = Profile(full_loads(), rng)
+    setup(run, {1: active, 2: other, 3: other})
+    for _ in range(rng.randint(0, 3)):
+        run.held_between = True
+        run.data()
+    engines = rng.choice([[1], [3], [5], [7], [1, 3, 5, 7], list(range(ENGINES))])
+    config_share = rng.choice([0.5, 0.7, 0.9])
+    for _ in range(rng.randint(30, 50)):
+        if rng.random() < config_share:
+            engine = rng.choice(engines)
+            fresh = Profile(full_loads(), rng)
+            run.write_rows(rng.choice([2, 3]), engine, fresh.rows[engine], mask=burst_mask(rng))
+        else:
+            run.held_between = True
+            run.data()
+        run.held_between = True
+    for profile in (2, 3):
+        run.switch(profile)
+        for _ in range(3):
+            run.held_between = True
+            run.data()
+    return run
+
+
 def run_tap_negative():
     """The tap run with one wrong expectation, which the bench must fail:
     after the IR scan with no shift it expects zero in place of IDCODE."""
@@ -1228,7 +1289,7 @@ def run_tap_negative():
 
 RUNS = [run_workload, run_partial, run_gaps, run_reconfig, run_errors,
         run_reset_core, run_reset_tap, run_park, run_mbist, run_mbist_fault,
-        run_tap, run_random, run_tap_negative]
+        run_tap, run_random, run_tap_negative, run_config_burst]
 
 
 def main():
