@@ -1,0 +1,203 @@
+========================================================
+ Twelfth Pass: CI Repair, Sign-off of the Later Benches
+========================================================
+
+This record follows the eleventh pass (``eleventh_pass.rst``), which marked
+release 1.0 at 2a05c4f and then changed the benches and the SRAM models'
+fault injection (8fe7682).
+
+1. CI failure of 8fe7682 and its repair
+=======================================
+
+CI on 8fe7682 failed in ``ci-flow-slice``, ``ci-early-slice`` and
+``ci-early-top`` (5 passed, 3 failed, 617 s): synthesis reads the SRAM
+models with each macro black-boxed, and slang then gave the instance of
+``fakeram7_128x64`` the model's two new localparams (the coupling fault's
+addresses) as parameters, which its Liberty cell lacks, so Yosys stopped
+in its hierarchy pass. The sign-off runs of the eleventh pass that
+followed 8fe7682 (``--only design,bench,mutants,coverage``) do not
+synthesize through the flow, so they did not show it.
+
+Commit c120d56 turns the two localparams into wires; the simulated
+behaviour is unchanged. A fresh clone of c120d56 ran ``bash .ci/run``
+with an empty HOME in 21 min 30 s::
+
+   pass  ci-lock  2 s
+   pass  ci-cases  15 s
+   pass  ci-bench-top  55 s
+   pass  ci-bench-slice  56 s
+   pass  ci-mutants  511 s
+   pass  ci-flow-slice  881 s
+   pass  ci-early-slice  120 s
+   pass  ci-early-top  270 s
+   8 passed, 0 failed, 0 without a result
+
+The slice's synthesized netlist of that clone (``1_2_yosys.v``) equals
+the release run's apart from the source paths in its attributes
+(compared with ``diff`` after replacing the clone's folder name).
+
+2. Sign-off of 296d91b on the release run's databases
+=====================================================
+
+The release clone (``make signoff`` of 2a05c4f, ``eleventh_pass.rst``,
+section 4) was checked out at 296d91b, whose later commits change the
+benches, the cases, the SRAM models and the documents and no input of the
+flow, and both levels were signed off again with the release bars on its
+databases; the release run's reports were kept aside first. This is not a
+``make signoff`` from a clean checkout: the flow was not run again, and
+section 1 shows that its first step gives the same netlist.
+
+The slice (``signoff run signoff/thp_slice.toml -j 6 --release``, 01:07
+to 01:33 UTC)::
+
+   PASS  bench        15 of 15 items passed, 1056 s
+   PASS  coverage     3 of 3 items passed, 1288 s
+   PASS  gatesim      24 of 24 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 1389 s
+   PASS  mutants      2 of 2 items passed, 1534 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS thp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +3.3 ps, hold +0.3 ps, cell area 5,973.8 um² and power 69.4
+mW as in the release run; mutants 27 of 30 over all modules and 18 of 20
+in control logic (survivors 14, 17, 32; 98, 101), lines 99.213% and
+branches 99.19%. Every other check passed as well; the lines above are an
+excerpt.
+
+The top (``signoff run signoff/thp_top.toml -j 6 --release``, from 01:33
+UTC, after the slice's, whose report its ``levels`` check reads)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 546 s
+   PASS  slack        72 of 72 items passed, 578 s
+   PASS  bench        16 of 16 items passed, 621 s
+   PASS  coverage     3 of 3 items passed, 787 s
+   PASS  clocks       24 of 24 items passed, 888 s
+   PASS  gatesim      24 of 24 items passed, 1226 s
+   PASS  ir           2 of 2 items passed, 1355 s
+   PASS  mutants      2 of 2 items passed, 2945 s
+   PASS  drc          3 of 3 items passed, 3570 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS thp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ending at 02:33 UTC, with setup 0 ns, hold +7.7 ps, cell area 4,729.5
+um², wire length 359,050 um and power 372.1 mW as in the release run;
+mutants 27 of 30 over all modules and 16 of 20 in control logic
+(survivors 10, 21, 30; 102, 104, 107, 108), lines 99.697% and branches
+99.72%. Every other check passed as well.
+
+The netlist simulations on the flow's final netlists (``make netlist-sim``,
+01:07 to 02:15 UTC, beside the sign-off runs) passed with the new SRAM
+models: 24 chains of 840 to 842 flops with 24 lockup latches, scan capture
+of 8 patterns with 0 mismatches, the four-state reset and BIST through the
+TAP. The Icarus runs (``make bench-icarus-runs BENCH_JOBS=2``) passed 12
+of 12.
+
+3. A functional defect: back-to-back configuration slots
+=========================================================
+
+A search for a stimulus that catches slice survivor 14 (section 4) drove
+the bench with 597 generated cases of coefficient writes at full load, and
+300 of them then put symbols on the written profiles. The RTL as built
+fails some of them with no mutant applied:
+
+- the queue's take assertion (``rtl/thp_engine_queue.v``, "a take must
+  find its rows in the window") fires in 31 of the 300 cases and 27 of
+  the 297 without the symbols, always at the first take of a
+  configuration slot whose rows start off a row boundary and whose mask
+  has bit 0 set: the take needs three rows (its mask over two rows and
+  tone 0's row) and finds two landed, with the third read in flight;
+- with the assertion off, four of the 300 cases give wrong tones at the
+  IFFT bus: tone 0's coefficient row of that slot is written from stale
+  bytes;
+- the twelve bench runs never meet this case.
+
+The run ``config_burst`` (``model/gen_cases.py``; after the setup, 43
+coefficient writes to engine 3 with masks of eight kinds mixed with
+symbols, then symbols on both written profiles) is one of those cases.
+It is a listed miss: ``make bench-misses`` runs it and fails while the
+design fails it. It stands outside the sign-off bench, which allows
+twelve runs, and outside CI::
+
+   FAIL  config_burst (known miss)
+   [1979000] %Error: thp_engine_queue.v:629: Assertion failed in thp_tb.dut.g_slice[1].u_slice.u_east.u_queue: 'assert' failed.
+
+and with the assertion off (``+verilator+noassert``) the bench reports
+``BENCH FAIL beat 11 of symbol 6 differs from the model`` (tone 90:
+expected re 129 im -5443, seen re 26 im -1095).
+
+Cause, from a cycle trace of engine 7 in one failing case: both of the
+engine's slots are configuration slots that write a row in every turn,
+and off a row boundary every take needs two rows landed, so the queue's
+one read port gives the two streams a row on alternate cycles and is
+busy in every cycle. A new slot's first take needs three rows of its
+own, read in the three cycles between its start token and the last cycle
+whose read lands in time, while the other stream still needs a row every
+other cycle, and one of the three cycles goes to the other stream.
+
+Two changes of the read arbitration were tried on a scratch copy of the
+RTL and are not committed:
+
+- the starting stream reads first in the three cycles from a
+  configuration slot's start: ``config_burst`` passes, but ``reconfig``
+  then misses a take of the other stream at 2,906 ns;
+- the same only while the starting stream holds fewer than two rows more
+  than the other: the twelve runs and ``config_burst`` pass, and 3 of
+  the 300 cases still miss, with the other stream's window down to one
+  row at that time.
+
+So the port lacks the bandwidth for back-to-back unaligned coefficient
+writes to one engine, and arbitration alone does not cure it. A fix needs
+fewer reads or more of them: for example an admission rule that keeps a
+coefficient write to an engine out of the slot right after another
+write to the same engine (the distributor, specification section 4.1,
+at the cost of an output symbol), configuration items aligned to a row
+so that a slot reads 31 rows and not 32, or a wider read. Any of these
+changes the specification and the RTL and needs a new implementation of
+both levels; none was made in this pass.
+
+Also seen and not settled: 32 of the 300 cases fail the bench's chaining
+check ("symbol N took the slot right after its predecessor, an empty slot
+was due"). The generator's timing model does not include the
+distributor's holds for queue space during long configuration bursts,
+which may explain them; neither the generator nor the design was shown
+to be wrong there.
+
+4. Slice survivor 14
+====================
+
+The mutant replaces ``next_config`` by 0 in ``next_pop``, so that at the
+last take of a configuration slot the early pop count stays 0 for a
+cycle and the stream's row count reads one too high. A probe beside the
+unchanged RTL computed the mutant's ``want`` and ``grant`` in every
+cycle: the condition arose 2,120 times in the twelve runs and about
+89,000 times in the 597 generated cases, and the grant never differed.
+A reading of the slot timing gives the reason while every take of the
+unchanged design meets its deadline: the count is one too high only in
+the cycle of the last take; the stream then holds at most three rows, so
+``want`` cannot drop, and a changed tie needs a row count that only a
+missed deadline of the other stream makes. A bounded model check of the
+queue with a slot-grid harness (SymbiYosys, Yices) passed 63 steps and
+did not finish step 64, the first in which the condition can arise, in
+ten minutes; it proves nothing. The survivor stays listed.
+
+5. Documents
+============
+
+The integration notes (``doc/integration.rst``) now cite release 1.0's
+run for the sign-off status, the outline, the cell counts, the chain
+lengths (840 to 842 flops, 200 or 201 of the top) and the clock arrival
+at the top's port registers (490.1 ps at SS, sign-off ``clocks``); their
+section 7 no longer says that release 1.0 is unmarked. The README states
+the defect of section 3 next to the sign-off status.
+
+6. Open items
+=============
+
+- The defect of section 3: coefficient rows written by back-to-back
+  unaligned configuration slots of one engine can be corrupted. Release
+  1.0 carries it; ``make bench-misses`` fails on it.
+- The chaining check's failures in generated configuration bursts
+  (section 3) are not settled.
+- Slice survivor 14 and the survivors listed in ``eleventh_pass.rst``,
+  section 6, rest on reading the RTL, not on a proof.

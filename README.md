@@ -11,17 +11,35 @@ memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: signed off. Release 1.0 is commit 2a05c4f.** One uninterrupted
-`make signoff` from a clean clone of 2a05c4f, with the release bars
-applied to both sign-off runs (`SIGNOFF_FLAGS=--release`), gave SIGNOFF
-PASS at `thp_slice` (29 checks) and at `thp_top` (30 checks), and its
-flat timing, scan shift and capture, chain lengths, four-state reset, BIST
-on the final netlists and the Icarus runs passed (`runs/eleventh_pass.rst`).
-Its databases equal those of the tenth pass's run (`runs/tenth_pass.rst`)
-up to the top's ECO stage, where the buffer step's route graph was
-corrected (7fda434); the release runs on the tenth pass's databases passed
-at both levels as well. Commit 8fe7682, after the release, changes only the
-bench and the SRAM models' fault injection, which catch three more mutants.
+**Status: SIGNOFF PASS at both levels; release 1.0 is commit 2a05c4f.
+It carries one known functional defect, found after the release, and is
+not fit for hand-off until that is fixed.**
+
+The defect: when both slots of an engine are configuration slots whose
+rows start off a queue row boundary, the first take of the newer slot,
+with bit 0 of its mask set, can find only two of the three queue rows it
+needs, and tone 0's
+coefficient row is then written from stale bytes; symbols on that
+profile come out wrong. The queue's one read port lacks the bandwidth for
+back-to-back unaligned coefficient writes to one engine, and a change of
+the read arbitration alone did not cure it (`runs/twelfth_pass.rst`,
+section 3). The run `config_burst` reproduces it and is a listed miss:
+`make bench-misses` fails on it. It is outside the sign-off bench (which
+allows twelve runs) and outside CI. The fix changes the specification
+and the RTL and needs a new implementation of both levels.
+
+Release 1.0: one uninterrupted `make signoff` from a clean clone of
+2a05c4f, with the release bars applied to both sign-off runs
+(`SIGNOFF_FLAGS=--release`), gave SIGNOFF PASS at `thp_slice` (29 checks)
+and at `thp_top` (30 checks), and its flat timing, scan shift and
+capture, chain lengths, four-state reset, BIST on the final netlists and
+the Icarus runs passed (`runs/eleventh_pass.rst`). Its databases equal
+those of the tenth pass's run (`runs/tenth_pass.rst`) up to the top's
+ECO stage, where the buffer step's route graph was corrected (7fda434).
+The later commits change only the benches, the cases, the SRAM models'
+fault injection and the documents, and no input of the flow; sign-off of
+296d91b with the release bars on the release run's databases passed at
+both levels (`runs/twelfth_pass.rst`, section 2).
 
 Earlier results: the eighth pass (`runs/eighth_pass.rst`) passed both
 levels on stage-built databases; one `make signoff` from a clean checkout
@@ -41,8 +59,9 @@ the final netlists. The figures of the tenth pass's run were the same.
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
 | Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (release run) |
+| Known misses | none | `config_burst` fails (the defect above) | `make bench-misses` |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20; after the release, slice 27 / 18 and top 27 / 16 (8fe7682); the survivors are listed in the run record | sign-off `mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | release run: slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20; at 296d91b: slice 27 of 30 / 18 of 20, top 27 of 30 / 16 of 20; the survivors are listed in the run records | sign-off `mutants` (release run; 296d91b on its databases) |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
 | Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
@@ -94,6 +113,7 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
+| `make bench-misses` | runs the listed misses (now `config_burst`), which fail until the defect above is fixed |
 | `make model` | the slot-grid schedule, region sizes and queue need |
 | `make cases` | writes the bench vectors |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views) |
