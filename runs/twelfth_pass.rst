@@ -96,14 +96,14 @@ of 12.
 3. A functional defect: back-to-back configuration slots
 =========================================================
 
-A search for a stimulus that catches slice survivor 14 (section 4) drove
-the bench with 597 generated cases of coefficient writes at full load, and
+A search for a stimulus that catches slice survivor 14 (section 5) drove
+the bench with 600 generated cases of coefficient writes at full load, and
 300 of them then put symbols on the written profiles. The RTL as built
 fails some of them with no mutant applied:
 
 - the queue's take assertion (``rtl/thp_engine_queue.v``, "a take must
   find its rows in the window") fires in 31 of the 300 cases and 27 of
-  the 297 without the symbols, always at the first take of a
+  the 300 without the symbols, always at the first take of a
   configuration slot whose rows start off a row boundary and whose mask
   has bit 0 set: the take needs three rows (its mask over two rows and
   tone 0's row) and finds two landed, with the third read in flight;
@@ -148,22 +148,77 @@ RTL and are not committed:
 
 So the port lacks the bandwidth for back-to-back unaligned coefficient
 writes to one engine, and arbitration alone does not cure it. A fix needs
-fewer reads or more of them: for example an admission rule that keeps a
-coefficient write to an engine out of the slot right after another
-write to the same engine (the distributor, specification section 4.1,
-at the cost of an output symbol), configuration items aligned to a row
+fewer reads or more of them: an admission rule that keeps a coefficient
+write to an engine out of the slot right after another write to the
+same engine (section 4 tries one), configuration items aligned to a row
 so that a slot reads 31 rows and not 32, or a wider read. Any of these
 changes the specification and the RTL and needs a new implementation of
-both levels; none was made in this pass.
+at least the changed level; none was merged in this pass.
 
-Also seen and not settled: 32 of the 300 cases fail the bench's chaining
-check ("symbol N took the slot right after its predecessor, an empty slot
-was due"). The generator's timing model does not include the
-distributor's holds for queue space during long configuration bursts,
-which may explain them; neither the generator nor the design was shown
-to be wrong there.
+With the assertion off (``+verilator+noassert``), the unchanged design
+passes 290 of the 300 cases: 4 give wrong tones (this defect) and 6 fail
+the bench's chaining check ("symbol N took the slot right after its
+predecessor, an empty slot was due"). One of the six (case 59) was traced
+at the slot grid: symbols 10 and 11 completed 32 cycles apart and took
+adjacent slots, as section 4.1 of the specification allows, while the
+generator's timeline, which leaves out the distributor's holds for queue
+space, put them 60 or more cycles apart. That one is the generator's
+error; the other five were not traced.
 
-4. Slice survivor 14
+4. A spacing rule tried on a branch
+===================================
+
+Branch ``config-spacing`` (commits 63495bd and 82da827, not merged)
+keeps a coefficient write out of the slot right after one that holds a
+coefficient write to the same engine, in the distributor's slot grid,
+and states the rule in the specification (section 4.1), the interface
+and DR-11. The engine's two slots then never both write a row in every
+turn. The change in ``rtl/thp_distributor_grid.v`` (the split unit
+passes the write's engine, ``done_engine``, to the grid)::
+
+   reg        last_config;
+   reg  [2:0] last_engine;
+   wire       head_config = ready_config[ready_read[1:0]];
+   wire       spaced      = ~(head_config & last_config & (ready_engine[ready_read[1:0]] == last_engine));
+   wire       admit       = decide & eligible & spaced;
+
+   always @(posedge clk) begin
+       if (rst)
+           last_config <= 1'b0;
+       else if (decide)
+           last_config <= admit & head_config;
+       if (decide)
+           last_engine <= ready_engine[ready_read[1:0]];
+   end
+
+with ``ready_engine`` kept beside ``ready_config`` for each waiting unit.
+What it gave:
+
+- ``config_burst``, the twelve bench runs (Verilator) and the twelve
+  Icarus runs pass; the take assertion fires in none of the 600 generated
+  cases (58 before); a clean clone's ``.ci/run`` passed 8 of 8 steps
+  (run with ``CI_SIM_J=3 FLOW_CORES=4`` beside the top's flow);
+- the slice's sign-off with the release bars, on the release clone's
+  slice and the branch's RTL (whose bench is the top's), passed: SIGNOFF
+  PASS, 29 checks, mutants 27 of 30 and 18 of 20;
+- but with the assertion off, 23 of the 300 cases fail the chaining
+  check, where the unchanged design fails 6. Case 10, traced at the slot
+  grid: two spaced writes waited in the grid ahead of symbol 5, which
+  was admitted 127 cycles after its last item, and symbol 6, complete
+  142 cycles after symbol 5, took the next slot. Section 4.1 of the
+  specification says that such a symbol follows an empty slot, and the
+  history that it uses then differs from the model's.
+
+So the rule trades the corrupted rows for a broken chaining rule under
+the same traffic, and is not merged. The top's implementation of the
+branch was started on the release clone (the slice unchanged) and
+stopped after global route (func setup WNS 0.0 ps there), once the
+chaining result was known; the clone was restored to the release run's
+databases. A fix must keep the chaining rule: for example, let a spaced
+write's empty slot count as taken for the rule's 60 cycles, or stop the
+stream (as for queue space) rather than hold units in the grid.
+
+5. Slice survivor 14
 ====================
 
 The mutant replaces ``next_config`` by 0 in ``next_pop``, so that at the
@@ -171,7 +226,7 @@ last take of a configuration slot the early pop count stays 0 for a
 cycle and the stream's row count reads one too high. A probe beside the
 unchanged RTL computed the mutant's ``want`` and ``grant`` in every
 cycle: the condition arose 2,120 times in the twelve runs and about
-89,000 times in the 597 generated cases, and the grant never differed.
+89,000 times in 597 of the generated cases, and the grant never differed.
 A reading of the slot timing gives the reason while every take of the
 unchanged design meets its deadline: the count is one too high only in
 the cycle of the last take; the stream then holds at most three rows, so
@@ -181,7 +236,7 @@ queue with a slot-grid harness (SymbiYosys, Yices) passed 63 steps and
 did not finish step 64, the first in which the condition can arise, in
 ten minutes; it proves nothing. The survivor stays listed.
 
-5. Documents
+6. Documents
 ============
 
 The integration notes (``doc/integration.rst``) now cite release 1.0's
@@ -191,13 +246,15 @@ at the top's port registers (490.1 ps at SS, sign-off ``clocks``); their
 section 7 no longer says that release 1.0 is unmarked. The README states
 the defect of section 3 next to the sign-off status.
 
-6. Open items
+7. Open items
 =============
 
 - The defect of section 3: coefficient rows written by back-to-back
   unaligned configuration slots of one engine can be corrupted. Release
   1.0 carries it; ``make bench-misses`` fails on it.
-- The chaining check's failures in generated configuration bursts
-  (section 3) are not settled.
+- Five of the unchanged design's six chaining-check failures in generated
+  configuration bursts (section 3) were not traced.
+- The spacing rule of section 4 is on branch ``config-spacing`` and not
+  merged; it breaks the chaining rule of specification section 4.1.
 - Slice survivor 14 and the survivors listed in ``eleventh_pass.rst``,
   section 6, rest on reading the RTL, not on a proof.

@@ -25,8 +25,15 @@ back-to-back unaligned coefficient writes to one engine, and a change of
 the read arbitration alone did not cure it (`runs/twelfth_pass.rst`,
 section 3). The run `config_burst` reproduces it and is a listed miss:
 `make bench-misses` fails on it. It is outside the sign-off bench (which
-allows twelve runs) and outside CI. The fix changes the specification
-and the RTL and needs a new implementation of both levels.
+allows twelve runs) and outside CI. A fix changes the specification and
+the RTL and needs a new implementation. One was tried on branch
+`config-spacing` (not merged): a coefficient write skips the slot right
+after one to the same engine. It cures the corrupted rows in 600
+generated cases, but the skipped slots then delay symbols: 23 of 300
+cases fail the bench's chaining check (the unchanged design fails 6, one
+of them traced to the generator), and the one traced breaks the chaining
+rule of the specification's section 4.1, so it is not the fix
+(`runs/twelfth_pass.rst`, section 4).
 
 Release 1.0: one uninterrupted `make signoff` from a clean clone of
 2a05c4f, with the release bars applied to both sign-off runs
