@@ -150,7 +150,7 @@ So the port lacks the bandwidth for back-to-back unaligned coefficient
 writes to one engine, and arbitration alone does not cure it. A fix needs
 fewer reads or more of them: an admission rule that keeps a coefficient
 write to an engine out of the slot right after another write to the
-same engine (section 4 tries one), configuration items aligned to a row
+same engine (section 4 tries two), configuration items aligned to a row
 so that a slot reads 31 rows and not 32, or a wider read. Any of these
 changes the specification and the RTL and needs a new implementation of
 at least the changed level; none was merged in this pass.
@@ -165,58 +165,89 @@ generator's timeline, which leaves out the distributor's holds for queue
 space, put them 60 or more cycles apart. That one is the generator's
 error; the other five were not traced.
 
-4. A spacing rule tried on a branch
-===================================
+4. Spacing of back-to-back writes, on a branch
+===============================================
 
-Branch ``config-spacing`` (commits 63495bd and 82da827, not merged)
-keeps a coefficient write out of the slot right after one that holds a
-coefficient write to the same engine, in the distributor's slot grid,
-and states the rule in the specification (section 4.1), the interface
-and DR-11. The engine's two slots then never both write a row in every
-turn. The change in ``rtl/thp_distributor_grid.v`` (the split unit
-passes the write's engine, ``done_engine``, to the grid)::
+Two ways of keeping the two slots of an engine from both writing a row
+in every turn were tried on branch ``config-spacing``. Neither is merged,
+and neither has been implemented and signed off.
 
-   reg        last_config;
-   reg  [2:0] last_engine;
-   wire       head_config = ready_config[ready_read[1:0]];
-   wire       spaced      = ~(head_config & last_config & (ready_engine[ready_read[1:0]] == last_engine));
-   wire       admit       = decide & eligible & spaced;
+4.1 In the slot grid (63495bd, 82da827)
+---------------------------------------
 
-   always @(posedge clk) begin
-       if (rst)
-           last_config <= 1'b0;
-       else if (decide)
-           last_config <= admit & head_config;
-       if (decide)
-           last_engine <= ready_engine[ready_read[1:0]];
-   end
+The slot grid skipped the slot right after one that held a coefficient
+write to the same engine (``spaced`` in ``rtl/thp_distributor_grid.v``,
+with the write's engine passed from the split unit). With it,
+``config_burst``, the twelve bench runs (Verilator) and the twelve Icarus
+runs passed; the take assertion fired in none of the 600 generated cases
+(58 before); a clean clone's ``.ci/run`` passed 8 of 8 steps (run with
+``CI_SIM_J=3 FLOW_CORES=4`` beside the top's flow); and the slice's
+sign-off with the release bars, on the release clone's slice and this
+RTL (the slice's bench is the top's), passed: SIGNOFF PASS, 29 checks,
+mutants 27 of 30 and 18 of 20.
 
-with ``ready_engine`` kept beside ``ready_config`` for each waiting unit.
-What it gave:
+But with the assertion off, 23 of the 300 cases failed the chaining
+check, where the unchanged design fails 6. Case 10, traced at the slot
+grid: two spaced writes waited in the grid ahead of symbol 5, which was
+admitted 127 cycles after its last item, and symbol 6, complete 142
+cycles after symbol 5, took the next slot. Section 4.1 of the
+specification says that such a symbol follows an empty slot, and the
+history that it uses then differs from the model's. The top's
+implementation of this version was started on the release clone (the
+slice unchanged) and stopped after global route (func setup WNS 0.0 ps
+there) once this was known.
 
-- ``config_burst``, the twelve bench runs (Verilator) and the twelve
-  Icarus runs pass; the take assertion fires in none of the 600 generated
-  cases (58 before); a clean clone's ``.ci/run`` passed 8 of 8 steps
-  (run with ``CI_SIM_J=3 FLOW_CORES=4`` beside the top's flow);
-- the slice's sign-off with the release bars, on the release clone's
-  slice and the branch's RTL (whose bench is the top's), passed: SIGNOFF
-  PASS, 29 checks, mutants 27 of 30 and 18 of 20;
-- but with the assertion off, 23 of the 300 cases fail the chaining
-  check, where the unchanged design fails 6. Case 10, traced at the slot
-  grid: two spaced writes waited in the grid ahead of symbol 5, which
-  was admitted 127 cycles after its last item, and symbol 6, complete
-  142 cycles after symbol 5, took the next slot. Section 4.1 of the
-  specification says that such a symbol follows an empty slot, and the
-  history that it uses then differs from the model's.
+4.2 In the stream (1255c4b)
+---------------------------
 
-So the rule trades the corrupted rows for a broken chaining rule under
-the same traffic, and is not merged. The top's implementation of the
-branch was started on the release clone (the slice unchanged) and
-stopped after global route (func setup WNS 0.0 ps there), once the
-chaining result was known; the clone was restored to the release run's
-databases. A fix must keep the chaining rule: for example, let a spaced
-write's empty slot count as taken for the rule's 60 cycles, or stop the
-stream (as for queue space) rather than hold units in the grid.
+The distributor holds the first item of a coefficient write whose unit
+directly follows one to the same engine until the grid has decided the
+slot after the earlier write's slot (``spacing_hold`` in
+``rtl/thp_distributor.v``, ``tail_busy`` from the grid). The stream
+stops, the write's last item and everything behind it come later, and no
+unit waits in the grid, so the rules of section 4.1 of the specification
+on a unit's completion cycle stand. The change::
+
+   reg        last_unit_config;
+   reg  [2:0] last_unit_engine;
+   wire       tail_busy;
+   wire       spacing_hold = item_first & (item_kind == ITEM_MASK) & last_unit_config &
+                             (item_engine == last_unit_engine) & tail_busy;
+   // added to the other holds of the issue; at each issue of a unit's first
+   // slot-taking item, last_unit_config <= (item_kind == ITEM_MASK) and
+   // last_unit_engine <= item_engine
+
+and in the grid a tail state: set at each reserve, marked admitted when
+the last reserved unit is admitted, and clear at the next decision.
+
+On a Verilator build of this RTL: the twelve runs and ``config_burst``
+pass; the take assertion fires in none of the 600 generated cases, and
+596 of them pass. The other 4 (cases 59, 109, 118 and 139, all among the
+300 with symbols on the written profiles) stop at the chaining check,
+with the assertion off too, so their later beats were not compared. All
+four were traced at the slot grid: the two symbols completed 30 to 32 cycles apart and took
+adjacent slots, as the specification allows, and the generator's
+timeline, which leaves out the distributor's holds, put them 60 or more
+cycles apart. The branch's ``make bench``, ``bench-extra``,
+``bench-negative`` and ``cases-check`` pass.
+
+The slice's sign-off with the release bars, on the release clone's slice
+and this RTL (the slice's bench is the top's), passed (04:21 to 04:54
+UTC): SIGNOFF PASS, 29 checks, mutants 27 of 30 and 18 of 20 with the
+same survivors as before. The Icarus runs of the same clone passed 12 of
+12 (``make bench-icarus-runs BENCH_JOBS=2``, to 05:40 UTC).
+
+Its top was started on the release clone at 04:02 UTC (the slice's RTL
+and databases unchanged, ``make top-eco``). The tree stage stopped at
+04:26 on the flow's own check FLW-0982 in ``flow/top/post_tree.tcl``:
+after synthesis of this RTL the reset synchronizer's ``RESETN`` pins lay
+on two nets (``net6565`` and ``net7526``), where the step expects the
+one net that it delays behind its buffer chain. This was not
+investigated further, and the clone was restored to the release run's
+databases. CI, the netlist simulations and the figures have not been run
+on this RTL. Merging it needs them, the post-tree step mended for a
+reset net in two parts, a top that passes sign-off, and a generator
+whose timeline knows the distributor's holds.
 
 5. Slice survivor 14
 ====================
@@ -254,7 +285,11 @@ the defect of section 3 next to the sign-off status.
   1.0 carries it; ``make bench-misses`` fails on it.
 - Five of the unchanged design's six chaining-check failures in generated
   configuration bursts (section 3) were not traced.
-- The spacing rule of section 4 is on branch ``config-spacing`` and not
-  merged; it breaks the chaining rule of specification section 4.1.
+- The fix of section 4.2 is on branch ``config-spacing`` (1255c4b),
+  verified in RTL simulation and by the slice's sign-off only; its top's
+  tree stage stopped on FLW-0982, and it is not merged.
+- The generator's timeline leaves out the distributor's holds, so under
+  configuration bursts it can expect an empty slot between two symbols
+  that complete about 30 cycles apart (section 4.2).
 - Slice survivor 14 and the survivors listed in ``eleventh_pass.rst``,
   section 6, rest on reading the RTL, not on a proof.

@@ -26,14 +26,17 @@ the read arbitration alone did not cure it (`runs/twelfth_pass.rst`,
 section 3). The run `config_burst` reproduces it and is a listed miss:
 `make bench-misses` fails on it. It is outside the sign-off bench (which
 allows twelve runs) and outside CI. A fix changes the specification and
-the RTL and needs a new implementation. One was tried on branch
-`config-spacing` (not merged): a coefficient write skips the slot right
-after one to the same engine. It cures the corrupted rows in 600
-generated cases, but the skipped slots then delay symbols: 23 of 300
-cases fail the bench's chaining check (the unchanged design fails 6, one
-of them traced to the generator), and the one traced breaks the chaining
-rule of the specification's section 4.1, so it is not the fix
-(`runs/twelfth_pass.rst`, section 4).
+the RTL and needs a new implementation of the top. Branch `config-spacing`
+(1255c4b, not merged) holds the stream before a coefficient write that
+directly follows one to the same engine, until the slot after the
+earlier write's slot is decided. In RTL simulation it passes the twelve
+runs and `config_burst`; in 600 generated cases no take misses, 596
+pass, and 4 stop at the bench's chaining check, which the generator's
+timeline gets wrong there. The slice's sign-off passes with it, but the
+top's implementation stopped in the tree stage on the flow's own check
+of the reset synchronizer's net, so it is not merged
+(`runs/twelfth_pass.rst`, section 4, which also records a first version
+in the slot grid that broke the chaining rule).
 
 Release 1.0: one uninterrupted `make signoff` from a clean clone of
 2a05c4f, with the release bars applied to both sign-off runs
