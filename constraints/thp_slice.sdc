@@ -49,9 +49,10 @@ if {$mode eq "shift"} {
 }
 
 # Capture mode: flops take their functional input with the root gate open.
+# scan_en is left free, so that its tree is timed at the shift period for
+# the edges between shift and capture.
 if {$mode eq "capture"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ============================================================================

@@ -3,12 +3,10 @@
 # ============================================================================
 
 # Times in ps, loads in fF. SIGNOFF_MODE selects func, shift or capture. The
-# implementation flow leaves it unset and is timed in the functional mode.
-# Every mode holds scan_en, so its tree is never timed, and the scan flops'
-# SI arcs do not depend on SE, so shift paths keep their setup and hold
-# checks at the functional period. A flow mode with scan_en free timed its
-# tree at the functional period, which no mode checks, and the top's repair
-# at global route spent most of its rounds on it.
+# implementation flow leaves it unset and is timed in the functional mode,
+# where scan_en is held. The scan flops' SI arcs do not depend on SE, so
+# shift paths keep their setup and hold checks at the functional period.
+# Capture mode leaves scan_en free, so its tree is timed at the shift period.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
@@ -85,9 +83,10 @@ if {$mode eq "shift"} {
 }
 
 # Capture mode: test_mode is static at 1, flops take their functional input.
+# scan_en is left free, so that its tree is timed for the edges between
+# shift and capture.
 if {$mode eq "capture"} {
     set_case_analysis $scan_mode_on $scan_mode_pin
-    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ============================================================================

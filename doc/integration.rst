@@ -46,8 +46,10 @@ TAP                    ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``,           north
 2. Supply
 =========
 
-The power mesh runs on M8 and M9 and is fed from bumps at a pitch of 50 um
-for each rail, which sign-off models as pads on the M9 straps. Static IR drop
+The power mesh runs on M8 and M9 and is fed from one bump array at a pitch
+of 50 um shared by both rails: 8 x 4 bumps centred on the die, VDD and VSS
+alternating in a checkerboard, 16 of each, which sign-off models as 16 um
+pads on the M9 straps. Static IR drop
 from the bumps is limited to 3% per rail at 1.25 times full-load power, where
 every tone carries 8 bits. The limit is divided into 2.5% for the top grid and
 0.5% inside each slice, which is 2.0% and 0.4% at the workload's own power.

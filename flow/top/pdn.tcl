@@ -14,19 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The top's own cells take the slice's M1 to M6 grid. M7 crosses the slices
 # to reach their M6 pins, and M8 and M9 form the mesh under the bumps, whose
-# straps are the top's supply pins. With M7 at 10.8 um and M8 and M9 at
-# 12.5 um the east region dropped 3.2% and 3.4%, spread over the 30 um from
-# the nearest bumps, and each VSS bump met a single M9 strap under its pad.
-# At half those pitches every pad meets two or three straps of its rail and
-# the upper mesh has twice the metal.
+# straps are the top's supply pins. The drop lies in this upper mesh, spread
+# over the distance to the nearest bump of each rail: with M7 at 10.8 um and
+# M8 and M9 at 12.5 um the east region dropped 3.2% and 3.4%, and at half
+# those pitches 1.6%, with bumps 50 um apart on each rail. The rails now
+# share one 50 um array, so each bump carries twice the current, and M8 and
+# M9 take straps of 1.9 um, just under the layers' 2 um width limit, at
+# 5.4 um, which gives each rail 35% of both layers.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4  -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 6.25 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 6.25 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.9   -spacing 0.8   -pitch 5.4  -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.9   -spacing 0.8   -pitch 5.4  -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -125,17 +125,24 @@ foreach inst [$block getInsts] {
 if {![llength $resets]} {
     utl::error FLW 981 "post_tree: no reset pins in u_reset_sync"
 }
-set nets [lsort -unique [lmap iterm $resets {[$iterm getNet] getName}]]
-if {[llength $nets] != 1} {
-    utl::error FLW 982 "post_tree: the synchronizer's reset pins are on [llength $nets] nets: $nets"
+# Design repair can spread the pins over more than one branch of the port's
+# buffer tree, so each branch takes a chain of its own.
+set branches [dict create]
+foreach iterm $resets {
+    dict lappend branches [[$iterm getNet] getName] $iterm
 }
-lassign [thp_pin_center $resets] center_x center_y
-set net [[lindex $resets 0] getNet]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [thp_split_buffer rstsync_delay_$stage $master $net $center_x $center_y $resets SIGNAL]
-    set net    [[$buffer findITerm Y] getNet]
+set chain 0
+dict for {name pins} $branches {
+    incr chain
+    lassign [thp_pin_center $pins] center_x center_y
+    set net [[lindex $pins 0] getNet]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set suffix [expr {$chain == 1 ? $stage : "${chain}_$stage"}]
+        set buffer [thp_split_buffer rstsync_delay_$suffix $master $net $center_x $center_y $pins SIGNAL]
+        set net    [[$buffer findITerm Y] getNet]
+    }
 }
-utl::info FLW 983 "post_tree: [llength $resets] synchronizer reset pins behind $stages delay buffers"
+utl::info FLW 983 "post_tree: [llength $resets] synchronizer reset pins on $chain nets, each behind $stages delay buffers"
 detailed_placement
 
 # ============================================================================
