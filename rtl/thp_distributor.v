@@ -179,17 +179,39 @@ wire group_item = item_kind == ITEM_GROUP;
 wire table_item = item_kind == ITEM_TABLE;
 wire slot_item  = (item_kind == ITEM_GROUP) | (item_kind == ITEM_MASK);
 
+reg       last_unit_config;
+reg [2:0] last_unit_engine;
+wire      tail_busy;
+
+// A coefficient write right behind one to the same engine waits until the
+// slot after the earlier write's slot is decided. In adjacent configuration
+// slots the engine's queue cannot read the rows of both in time.
+wire spacing_hold = item_first & (item_kind == ITEM_MASK) & last_unit_config &
+                    (item_engine == last_unit_engine) & tail_busy;
+
 // A table write holds every later lookup until it has reached the memory,
 // because the single port takes one access per cycle and a later symbol may
 // read the word just written.
 wire hold = inflight[2] |
             (bus_item & credit_hold) |
             (group_item & (table_busy != 3'd0)) |
-            (item_first & slot_item & slots_full);
+            (item_first & slot_item & slots_full) |
+            spacing_hold;
 
 wire issue = item_valid & ~hold;
 
 assign scan_next = scan_valid & (~scan_head | (start_unit & issue));
+
+// last slot-taking unit
+always @(posedge clk) begin
+    if (rst) begin
+        last_unit_config <= 1'b0;
+        last_unit_engine <= 3'd0;
+    end else if (issue & item_first & slot_item) begin
+        last_unit_config <= item_kind == ITEM_MASK;
+        last_unit_engine <= item_engine;
+    end
+end
 
 always @(posedge clk) begin
     if (rst) begin
@@ -546,6 +568,7 @@ thp_distributor_grid u_grid (
     .done_profile (done_profile),
     .slots_full   (slots_full),
     .slots_empty  (slots_empty),
+    .tail_busy    (tail_busy),
     .tok_valid    (tok_valid),
     .tok_kind     (tok_kind),
     .tok_profile  (tok_profile),

@@ -17,6 +17,9 @@ module thp_distributor_grid (
     output wire       slots_full,
     output wire       slots_empty,
 
+    // the slot after the last reserved unit's slot is not yet decided
+    output wire       tail_busy,
+
     // slot token to slice 0, one cycle ahead of the slot start
     output reg        tok_valid,
     output reg  [1:0] tok_kind,
@@ -119,6 +122,29 @@ end
 
 assign slots_full  = reserved[2];
 assign slots_empty = reserved == 3'd0;
+
+// ============================================================================
+// Tail of the last reserved unit
+// ============================================================================
+
+localparam [1:0] TAIL_CLEAR    = 2'd0;
+localparam [1:0] TAIL_RESERVED = 2'd1;
+localparam [1:0] TAIL_ADMITTED = 2'd2;
+
+reg [1:0] tail_state;
+
+always @(posedge clk) begin
+    if (rst)
+        tail_state <= TAIL_CLEAR;
+    else if (reserve)
+        tail_state <= TAIL_RESERVED;
+    else if (admit & (reserved == 3'd1))
+        tail_state <= TAIL_ADMITTED;
+    else if (decide & (tail_state == TAIL_ADMITTED))
+        tail_state <= TAIL_CLEAR;
+end
+
+assign tail_busy = tail_state != TAIL_CLEAR;
 
 // ============================================================================
 // Slot tokens
