@@ -222,6 +222,12 @@ takes one slot of the symbol grid, in which its rows are written, so at full
 load it costs one output symbol. A bit-allocation write and a switch take no
 slot.
 
+A coefficient write whose last slot-taking predecessor in the stream is a
+coefficient write to the same engine is held, with every word behind it,
+until the slot after the earlier write's slot has been decided. That slot is
+left empty, so at full load the later write costs one more output symbol,
+and ``in_ready`` can fall while the write is held.
+
 2.6 Errors
 ----------
 

@@ -244,6 +244,14 @@ slot.
 At full load every configuration word costs one input cycle, and every
 coefficient write costs one output symbol, since its slot carries no symbol.
 
+Two coefficient writes to the same engine never take adjacent slots, because
+the engine's input queue cannot read the rows of two adjacent configuration
+slots in time. When the last slot-taking packet before a coefficient write
+is a coefficient write to the same engine, the distributor holds the later
+write, and the stream behind it, until the slot after the earlier write's
+slot has been decided. That slot is then empty, so at full load the later
+write costs one more output symbol.
+
 The distributor splits one group in every cycle while the bits are there,
 with no idle cycle at a symbol boundary, so symbols that follow each other
 with no gap in the stream complete exactly 30 cycles apart, as long as the
