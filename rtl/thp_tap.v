@@ -105,9 +105,31 @@ generate
     end
 endgenerate
 
-// The fail bits cross as a bus qualified by the synchronized done. They are
-// stable while done is 1, and the controller clears both together.
-wire [32:0] fail_qualified = mbist_fail & {33{done_sync}};
+// ----------------------------------------------------------------------------
+// BIST result
+// ----------------------------------------------------------------------------
+
+// The fail bits load while done_sync is 0 and hold while it is 1. The
+// reported done needs done_sync at two edges in a row, so mbist_done was
+// still 1 at the last load, and the fail bits, which clear two clk edges
+// after mbist_done falls, were still final then.
+reg         done_late;
+reg  [32:0] fail_held;
+
+always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (~jtag_trst_n)
+        done_late <= 1'b0;
+    else
+        done_late <= done_sync;
+end
+
+always @(posedge jtag_tck) begin
+    if (~done_sync)
+        fail_held <= mbist_fail;
+end
+
+wire        done_status = done_sync & done_late;
+wire [32:0] fail_status = fail_held & {33{done_status}};
 
 // ----------------------------------------------------------------------------
 // Instruction register
@@ -146,7 +168,7 @@ always @(posedge jtag_tck) begin
             IDCODE:       data_shift <= {2'b00, IDCODE_VALUE};
             SCAN_MODE:    data_shift <= {33'd0, test_mode};
             MBIST_RUN:    data_shift <= {33'd0, mbist_request};
-            MBIST_STATUS: data_shift <= {fail_qualified, done_sync};
+            MBIST_STATUS: data_shift <= {fail_status, done_status};
             LANE_STATUS:  data_shift <= {30'd0, lane_status_sync};
             default:      data_shift <= 34'd0;
         endcase
