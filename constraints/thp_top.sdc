@@ -51,7 +51,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # The clocks are asynchronous. Every crossing goes through a two-flop
 # synchronizer or a bus qualified by one, so its delay is bounded by one core
-# period and its hold check has no meaning.
+# period and its hold check has no meaning. The bound also keeps mbist_done no
+# more than one core cycle late at its synchronizer, while the BIST fail bits
+# clear two cycles after it falls, so the TAP's last load of them sees final
+# values.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -384,11 +384,17 @@ Bit    Content
 3      a BIST run is active
 =====  ========================================================
 
-The status bits are set in the ``clk`` domain. ``MBIST_STATUS`` crosses to
-``jtag_tck`` as a bus qualified by the synchronized done bit, so its fail bits
-are valid only when bit 0 reads 1. Every ``LANE_STATUS`` bit passes its own
-two-flop synchronizer, so a capture shows the state of at least two
-``jtag_tck`` edges earlier.
+The status bits are set in the ``clk`` domain. Every ``LANE_STATUS`` bit
+passes its own two-flop synchronizer, so a capture shows the state of at
+least two ``jtag_tck`` edges earlier. The done bit of ``MBIST_STATUS`` passes
+such a synchronizer and one more flop, and it reads 1 only when the
+synchronizer has seen the end of the run at two edges in a row. It therefore
+rises three ``jtag_tck`` edges after the run ends, one edge later than a
+``LANE_STATUS`` bit, and falls two edges after a core reset or a cleared
+request ends the done state. The TAP takes the fail bits while its
+synchronized done is 0 and holds them while it is 1, so they never change
+while bit 0 can read 1. They are valid whenever bit 0 reads 1 and read 0
+whenever it reads 0.
 
 5. Resets
 =========
@@ -565,7 +571,9 @@ below.
      - The request returns to 0, so the run stops and the lane resumes
        with the macro contents undefined, as after a TAP reset.
    * - TAP access during a core reset
-     - The access completes, and the core status reads as zero.
+     - The access completes. ``MBIST_STATUS`` reads the ended run's done
+       and fail bits until the reset has passed the synchronizers, and
+       the core status then reads as zero.
    * - core reset during a BIST run
      - The BIST state is cleared, so done and the fail bits read 0. The
        request in the TAP is kept, and it acts as a new request once the

@@ -604,9 +604,10 @@ waiting for a clock edge, so it is low from the moment ``rst_n`` falls until
 the internal reset of every branch has ended. The TAP ignores ``jtag_tms``
 while ``jtag_trst_n`` is low. A TAP access during a core reset completes, and
 reads the core's status as zero once the status has passed its two-flop
-synchronizers (two ``tck`` cycles). A core reset returns the ingress to the
-start of a packet, and a configuration write that it cuts leaves its
-profile partly written.
+synchronizers (two ``tck`` cycles). Until then ``MBIST_STATUS`` reads the
+ended run's done bit with its own fail bits (section 8.3). A core reset
+returns the ingress to the start of a packet, and a configuration write that
+it cuts leaves its profile partly written.
 
 7.5 Modes
 ---------
@@ -831,8 +832,17 @@ Code     Instruction       Bits  Data register
 =======  ================  ====  ==============================================
 
 The read-only registers capture at Capture-DR and shift out least significant
-bit first. ``MBIST_STATUS`` crosses as a bus qualified by the synchronized
-done bit, and the other status bits each pass a two-flop synchronizer.
+bit first. Every status bit but those of ``MBIST_STATUS`` passes a two-flop
+synchronizer. The done bit passes such a synchronizer and one more flop, and
+reads 1 only after the synchronizer has given 1 at two ``tck`` edges in a
+row, so it appears one ``tck`` cycle later than through the synchronizer
+alone. The fail bits cross as a held bus. The TAP loads them at every ``tck``
+edge while the synchronized done is 0, holds them while it is 1, and masks
+them with the reported done. Every controller's fail bits are final one
+``clk`` cycle before the lane's done (``mbist_done`` in clock control) rises,
+and a core reset or a cleared request clears them two ``clk`` cycles after
+it falls. When the done bit reads 1, ``mbist_done`` was therefore still 1 at
+the last load, and the fail bits read are those of the ended run.
 
 9. Ports
 ========

@@ -131,8 +131,8 @@ reason = "status bits into the TAP and the BIST request into the core, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_slice.bist_fail", "u_mbist.fail"]
-to = ["u_tap.data_shift"]
-reason = "the fail bits are held from the end of a BIST run and reach the TAP masked by the synchronized done bit"
+to = ["u_tap.fail_held"]
+reason = "the TAP loads the fail bits while the synchronized mbist_done is 0 and holds them while it is 1, and its reported done needs two synchronized 1s in a row, so mbist_done was still 1 at the last load. The fail bits are final one clk cycle before mbist_done rises and clear two clk cycles after it falls, so they never change while the reported done can read 1"
 
 [[crossing]]
 scheme = "reset"
