@@ -21,7 +21,10 @@ module thp_distributor_credit (
 localparam [1:0] COMMAND_GROUP = 2'd0;
 localparam [1:0] COMMAND_MASK  = 2'd1;
 
-localparam [9:0] QUEUE_FIELDS = 10'd512;
+// The packer keeps a partial row in registers and writes a row only once
+// its eighth field arrives, so 64 rows and seven staged fields never
+// overwrite a row that a slot has yet to read.
+localparam [9:0] QUEUE_FIELDS = 10'd519;
 
 // ============================================================================
 // Group span
@@ -75,6 +78,7 @@ wire [3:0] upper_count  = 4'd8 - lower_count;
 
 reg  [7:0] credit;
 wire [7:0] low;
+wire [7:0] touched;
 
 always @(posedge clk) begin
     if (rst)
@@ -130,6 +134,10 @@ generate
 
         assign low[e] = free[9:3] == 7'd0;
 
+        // queues that the item pushes into
+        assign touched[e] = (command == COMMAND_GROUP) ? (lower_engine == e) | ((upper_engine == e) & (lower_count != 4'd8)) :
+                            (command == COMMAND_MASK) | (engine == e);
+
         always @(posedge clk) begin
             if (checks_on) begin
                 assert (!issue || free >= {6'd0, taken});
@@ -139,7 +147,9 @@ generate
     end
 endgenerate
 
-// The stream holds while any queue could not take a whole item.
-assign hold = |low;
+// An item holds only for the queues that it pushes into. Engine 7 takes its
+// fields in the last four groups of a symbol, and the rows that its slot
+// starts free come back while the earlier groups issue.
+assign hold = |(low & touched);
 
 endmodule
