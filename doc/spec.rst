@@ -351,11 +351,26 @@ cycles. ``ifft_data`` is zero whenever ``ifft_valid`` is low.
 ------------------
 
 The buffer needs follow from L = 62 at full load. Each engine's input queue
-holds 512 tone fields. The reference model gives the peak need of engine 7's
-queue, the fullest, under the admission rule of section 4.1, and the
-sustained workload of the testbench measures the region peaks from the
-output schedule. Every added cycle of handoff latency would cost 28 tones of
-realignment space.
+holds 512 tone fields in 64 rows. A slot reads its rows into the engine's
+window from its start, and a row is freed once every slot with fields in it
+has read it, so a symbol stays in the queue from its push until its slot
+starts at the engine. The reference model runs the distributor, its credit
+counts and the queues cycle by cycle with every tone at 8 bits, for 40
+symbols from each of the 60 start phases of the slot pair and for 6,000
+symbols with a switch every 97. Engine 7's queue is the fullest, and its
+figures are listed below.
+
+==================================  =======  =======
+Figure                              Model    Limit
+==================================  =======  =======
+queue peak, fields                  486      512
+free-field count, peak use          516      519
+distributor hold cycles             0        0
+==================================  =======  =======
+
+The sustained workload of the testbench measures the realignment region
+peaks from the output schedule. Every added cycle of handoff latency would
+cost 28 tones of realignment space.
 
 5. Units and Internal Buses
 ===========================
@@ -412,10 +427,16 @@ item pushes its eight fields (the row, least significant byte first) into the
 target engine's queue only. Every engine therefore holds, for each slot that
 carries content, either the slot's 30 tone fields or a mask and its rows.
 
-The distributor keeps a count of free fields for each engine, starting at 512
+The distributor keeps a count of free fields for each engine, starting at 519
 after reset, lowers it by the fields it sends and raises it by eight for each
-credit pulse. It holds the stream while any engine has fewer than eight free
-fields.
+credit pulse. It holds an item while a queue that the item pushes into has
+fewer than eight free fields, so a hold for one engine never stops a group
+that carries none of its tones. The count may exceed the queue's 512 fields
+by seven because the packer keeps a partial row in registers and writes a row
+only when its eighth field arrives. A group is counted when it issues, eight
+cycles before its push, and a row is returned four cycles after its read, so
+at full load engine 7's count runs about 30 fields above the queue's content
+(section 4.7).
 
 5.3 Slice Ports
 ---------------

@@ -26,10 +26,6 @@ def engine_start(e, n):
     return slot_start(n) + HANDOFF * e
 
 
-def turn_cycle(e, n, k):
-    return engine_start(e, n) + 2 + 2 * k
-
-
 def pair_write(e, n, j):
     return engine_start(e, n) + 4 * j + 17
 
@@ -133,103 +129,140 @@ def write_before_read(slots):
 
 
 # ----------------------------------------------------------------------------
-# Input queue need
+# Input queues and their credits
 # ----------------------------------------------------------------------------
 
-def queue_need(e, symbols, slack, first_slot):
-    """Peak fields held by engine e's queue at full load, every tone at 8 bits.
-    Symbol i completes 30 cycles after symbol i-1, and group w of a symbol is
-    split 29 - w cycles before it completes."""
-    first_complete = 30 * first_slot - 8 - slack
-    events = []
-    pushed_rows = []
-    last_slot = first_slot - 1
-    for i in range(symbols):
-        complete = first_complete + 30 * i
-        n = admitted_slot(complete, last_slot)
-        last_slot = n
-        for k in range(ENGINE_TONES):
-            tone = ENGINE_TONES * e + k
-            arrive = complete - 29 + tone // 8
-            leave = turn_cycle(e, n, k)
-            events.append((arrive, leave))
-            pushed_rows.append(leave)
-    field_peak = peak_overlap(events)
-
-    # A queue row is freed once its eight fields have all left.
-    row_events = []
-    for row in range(0, len(events), 8):
-        members = events[row:row + 8]
-        row_events.append((min(m[0] for m in members), max(m[1] for m in members)))
-    row_peak = peak_overlap(row_events)
-    return field_peak, 8 * row_peak
+# Cycles from a group's issue to the ingress bus register and to the queue's
+# push, from a window read to the slice's credit pulse, and from that pulse
+# to the distributor's count.
+ISSUE_TO_BUS = 6
+ISSUE_TO_PUSH = 8
+READ_TO_PULSE = 2
+PULSE_TO_COUNT = 2
+QUEUE_COUNT = 519
+WINDOW_ROWS = 4
 
 
-def credit_run(first_cycle, symbols, credit_latency):
-    """Cycle run of the distributor against the queue credits of section 5.2 at
-    full load. Returns stall cycles, slots skipped and engine 7's peak fields."""
-    fields_of = [[0] * ENGINES for _ in range(30)]
+def group_fields():
+    fields = [[0] * ENGINES for _ in range(30)]
     for tone in range(8 * 30):
-        fields_of[tone // 8][tone // ENGINE_TONES] += 1
-    free = [QUEUE_FIELDS] * ENGINES
-    held = [0] * ENGINES
-    credits = {}
-    reads = {}
-    row_fill = [0] * ENGINES
-    stalls = 0
-    skipped = 0
-    peak = 0
-    last_slot = None
-    symbol = 0
-    group = 0
-    cycle = first_cycle
-    horizon = first_cycle + 30 * symbols + 1200
-    while cycle < horizon:
-        for e, count in credits.pop(cycle, {}).items():
-            free[e] += 8 * count
-        for e in reads.pop(cycle, []):
-            held[e] -= 1
-            row_fill[e] += 1
-            if row_fill[e] == 8:
-                row_fill[e] = 0
-                pulses = credits.setdefault(cycle + credit_latency, {})
-                pulses[e] = pulses.get(e, 0) + 1
-        if symbol < symbols:
-            if min(free) < 8:
-                stalls += 1
+        fields[tone // 8][tone // ENGINE_TONES] += 1
+    return fields
+
+
+GROUP_FIELDS = group_fields()
+
+
+class QueueRun:
+    """Cycle run of the distributor, its free-field counts and the input
+    queues with every tone at 8 bits. An item holds while a queue that it
+    pushes into counts fewer than eight free fields. A slot reads its first
+    four rows into its window from its start, one per cycle, and its fifth
+    at the take that empties its first. A row is freed, in order, once every
+    slot with fields in it has read it."""
+
+    def __init__(self):
+        self.free = [QUEUE_COUNT] * ENGINES
+        self.least = [QUEUE_COUNT] * ENGINES
+        self.counts = {}
+        self.pushes = {}
+        self.pulses = {}
+        self.read = [{} for _ in range(ENGINES)]
+        self.next_row = [0] * ENGINES
+        self.last_pulse = [None] * ENGINES
+        self.pushed = [0] * ENGINES
+        self.freed = [0] * ENGINES
+        self.peak = [0] * ENGINES
+        self.held = 0
+        self.symbol = 0
+        self.last_slot = -1
+
+    def admit(self, done):
+        n = admitted_slot(done + 1, self.last_slot)
+        self.last_slot = n
+        first_field = ENGINE_TONES * self.symbol
+        rot = first_field % 8
+        first_row = first_field // 8
+        last_row = (first_field + ENGINE_TONES - 1) // 8
+        for e in range(ENGINES):
+            start = engine_start(e, n)
+            for k in range(last_row - first_row + 1):
+                cycle = start + k if k < WINDOW_ROWS else start + 4 + 2 * (7 - rot)
+                row = first_row + k
+                self.read[e][row] = max(self.read[e].get(row, cycle), cycle)
+            while (self.next_row[e] in self.read[e]
+                   and (8 * self.next_row[e] + 7) // ENGINE_TONES <= self.symbol):
+                pulse = self.read[e].pop(self.next_row[e]) + READ_TO_PULSE
+                if self.last_pulse[e] is not None:
+                    pulse = max(pulse, self.last_pulse[e] + 1)
+                self.last_pulse[e] = pulse
+                self.counts.setdefault(pulse + PULSE_TO_COUNT, []).append(e)
+                self.pulses.setdefault(pulse, []).append(e)
+                self.next_row[e] += 1
+        self.symbol += 1
+
+    def step(self, cycle, group):
+        """Offers one group in this cycle (None for an idle cycle) and
+        returns whether it issued."""
+        for e in self.counts.pop(cycle, ()):
+            self.free[e] += 8
+        for e, fields in self.pushes.pop(cycle, ()):
+            self.pushed[e] += fields
+        for e in self.pulses.pop(cycle, ()):
+            self.freed[e] += 8
+        issued = False
+        if group is not None:
+            touched = [e for e in range(ENGINES) if GROUP_FIELDS[group][e]]
+            if any(self.free[e] < 8 for e in touched):
+                self.held += 1
             else:
-                for e in range(ENGINES):
-                    free[e] -= fields_of[group][e]
-                    held[e] += fields_of[group][e]
-                group += 1
-                if group == 30:
-                    group = 0
-                    floor = -1 if last_slot is None else last_slot
-                    n = admitted_slot(cycle, floor)
-                    if last_slot is not None and n != last_slot + 1:
-                        skipped += n - last_slot - 1
-                    last_slot = n
-                    for e in range(ENGINES):
-                        for k in range(ENGINE_TONES):
-                            reads.setdefault(turn_cycle(e, n, k), []).append(e)
-                    symbol += 1
-        peak = max(peak, held[ENGINES - 1])
+                issued = True
+                for e in touched:
+                    self.free[e] -= GROUP_FIELDS[group][e]
+                    self.pushes.setdefault(cycle + ISSUE_TO_PUSH, []).append((e, GROUP_FIELDS[group][e]))
+                if group == 29:
+                    self.admit(cycle + ISSUE_TO_BUS)
+        for e in range(ENGINES):
+            self.least[e] = min(self.least[e], self.free[e])
+            self.peak[e] = max(self.peak[e], self.pushed[e] - self.freed[e])
+        return issued
+
+    def busy(self):
+        return self.counts or self.pushes or self.pulses
+
+
+def queue_run(starts):
+    """Full-load symbols from a list of earliest first-group cycles; a held
+    group is offered again in the next cycle, so a hold delays everything
+    after it."""
+    run = QueueRun()
+    cycle = 0
+    index = 0
+    group = 0
+    while index < len(starts) or run.busy():
+        offer = None
+        if index < len(starts) and (group > 0 or cycle >= starts[index]):
+            offer = group
+        if run.step(cycle, offer):
+            group += 1
+            if group == 30:
+                group = 0
+                index += 1
         cycle += 1
-    return stalls, skipped, peak
+    return run
 
 
-def peak_overlap(intervals):
-    changes = []
-    for start, end in intervals:
-        changes.append((start, 1))
-        changes.append((end + 1, -1))
-    changes.sort(key=lambda change: (change[0], change[1]))
-    level = 0
-    peak = 0
-    for _, step in changes:
-        level += step
-        peak = max(peak, level)
-    return peak
+def full_load_starts(first, symbols, switch_every=0):
+    """One symbol, then back-to-back symbols from cycle first; a switch every
+    switch_every symbols costs one input cycle."""
+    starts = [0]
+    cycle = first
+    for i in range(symbols):
+        if switch_every and i and i % switch_every == 0:
+            cycle += 1
+        starts.append(cycle)
+        cycle += 30
+    return starts
 
 
 # ----------------------------------------------------------------------------
@@ -271,31 +304,31 @@ def main():
     if margin < 1:
         failures.append("a pair is read before it is written")
 
-    print("Input queue need at sustained full load (tone fields, of %d)" % QUEUE_FIELDS)
+    print("Input queues at full load, 40 symbols from every start phase")
     print()
-    print("  engine  fields  row-granular  worst slack")
+    print("  engine  queue peak  count peak  (fields; 512 in the queue, %d counted)" % QUEUE_COUNT)
+    runs = [queue_run(full_load_starts(180 + phase, 40)) for phase in range(60)]
+    held = [run.held for run in runs]
     for e in range(ENGINES):
-        worst = (0, 0, 0)
-        for first_slot in (40, 41):
-            for slack in range(30):
-                fields, rows = queue_need(e, 60, slack, first_slot)
-                if (fields, rows) > worst[:2]:
-                    worst = (fields, rows, slack)
-        print("  %6d  %6d  %12d  %11d" % (e, worst[0], worst[1], worst[2]))
+        peak = max(run.peak[e] for run in runs)
+        counted = QUEUE_COUNT - min(run.least[e] for run in runs)
+        print("  %6d  %10d  %10d" % (e, peak, counted))
+        if peak > QUEUE_FIELDS:
+            failures.append("engine %d's queue holds %d fields" % (e, peak))
     print()
-
-    print("Distributor against queue credits at full load, 60 symbols, every phase")
+    long_run = queue_run(full_load_starts(180, 6000, switch_every=97))
+    print("  hold cycles, worst start phase                %d" % max(held))
+    print("  hold cycles, all 60 start phases              %d" % sum(held))
+    print("  hold cycles, 6000 symbols, switch every 97    %d" % long_run.held)
+    print("  engine 7 queue peak in that run               %d" % long_run.peak[7])
     print()
-    print("  credit latency  worst stall cycles  slots skipped  engine 7 peak fields")
-    for latency in (1, 2, 4):
-        results = [credit_run(1200 + phase, 60, latency) for phase in range(60)]
-        stalls = max(result[0] for result in results)
-        skipped = max(result[1] for result in results)
-        peak = max(result[2] for result in results)
-        print("  %14d  %18d  %13d  %20d" % (latency, stalls, skipped, peak))
-        if skipped:
-            failures.append("credit stalls skip %d slots at latency %d" % (skipped, latency))
-    print()
+    # At full load the distributor splits a group in every cycle, so a cycle
+    # that it holds is never made up and reaches in_ready.
+    if sum(held) or long_run.held:
+        failures.append("the distributor holds a full-load stream for %d cycles"
+                        % (sum(held) + long_run.held))
+    if long_run.peak[7] > QUEUE_FIELDS:
+        failures.append("engine 7's queue holds %d fields" % long_run.peak[7])
 
     for failure in failures:
         print("MISMATCH " + failure)
