@@ -214,7 +214,8 @@ A BIST run tests every port of all 33 macros with March C- at speed, in mode
 2. Load ``MBIST_STATUS`` (0100) and read its 34 bits until bit 0 (done)
    is 1. Bits 33:1 then give one fail bit per macro, numbered as in
    section 4.3 of the interface document.
-3. Load ``MBIST_RUN``, shift in 0 and pass Update-DR. The lane resumes.
+3. Load ``MBIST_RUN``, shift in 0 and pass Update-DR. The done and fail
+   bits return to 0, and the lane parks at once unless ``in_valid`` is 1.
 4. Configure the lane again, since the run leaves the macro contents
    undefined.
 

@@ -16,8 +16,9 @@ the ports and in the TAP registers.
 
 Every port is listed below by interface. A port in the ``clk`` domain is
 sampled or driven on the rising edge of ``clk``. The reset value is the value
-that an output holds while the reset of its own domain is asserted, which is
-``rst_n`` for the ``clk`` domain and ``jtag_trst_n`` for the TAP.
+that an output holds while the reset of its own domain is asserted, from the
+point given in section 5.2. That reset is ``rst_n`` for the ``clk`` domain
+and ``jtag_trst_n`` for the TAP.
 
 1.1 Clock and Reset
 -------------------
@@ -104,7 +105,12 @@ its input queues lack space, while it is parked, during a BIST run and during
 a core reset, and a word that is not taken stays with the framer. Packets
 follow each other without a separator. The word with ``in_last`` closes a
 packet, and the next word taken opens the next one. ``in_cfg`` is read on the
-first word of a packet only.
+first word of a packet only. ``in_valid`` may fall again before its word is
+taken.
+
+The lane takes words into a short word queue ahead of the distributor, so a
+hold for queue space can last a few cycles with ``in_ready`` at 1, and a slot
+can then come later than the rule of section 3.2 gives from the port.
 
 At full load a data packet is 30 words, and packets that follow each other
 with no gap in the stream are taken at one word per cycle, which gives one
@@ -220,7 +226,8 @@ every symbol taken after it uses the new content.
 Every configuration word costs one input cycle. A coefficient write also
 takes one slot of the symbol grid, in which its rows are written, so at full
 load it costs one output symbol. A bit-allocation write and a switch take no
-slot.
+slot. A bit-allocation write with a body also holds the split of a symbol that
+directly follows it for three cycles.
 
 2.6 Errors
 ----------
@@ -276,14 +283,27 @@ a configuration slot leaves ``ifft_valid`` at 0 for its 30 cycles.
 signal, and the IFFT must take every beat.
 
 Read-outs of consecutive slots start exactly 30 cycles apart, so at full load
-``ifft_valid`` stays at 1 and ``ifft_first`` comes every 30 cycles. Counting
-grid cycles from the first cycle after a core reset, beat b of slot n is on
-the bus in cycle 30n + b + 482. Grid cycles stop while the lane is parked.
+``ifft_valid`` stays at 1 and ``ifft_first`` comes every 30 cycles. Grid
+cycle 0 is the cycle in which ``in_ready`` rises after a core reset
+(section 5.2), or would rise if no BIST request were set. Beat b of slot n is
+on the bus in grid cycle 30n + b + 482. Grid cycles stop while the lane is
+parked (section 6) and run on during a BIST run.
 
 Symbols leave in stream order. A symbol that follows its predecessor in the
 stream with no gap takes the next slot, and otherwise the slot it takes
-follows from the cycle in which its last group reaches the slices
+follows from the cycle in which its last item reaches the slices
 (section 4.1 of the specification). A tone with loading 0 outputs zero.
+
+An item is a tone group of a data packet, or the mask or a row of a
+coefficient write. The first item of a packet reaches the slices 9 cycles
+after the word that completes it is taken, and every later item 6 cycles
+after the word that completes it and at least one cycle after the item
+before it. The items that a short packet lacks follow as zeros, one per
+cycle, after those that its ``in_last`` word completes. A switch and a
+dropped packet never reach the distributor. After a bit-allocation write
+with a body, the first item of the next symbol reaches the slices no earlier
+than 13 cycles after the write's last word is taken, and a write without a
+body holds nothing.
 
 The inter-symbol term of a tone uses the value that the same tone sent in
 the previous slot. It is zero in the first slot after a core reset or a BIST
@@ -297,9 +317,11 @@ run, and in the slot after an empty or configuration slot.
 
 The TAP follows the IEEE 1149.1 state machine. ``jtag_tms`` and ``jtag_tdi``
 are sampled on the rising edge of ``jtag_tck``, and ``jtag_tdo`` changes on
-the falling edge. ``jtag_tdo`` is 0 outside Shift-IR and Shift-DR. The
-instruction register is 4 bits long, shifts in and out least significant bit
-first, and loads 0001 at Capture-IR. A TAP reset selects ``IDCODE``.
+the falling edge. ``jtag_tdo`` is 0, not high impedance, outside Shift-IR and
+Shift-DR. There is no boundary-scan register, so ``SAMPLE/PRELOAD`` and
+``EXTEST`` are not provided. The instruction register is 4 bits long, shifts
+in and out least significant bit first, and loads 0001 at Capture-IR. A TAP
+reset selects ``IDCODE``.
 
 4.2 Instructions
 ----------------
@@ -381,7 +403,8 @@ Bit    Content
 0      framing error (sticky)
 1      configuration error (sticky)
 2      the lane is parked
-3      a BIST run is active
+3      a BIST run is active, from its start until the request is
+       cleared
 =====  ========================================================
 
 The status bits are set in the ``clk`` domain. ``MBIST_STATUS`` crosses to
@@ -432,10 +455,12 @@ The ports during and right after each reset are listed below.
      - Right after the reset
    * - ``in_ready``
      - 0 from the first cycle of ``rst_n``
-     - rises in the first cycle after the internal reset has ended, unless a
-       BIST request is set
+     - rises at the sixth rising edge of ``clk`` after ``rst_n`` rises (the
+       fourth while ``test_mode`` is 1), unless a BIST request is set, so the
+       first word can be taken at the seventh (fifth)
    * - ``ifft_valid``, ``ifft_first``, ``ifft_data``
-     - 0, since no symbol is left in flight
+     - 0 from the third rising edge of ``clk`` after ``rst_n`` falls, since
+       no symbol is left in flight
      - 0 until the read-out of the first data slot, at grid cycle 482 or
        later
    * - ``jtag_tdo``
@@ -447,24 +472,26 @@ The ports during and right after each reset are listed below.
      - sampled from the next rising edge of ``jtag_tck``
 
 The first word taken after a core reset opens a new packet. The slot grid
-starts with the first cycle after a core reset, and the first slot has no
-inter-symbol history. A TAP reset leaves the framer stream and the IFFT bus
-alone, except that a BIST run in progress stops and the lane resumes
-(section 8).
+starts in grid cycle 0 (section 3.2), and the first slot has no inter-symbol
+history. A TAP reset leaves the framer stream and the IFFT bus alone, except
+that it clears the BIST request (section 8).
 
 6. Parking
 ==========
 
 The lane is quiet when no packet is open, the distributor holds no pending
-symbol or write, no slice is busy, and the last content slot has left the
-IFFT bus. After 16 quiet cycles with ``in_valid`` at 0, the lane parks.
-``in_ready`` falls, and one cycle later every root clock gate closes except
-the always-on branch. ``LANE_STATUS`` bit 2 reads 1 while the lane is parked.
+symbol or write, no slice is busy, and the last data slot has left the IFFT
+bus. A configuration slot counts until engine 7 has taken its turns. After 16
+quiet cycles with ``in_valid`` at 0, the lane parks. ``in_ready`` falls, and
+one cycle later every root clock gate closes except the always-on branch.
+``LANE_STATUS`` bit 2 reads 1 while the lane is parked. After a core reset the
+quiet cycles count from three cycles before ``in_ready`` rises.
 
-``in_valid`` at 1 wakes the lane. The gates open, and ``in_ready`` rises only
-in a cycle in which they are open, so no word is taken while its branch has
-no clock. The slot grid stops while the lane is parked and resumes where it
-stood.
+``in_valid`` at 1 wakes the lane. The gates open, and ``in_ready`` rises two
+cycles after the first cycle with ``in_valid`` at 1, in a cycle in which they
+are open, so no word is taken while its branch has no clock. The slot grid
+stops while the lane is parked, for one cycle fewer than the cycles with
+``in_ready`` at 0, and resumes where it stood.
 
 7. Scan
 =======
@@ -502,8 +529,10 @@ on every port of all 33 macros, with all controllers at once::
    ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)
 
 The run ends when the top's 256-word macro is done. ``LANE_STATUS`` bit 3
-reads 1 during the run. The done bit and the fail bits hold until the request
-is cleared by loading ``MBIST_RUN`` with 0, and the lane then resumes. A run
+reads 1 from the start of the run until the request is cleared. The done bit
+and the fail bits hold until the request is cleared by loading ``MBIST_RUN``
+with 0, which returns them to 0. Once the run has started, clearing the
+request parks the lane at once unless ``in_valid`` is 1. A run
 leaves the macro contents undefined and the history zero, so the lane must
 be configured again. Because a write to the active profile is dropped, this
 is done by writing an inactive profile and switching to it. BIST runs in
@@ -542,8 +571,9 @@ below.
      - The symbols before it are split with the old words and the symbols
        after it with the new words.
    * - input queue without space
-     - The stream is held with ``in_ready`` at 0 until every engine has
-       room for eight more tone fields. No word is lost.
+     - The distributor holds until every engine has room for eight more
+       tone fields. The word queue takes words meanwhile, and the stream is
+       held with ``in_ready`` at 0 once it is full. No word is lost.
    * - ``in_valid`` in the cycle in which the lane parks, or while it is
        parked
      - No word is taken while ``in_ready`` is 0. ``in_valid`` wakes the
@@ -562,8 +592,9 @@ below.
    * - ``MBIST_RUN`` in a parked lane
      - The lane is quiet, so the gates are forced on and the run starts.
    * - ``MBIST_RUN`` loaded with 0 before the run has ended
-     - The request returns to 0, so the run stops and the lane resumes
-       with the macro contents undefined, as after a TAP reset.
+     - The request returns to 0, so the run stops and the lane goes on as
+       in section 8 with the macro contents undefined, as after a TAP
+       reset.
    * - TAP access during a core reset
      - The access completes, and the core status reads as zero.
    * - core reset during a BIST run
@@ -571,8 +602,8 @@ below.
        request in the TAP is kept, and it acts as a new request once the
        reset has ended.
    * - TAP reset during a BIST run
-     - The request returns to 0, the run stops and the lane resumes with
-       the macro contents undefined.
+     - The request returns to 0, the run stops and the lane goes on as in
+       section 8 with the macro contents undefined.
    * - core reset in the middle of a packet
      - The packet is lost with every symbol in flight.
    * - core reset during a configuration write
