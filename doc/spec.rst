@@ -225,8 +225,10 @@ data packets of one word, whose bits are ignored.
 4.1 Slot Grid
 -------------
 
-The lane runs on a fixed grid of symbol slots. Slot 0 starts in the first
-cycle in which the distributor is out of reset. Slot n starts in cycle
+The lane runs on a fixed grid of symbol slots. Slot 0 starts at the sixth
+rising edge of ``clk`` after ``rst_n`` rises (the fourth while ``test_mode``
+is 1), two cycles after the distributor leaves reset, and ``in_ready`` rises
+in the same cycle unless a BIST request is set. Slot n starts in cycle
 
    G(n) = 60 (n div 2) + 31 (n mod 2)
 
@@ -241,8 +243,22 @@ least 30 n, every queue has the item 8 cycles before the slot starts. A slot
 that nothing takes is empty. A bit-allocation write and a switch take no
 slot.
 
+Counted from the port, the first item of a packet is at the slices 9 cycles
+after the word that completes it is taken, and every later item 6 cycles after
+the word that completes it and at least one cycle after the item before it.
+The difference is the bit-allocation lookup. The items that a short packet
+lacks follow as zeros, one per cycle, after those that its ``in_last`` word
+completes. A switch and a dropped packet are not passed to the distributor. A
+bit-allocation write holds every later lookup until its last body word has
+reached the single-port memory, five cycles after that word is taken, because
+a later symbol may read that word. The next symbol's first item is therefore
+at the slices no earlier than 13 cycles after the write's last word is taken,
+while a write without a body holds nothing.
+
 At full load every configuration word costs one input cycle, and every
 coefficient write costs one output symbol, since its slot carries no symbol.
+A bit-allocation write with a body also holds the split of a symbol that
+directly follows it for three cycles.
 
 The distributor splits one group in every cycle while the bits are there,
 with no idle cycle at a symbol boundary, so symbols that follow each other
@@ -417,6 +433,11 @@ after reset, lowers it by the fields it sends and raises it by eight for each
 credit pulse. It holds the stream while any engine has fewer than eight free
 fields.
 
+The ingress word queue takes words on while the distributor holds, and
+``in_ready`` falls only once it is full. A hold for queue space can therefore
+last a few cycles with ``in_ready`` at 1, and a slot can then come later than
+the rule of section 4.1 gives from the port.
+
 5.3 Slice Ports
 ---------------
 
@@ -567,13 +588,17 @@ its own gate (section 7.6).
 -----------
 
 The lane is quiet when no packet is open, the distributor holds no pending
-symbol or write, no slice reports ``busy``, and the last content slot has
-left the IFFT bus. After 16 quiet cycles with ``in_valid`` low, the lane
-parks: ``in_ready`` falls, and one cycle later every root gate closes except
-the always-on branch. ``in_valid`` at 1 wakes the lane: the gates open, and
-``in_ready`` rises only in a cycle in which they are open. No word is accepted
-while its branch has no clock. The grid stops with the lane and resumes
-where it stood.
+symbol or write, no slice reports ``busy``, and the last data slot has left
+the IFFT bus. A configuration slot counts until engine 7 has taken its turns.
+After 16 quiet cycles with ``in_valid`` low, the lane parks: ``in_ready``
+falls, and one cycle later every root gate closes except the always-on branch.
+A lane whose last content is configuration slot n therefore parks in cycle
+G(n) + 522. After a core reset the quiet cycles count from three cycles before
+``in_ready`` rises. ``in_valid`` at 1 wakes the lane: the gates open, and
+``in_ready`` rises two cycles after the first cycle with ``in_valid`` at 1, in
+a cycle in which they are open. No word is accepted while its branch has no
+clock. The grid stops with the lane, for one cycle fewer than the cycles with
+``in_ready`` low, and resumes where it stood.
 
 7.4 Resets
 ----------
@@ -788,10 +813,11 @@ done. A run is requested through the TAP, and a request that is still set when a
 core reset ends starts a new run. The lane then takes words up to
 the ``in_last`` of the packet that is open, holds ``in_ready`` low, waits
 until it is quiet, forces every root gate on, and runs. The done bit and the
-fail bits hold until the request is cleared, and the lane then resumes. A
-run leaves the macro contents undefined and the history zero, so the lane
-must be configured again. A framer that stops in the middle of a packet
-keeps the run waiting until a core reset.
+fail bits hold until the request is cleared, which returns them to 0. Once
+the run has started, clearing the request parks the lane at once unless
+``in_valid`` is 1. A run leaves the macro contents undefined and the history
+zero, so the lane must be configured again. A framer that stops in the
+middle of a packet keeps the run waiting until a core reset.
 
 The fail bits are numbered as below.
 
@@ -811,11 +837,14 @@ Bit        Macro
 8.3 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0001, and a TAP reset, by ``jtag_trst_n`` or by five cycles of
-``jtag_tms`` at 1, selects ``IDCODE`` and clears ``test_mode`` and the BIST
-request. Update-IR and Update-DR act on the falling edge of ``jtag_tck``. ``jtag_tdo`` changes on the
-falling edge of ``jtag_tck`` and is 0 outside the shift states. The
+The TAP follows IEEE 1149.1 in its controller, its instruction register
+capture and its ``BYPASS`` and ``IDCODE`` rules. It has no boundary-scan
+register, so there is no ``SAMPLE/PRELOAD`` or ``EXTEST``, and ``jtag_tdo`` is
+0, not high impedance, outside the shift states. The instruction register is 4
+bits long. Capture-IR loads 0001, and a TAP reset, by ``jtag_trst_n`` or by
+five cycles of ``jtag_tms`` at 1, selects ``IDCODE`` and clears ``test_mode``
+and the BIST request. Update-IR and Update-DR act on the falling edge of
+``jtag_tck``. ``jtag_tdo`` changes on the falling edge of ``jtag_tck``. The
 instructions are listed below. Every code not listed selects ``BYPASS``.
 
 =======  ================  ====  ==============================================

@@ -7,7 +7,10 @@ tone against its lower neighbor and against the same tone of the previous
 symbol, and sends whole symbols to the IFFT as eight 32-bit tones per cycle.
 Four hardened slices of two engines each stand in a row; the top holds the
 stream front end, configuration, the realignment buffer, clock control,
-memory BIST and an IEEE 1149.1 TAP. There are 33 SRAM macros.
+memory BIST and an IEEE 1149.1 TAP. The TAP follows the standard's
+controller, instruction register capture and BYPASS and IDCODE rules, but has
+no boundary-scan register, so there is no SAMPLE/PRELOAD or EXTEST, and it
+drives `jtag_tdo` to 0 outside the shift states. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
