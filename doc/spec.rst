@@ -645,8 +645,8 @@ Reset             Effect                                              Minimum
                   keeps the SRAM contents, the active profile
                   returns to 0; leaves the TAP alone
 ``jtag_trst_n``   resets the TAP alone: ``test_mode`` and the BIST    20 ns
-                  request return to 0, so a BIST run stops and the
-                  lane resumes
+                  request return to 0, so a BIST run stops as when
+                  the request is cleared (8.2)
 ================  ==================================================  ===========
 
 The ``rst_n`` minimum covers the synchronizer (2 cycles), the reset
