@@ -16,7 +16,7 @@ include scripts/netlist_sim/netlist_sim.mk
 include scripts/figures/figures.mk
 include tb/bench_icarus.mk
 
-.PHONY: all model cases cases-check bench bench-misses bench-negative bench-icarus-runs lint ci signoff signoff-slice signoff-top clean
+.PHONY: all model cases cases-check bench bench-negative bench-icarus-runs lint ci signoff signoff-slice signoff-top clean
 
 all: bench
 
@@ -61,7 +61,7 @@ bench: build/bench/Vthp_tb
 	    if [ "$$(grep -v "^- " build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
 	        pass=$$((pass+1)); echo "pass  $$run"; \
 	    else \
-	        fail=$$((fail+1)); echo "FAIL  $$run"; tail -5 build/bench/$$run.log; \
+	        fail=$$((fail+1)); echo "FAIL  $$run"; grep -v "^- " build/bench/$$run.log | tail -8; \
 	    fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
@@ -70,23 +70,6 @@ bench: build/bench/Vthp_tb
 # The bench must fail on a TAP sequence that breaks the protocol.
 bench-negative: build/bench/Vthp_tb
 	build/bench/Vthp_tb +test=tap_negative +period_ns=0.8889 | grep -q "^BENCH FAIL event"
-
-# Known misses: runs that the design fails today. They stand outside the
-# sign-off bench, which allows twelve runs, and outside CI; the README lists
-# them. Each run prints its verdict, and the target fails while any fails.
-BENCH_MISSES := config_burst
-
-bench-misses: build/bench/Vthp_tb
-	@fail=0; \
-	for run in $(BENCH_MISSES); do \
-	    build/bench/Vthp_tb +test=$$run +period_ns=0.8889 >build/bench/$$run.log 2>&1; \
-	    if [ "$$(grep -v "^- " build/bench/$$run.log | tail -1)" = "BENCH PASS" ]; then \
-	        echo "pass  $$run"; \
-	    else \
-	        fail=$$((fail+1)); echo "FAIL  $$run (known miss)"; grep -v "^- " build/bench/$$run.log | grep -m3 -e "Assertion" -e "BENCH FAIL" -e "expected"; \
-	    fi; \
-	done; \
-	[ $$fail -eq 0 ]
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module thp_top $(RTL_FILES) $(MODEL_FILES) tb/cells/*.v

@@ -7,7 +7,9 @@ hex for $readmemh and starts with a // line. The seed of each run is fixed.
 
 stream.hex, one line per framer word, 80 bits:
     [79:72]   idle cycles the framer waits before offering the word
-    [71:66]   zero
+    [71:67]   zero
+    [66]      the word must be taken in the cycle in which it is first
+              offered (full-load spans); the run fails on any hold
     [65]      in_cfg
     [64]      in_last
     [63:0]    in_data
@@ -78,6 +80,14 @@ events.hex, one line per bench action, in order, 320 bits:
                       counts the cycles from its release to in_ready. flags[0]:
                       test_mode is 1, and the count must be two cycles less
                       than the last one with flags[0] at 0
+    KIND_STATUS_CLEAR reads MBIST_STATUS while the status is cleared: rst_n
+                      falls arg ps (signed) after the rising TCK edge that
+                      enters Capture-DR, for 16 cycles. The captured bits
+                      under mask must equal value or be all zero. flags[0]:
+                      the fail bits of +fault_bit and +fault_mask are added
+                      to value; flags[1]: MBIST_RUN is loaded with 0 in place
+                      of the reset, and the capture follows on the shortest
+                      TAP path
 
 meta.hex, 32-bit words:
     0  stream words             1  data symbols
@@ -114,6 +124,7 @@ KIND_XFER_RESET = 9
 KIND_BOTH_RESET = 10
 KIND_TMS_RESET = 11
 KIND_MODE_RESET = 12
+KIND_STATUS_CLEAR = 13
 
 IR_IDCODE = 0x1
 IR_SCAN_MODE = 0x2
@@ -144,7 +155,8 @@ PAUSE = 100000
 # Waits after which every earlier symbol has left the lane, and the least
 # length of a TAP scan in core cycles (16 TCK cycles of 22.5).
 DRAINING_KINDS = (KIND_WAIT_DRAIN, KIND_WAIT_PARKED, KIND_POLL_MBIST,
-                  KIND_POLL_LANE, KIND_XFER_RESET, KIND_BOTH_RESET)
+                  KIND_POLL_LANE, KIND_XFER_RESET, KIND_BOTH_RESET,
+                  KIND_STATUS_CLEAR)
 TAP_SCAN_CYCLES = 300
 
 # Rows of a full configuration fill the queues until their slots reach the
@@ -282,17 +294,20 @@ class Run:
         else:
             self.pending_idle += cycles
 
-    def emit(self, data_words, configuration, idles=None, needs=None):
+    def emit(self, data_words, configuration, idles=None, needs=None, due=False):
         if idles is None:
             idles = [0] * len(data_words)
         idles = list(idles)
         idles[0] += self.pending_idle
         self.pending_idle = 0
+        if due and any(idles[1:]):
+            raise ValueError("a full-load span has idle cycles inside a packet")
         for index, (data, idle) in enumerate(zip(data_words, idles)):
             if idle > 255:
                 raise ValueError("idle count above 255")
             last = index == len(data_words) - 1
-            self.words.append((idle, int(configuration), int(last), data & ((1 << 64) - 1)))
+            flags = (int(due) << 2) | (int(configuration) << 1) | int(last)
+            self.words.append((idle, flags, data & ((1 << 64) - 1)))
         item = self.lane.packet(list(data_words), configuration)
         complete = self.timeline.packet(idles, needs if needs is not None else range(len(data_words)))
         return item, complete, idles
@@ -337,9 +352,10 @@ class Run:
     def symbol_words(self):
         return [self.rng.getrandbits(64) for _ in range(self.packet_words())]
 
-    def data(self, words=None, idles=None, allow_ambiguous=False, length=None):
+    def data(self, words=None, idles=None, allow_ambiguous=False, length=None, due=False):
         """One data packet. By default the words are random and the packet has
-        the length of the active profile; length cuts or pads it."""
+        the length of the active profile; length cuts or pads it. With due set,
+        every word must be taken in the cycle in which it is offered."""
         if words is None:
             words = self.symbol_words()
         expected = len(words)
@@ -363,7 +379,7 @@ class Run:
             wait += 30
 
         switched = self.switch_between
-        item, complete, idles = self.emit(words, False, idles, needs)
+        item, complete, idles = self.emit(words, False, idles, needs, due)
         code = self.classify_emitted(item, idles, complete)
         if code == 2 and self.ambiguous_count() >= MAX_AMBIGUOUS:
             raise ValueError("%s: too many ambiguous symbols" % self.name)
@@ -464,6 +480,18 @@ class Run:
     def wait_parked(self, after=0, flags=0):
         self.event(KIND_WAIT_PARKED, arg=after, flags=flags)
 
+    def status_across_reset(self, offset_ps, flags=1, value=1):
+        """MBIST_STATUS captured while rst_n falls; the next segment starts."""
+        if not -20000 < offset_ps < 32768:
+            raise ValueError("the reset must fall after the edge that enters Select-DR")
+        self.event(KIND_STATUS_CLEAR, flags=flags, arg=offset_ps & 0xFFFF,
+                   mask=(1 << 34) - 1, value=value)
+        self.after_core_reset(keep_tables=False)
+
+    def status_across_clear(self, flags=1, value=1):
+        """MBIST_STATUS captured right after MBIST_RUN is loaded with 0."""
+        self.event(KIND_STATUS_CLEAR, flags=flags | 2, mask=(1 << 34) - 1, value=value)
+
     def core_reset(self, trigger_delay=0, cycles=RESET_CYCLES, offer_during=False,
                    keep_tables=False, overlap=False):
         """Core reset; the words after this call form the next segment."""
@@ -503,6 +531,11 @@ class Run:
         return chained
 
     def write(self, root):
+        # The bench takes the events in trigger order and stops its search
+        # for holding events at the first one triggered after the word.
+        for index, event in enumerate(self.events):
+            if event[2] < event[1] or (index and event[1] < self.events[index - 1][1]):
+                raise ValueError("%s: events out of trigger order" % self.name)
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         for old in os.listdir(folder):
@@ -512,8 +545,8 @@ class Run:
 
         with open(os.path.join(folder, "stream.hex"), "w") as handle:
             handle.write(banner)
-            for idle, cfg, last, data in self.words:
-                value = (idle << 72) | (cfg << 65) | (last << 64) | data
+            for idle, flags, data in self.words:
+                value = (idle << 72) | (flags << 64) | data
                 handle.write("%020x\n" % value)
 
         with open(os.path.join(folder, "chain.hex"), "w") as handle:
@@ -601,6 +634,21 @@ def run_workload():
     run.wait_parked(flags=1)
     run.flags |= 1
     run.window = (6, 40)
+
+    # Full-load streams of data alone from every phase of the 60-cycle grid.
+    # After each reset the first word is taken in grid cycle 0 and its packet
+    # keeps the lane awake, and the first of the 40 packets starts in grid
+    # cycle 120 + phase, late enough to follow an empty slot. Profile 0 is
+    # active after the reset.
+    run.configure(0, Profile(full_loads(), run.rng))
+    run.wait_cycles(SETTLE)
+    for phase in range(60):
+        run.drain(extra=50)
+        run.core_reset(keep_tables=True)
+        run.data()
+        run.idle(90 + phase)
+        for _ in range(40):
+            run.data(due=True)
     return run
 
 
@@ -802,6 +850,44 @@ def run_reconfig():
     run.switch(3)
     run.data()
     run.data()
+
+    # Three writes to one engine straight after k symbols on profile 0 (full
+    # load, no inter-symbol term) from a quiet reset, so that the engine's
+    # queue stands 6, 4 or 2 fields off a row boundary, then a switch and one
+    # symbol on the written profile. The stream has no idle cycle from the
+    # reset on. In the first set the whole profile is written after the
+    # reset, and its rows fill the upper engines' queues, so that the stream
+    # is held there. In the second it is written before the reset, which
+    # keeps it, and the queues start empty.
+    def three_writes(profile_index, engine, count):
+        for _ in range(count):
+            run.held_between = True
+            run.data()
+        for mask in (0x3FFF8000, 0x3FFFFFFF, 0x00000001):
+            run.write_rows(profile_index, engine, Profile(full_loads(), rng).rows[engine], mask=mask)
+        run.switch(profile_index)
+        run.data()
+
+    for engine in (0, 3, 7):
+        for count in (1, 2, 3):
+            run.drain(extra=50)
+            run.core_reset(keep_tables=True)
+            run.configure(1, Profile(full_loads(), rng))
+            three_writes(1, engine, count)
+    run.configure(2, Profile(full_loads(), rng))
+    run.wait_cycles(SETTLE)
+    for engine in (4, 7):
+        for count in (1, 2, 3):
+            run.drain(extra=50)
+            run.core_reset(keep_tables=True)
+            three_writes(2, engine, count)
+
+    # Coefficient bursts, on a seed of their own that gives back-to-back
+    # unaligned writes to one engine
+    run.drain(extra=50)
+    run.core_reset(keep_tables=True)
+    run.rng = random.Random(31212)
+    config_burst(run)
     return run
 
 
@@ -1089,14 +1175,17 @@ def run_park():
     return run
 
 
-def bist_from_parked(run, flags=0):
+def bist_from_parked(run, flags=0, before_clear=None):
     run.wait_parked()
     run.lane_status(0xF, LANE_PARKED)
     run.tap_write(IR_MBIST_RUN, 1, 1)
     run.lane_status(LANE_BIST | LANE_FRAMING | LANE_CONFIG, LANE_BIST)
     run.tap_scan(IR_MBIST_STATUS, 34, mask=1, value=0)
     run.poll_mbist(flags=flags)
-    run.tap_write(IR_MBIST_RUN, 1, 0)
+    if before_clear is None:
+        run.tap_write(IR_MBIST_RUN, 1, 0)
+    else:
+        before_clear()
     run.poll_lane(LANE_BIST, 0)
     run.tap_scan(IR_MBIST_STATUS, 34, mask=1, value=0)
     run.bist_done()
@@ -1141,7 +1230,17 @@ def run_mbist():
 
 def run_mbist_fault():
     run = Run("mbist_fault", 1010)
-    bist_from_parked(run, flags=1)
+
+    # Status captured while rst_n falls, at offsets from the TCK edge that
+    # enters Capture-DR; the request is kept, so each reset is followed by a
+    # new run. The request is then cleared with a capture right behind it.
+    def captures():
+        for offset_ps in (-15000, 5000, 12000, 19000):
+            run.status_across_reset(offset_ps)
+            run.poll_mbist(flags=1)
+        run.status_across_clear()
+
+    bist_from_parked(run, flags=1, before_clear=captures)
     return run
 
 
@@ -1239,17 +1338,11 @@ def burst_mask(rng):
     return 1
 
 
-def run_config_burst():
-    """Known miss, outside the sign-off bench: after the setup, 43 coefficient
-    writes to engine 3 with masks of eight kinds, mixed with symbols at full
-    load, then symbols on both written profiles. The
-    first take of a configuration slot whose rows start off a row boundary,
-    with bit 0 of its mask set, needs three queue rows read in the three
-    cycles from the slot's start; when the engine's other slot is a
-    configuration slot too, its reads can take one of them, and tone 0's row
-    is written from stale bytes (the queue's take assertion fires in the
-    RTL). The bench fails this run until the queue is corrected."""
-    run = Run("config_burst", 31212)
+def config_burst(run):
+    """Coefficient writes of mixed masks to one engine or a few, between
+    symbols at full load, then symbols on both written profiles. Writes to
+    one engine come back to back, so both slots of the engine are often
+    configuration slots whose rows start off a queue row boundary."""
     rng = run.rng
     active = Profile(full_loads(), rng, c2_zero=True)
     other = Profile(full_loads(), rng)
@@ -1273,7 +1366,6 @@ def run_config_burst():
         for _ in range(3):
             run.held_between = True
             run.data()
-    return run
 
 
 def run_tap_negative():
@@ -1289,7 +1381,7 @@ def run_tap_negative():
 
 RUNS = [run_workload, run_partial, run_gaps, run_reconfig, run_errors,
         run_reset_core, run_reset_tap, run_park, run_mbist, run_mbist_fault,
-        run_tap, run_random, run_tap_negative, run_config_burst]
+        run_tap, run_random, run_tap_negative]
 
 
 def main():

@@ -9,11 +9,11 @@ module thp_tb;
 // Sizes and codes
 // ============================================================================
 
-localparam int MAX_WORDS    = 32768;
-localparam int MAX_SYMBOLS  = 128;
-localparam int MAX_BEATS    = MAX_SYMBOLS * 30;
+localparam int MAX_WORDS    = 131072;
+localparam int MAX_SYMBOLS  = 4096;
+localparam int MAX_BEATS    = 131072;
 localparam int MAX_VARIANTS = 8;
-localparam int MAX_EVENTS   = 256;
+localparam int MAX_EVENTS   = 1024;
 
 localparam int KIND_CORE_RESET  = 1;
 localparam int KIND_TAP_SCAN    = 2;
@@ -27,6 +27,7 @@ localparam int KIND_XFER_RESET  = 9;
 localparam int KIND_BOTH_RESET  = 10;
 localparam int KIND_TMS_RESET   = 11;
 localparam int KIND_MODE_RESET  = 12;
+localparam int KIND_STATUS_CLEAR = 13;
 
 localparam logic [3:0] IR_MBIST_RUN    = 4'b0011;
 localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
@@ -108,7 +109,7 @@ logic [79:0]  stream_mem [0:MAX_WORDS-1];
 logic [15:0]  chain_mem  [0:MAX_SYMBOLS-1];
 logic [319:0] event_mem  [0:MAX_EVENTS-1];
 logic [31:0]  meta_mem   [0:7];
-logic [255:0] expect_mem [0:MAX_VARIANTS*MAX_BEATS-1];
+logic [255:0] expect_mem [0:MAX_BEATS-1];
 
 string  test_name;
 string  case_dir;
@@ -216,7 +217,7 @@ task automatic load_vectors;
     watchdog_cycles = longint'(meta_mem[7]);
 
     if (word_count > MAX_WORDS || symbol_count > MAX_SYMBOLS || event_count > MAX_EVENTS
-        || ambiguous_count > 3)
+        || ambiguous_count > 3 || (symbol_count * 30) << ambiguous_count > MAX_BEATS)
         fail("vectors exceed the bench sizes");
 
     if (word_count > 0)
@@ -233,7 +234,7 @@ task automatic load_vectors;
                 path = $sformatf("%s/%s/expect_%0d.hex", case_dir, test_name, v);
             if (!file_exists(path))
                 fail({"missing ", path});
-            $readmemh(path, expect_mem, v * MAX_BEATS, v * MAX_BEATS + symbol_count * 30 - 1);
+            $readmemh(path, expect_mem, v * symbol_count * 30, (v + 1) * symbol_count * 30 - 1);
         end
     end
 
@@ -302,8 +303,14 @@ int   framer_word  = 0;
 int   idle_left    = 0;
 logic handshake    = 1'b0;
 
+// Events come in trigger order and none holds a word before its trigger, so
+// the search stops at the first event triggered after the word.
+int first_pending = 0;
+
 function automatic logic word_held(input int word);
-    for (int e = 0; e < event_count; e++)
+    while (first_pending < event_count && event_done[first_pending])
+        first_pending++;
+    for (int e = first_pending; e < event_count && event_trigger(e) <= word; e++)
         if (!event_done[e] && event_hold(e) <= word)
             return 1'b1;
     return 1'b0;
@@ -327,6 +334,29 @@ always @(posedge clk) begin
     handshake = rst_n & in_valid & in_ready;
     if (trace && rst_n && in_valid)
         $display("trace: word %0d %s in cycle %0d", framer_word, in_ready ? "taken" : "held", cycle);
+end
+
+// Full-load spans: a word flagged in the stream must be taken in the cycle
+// in which it is first offered. Each hold is listed, and the run fails at
+// its end.
+int    ready_holds = 0;
+int    held_word   = -1;
+int    held_cycles = 0;
+string first_hold  = "";
+
+always @(posedge clk) begin
+    if (loaded && rst_n && in_valid && stream_mem[framer_word][66]) begin
+        if (!in_ready) begin
+            held_word   = framer_word;
+            held_cycles = held_cycles + 1;
+        end else if (held_cycles > 0) begin
+            $display("in_ready held word %0d of segment %0d for %0d cycles", held_word, segment, held_cycles);
+            if (ready_holds == 0)
+                first_hold = $sformatf("word %0d of segment %0d for %0d cycles", held_word, segment, held_cycles);
+            ready_holds = ready_holds + 1;
+            held_cycles = 0;
+        end
+    end
 end
 
 always @(negedge clk) begin
@@ -513,7 +543,7 @@ always @(posedge clk) begin
 
                 if (!failed) begin
                     logic [255:0] expected;
-                    expected = expect_mem[variant * MAX_BEATS + current_symbol * 30 + beat];
+                    expected = expect_mem[(variant * symbol_count + current_symbol) * 30 + beat];
                     if (ifft_data !== expected) begin
                         report_beat(expected);
                         fail($sformatf("beat %0d of symbol %0d differs from the model", beat, current_symbol));
@@ -726,6 +756,7 @@ end
 // Sequencer
 // ============================================================================
 
+realtime full_end_time   = 0;
 realtime idle_start_time = 0;
 realtime idle_end_time   = 0;
 logic    idle_window     = 1'b0;
@@ -799,6 +830,55 @@ task automatic poll_register(input int e, input logic [3:0] code, input int leng
     end
 endtask
 
+// MBIST_STATUS read with rst_n falling offset_ps after the rising TCK edge
+// that enters Capture-DR (negative: before it, in Select-DR). rst_n falls at
+// that instant, off the clock grid, and the driver holds it for the minimum
+// length from its next falling clk edge.
+task automatic capture_across_reset(input int e, input int offset_ps, output logic [63:0] dout);
+    tap_ir(IR_MBIST_STATUS);
+    fork
+        begin
+            @(posedge jtag_tck);
+            #(2.0 * TCK_HALF_NS + offset_ps / 1000.0);
+            rst_n          = 1'b0;
+            reset_length   = RESET_CYCLES;
+            reset_resume   = framer_word;
+            reset_offer    = 1'b0;
+            reset_with_tap = 1'b0;
+            reset_event    = e;
+            reset_request  = 1'b1;
+        end
+    join_none
+    tap_dr(34, 64'd0, dout);
+endtask
+
+// MBIST_RUN loaded with 0, then MBIST_STATUS captured on the shortest path
+// from Update-DR: Select-DR, Select-IR, the instruction scan, Update-IR,
+// Select-DR and Capture-DR.
+task automatic clear_request_and_capture(output logic [63:0] dout);
+    logic tdo;
+    tap_ir(IR_MBIST_RUN);
+    tap_dr_shift(1, 64'd0, dout);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++)
+        tap_step(i == 3, IR_MBIST_STATUS[i], tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    dout = 64'd0;
+    for (int i = 0; i < 34; i++) begin
+        tap_step(i == 33, 1'b0, tdo);
+        dout[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+endtask
+
 task automatic run_event(input int e);
     logic [63:0] dout;
     logic        tdo;
@@ -836,6 +916,7 @@ task automatic run_event(input int e);
         KIND_WAIT_PARKED: begin
             wait_parked(e);
             if (flags[0]) begin
+                full_end_time   = last_take_time;
                 idle_start_time = $realtime + 4 * period_ns;
                 idle_end_time   = idle_start_time + 600.0;
                 idle_window     = 1'b1;
@@ -951,6 +1032,23 @@ task automatic run_event(input int e);
                                e, ready_latency, func_latency));
         end
 
+        KIND_STATUS_CLEAR: begin
+            logic [63:0] value;
+            value = event_value(e);
+            if (flags[0])
+                value = value | {30'd0, fault_mask, 1'b0};
+            if (flags[1])
+                clear_request_and_capture(dout);
+            else
+                capture_across_reset(e, $signed(arg), dout);
+            dout = dout & event_mask(e);
+            if (dout != (value & event_mask(e)) && dout != 64'd0)
+                fail($sformatf("event %0d: MBIST_STATUS captured %h while the status cleared, expected %h or zero",
+                               e, dout, value & event_mask(e)));
+            if (!flags[1])
+                while (!event_done[e]) @(posedge clk);
+        end
+
         default:
             fail($sformatf("event %0d has unknown kind %0d", e, kind));
     endcase
@@ -1023,7 +1121,11 @@ task automatic print_figures;
     real    full_start;
     real    full_end;
 
-    if (window_first + window_symbols >= symbols_done)
+    // The figures cover the first segment, up to the first core reset.
+    count = 0;
+    while (count < symbols_done && symbol_segment[count] == 0)
+        count++;
+    if (window_first + window_symbols >= count)
         fail("workload: too few symbols for the throughput window");
     span = start_cycle[window_first + window_symbols] - start_cycle[window_first];
     if (span % longint'(window_symbols) == 0)
@@ -1032,7 +1134,7 @@ task automatic print_figures;
         $display("FIGURE symbol_cycles %0.3f", real'(span) / real'(window_symbols));
 
     full_start = start_time[window_first];
-    full_end   = last_take_time;
+    full_end   = full_end_time;
     if (full_end - full_start < 500.0)
         fail("workload: full-load window shorter than 500 ns");
     $display("FIGURE full_start_ns %0.1f", full_start);
@@ -1045,7 +1147,6 @@ task automatic print_figures;
     // Slot numbers relative to the first symbol, from read-outs 30 cycles
     // apart. A parked lane stops the grid, so the parity of the first slot is
     // unknown and each region takes the larger peak of the two.
-    count = symbols_done;
     slots = new[count];
     for (int e = 0; e < 8; e++) begin
         int peak;
@@ -1131,6 +1232,8 @@ initial begin : main
         fail("no symbol behind a profile switch took the slot right after its predecessor");
     if ((run_flags & 1) != 0)
         print_figures();
+    if (ready_holds > 0)
+        fail($sformatf("in_ready fell %0d times in full-load spans, first at %s", ready_holds, first_hold));
     if (!failed) begin
         $display("BENCH PASS");
         $finish;
