@@ -60,10 +60,9 @@ latest covering run, and "not yet run" where none has happened.
      - high
      - Rows travel through the input queues as a configuration slot and are
        written in that slot's turns. No engine skips a turn (5.2, 5.4).
-     - bench run reconfig, compared word for word with the model; run
-       config_burst (``make bench-misses``), back-to-back coefficient
-       writes to one engine
-     - reconfig passes; config_burst fails (open: the queue's read port
+     - bench run reconfig, compared word for word with the model, with
+       back-to-back unaligned coefficient writes to one engine
+     - fails at the back-to-back writes (open: the queue's read port
        falls short when both slots of an engine are unaligned
        configuration slots, twelfth pass, section 3)
    * - DR-4

@@ -123,7 +123,6 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
-| `make bench-misses` | runs the listed misses (now `config_burst`), which fail until the defect above is fixed |
 | `make model` | the slot-grid schedule, region sizes and queue need |
 | `make cases` | writes the bench vectors |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views) |
