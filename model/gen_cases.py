@@ -856,9 +856,9 @@ def run_reconfig():
     # queue stands 6, 4 or 2 fields off a row boundary, then a switch and one
     # symbol on the written profile. The stream has no idle cycle from the
     # reset on. In the first set the whole profile is written after the
-    # reset, and its rows fill the upper engines' queues, so that the stream
-    # is held there. In the second it is written before the reset, which
-    # keeps it, and the queues start empty.
+    # reset, and for the upper engines its rows fill the queue, so the stream
+    # is held for queue space. In the second it is written before the reset,
+    # which keeps it, and the queues start empty.
     def three_writes(profile_index, engine, count):
         for _ in range(count):
             run.held_between = True

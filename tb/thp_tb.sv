@@ -1040,7 +1040,7 @@ task automatic run_event(input int e);
             if (flags[1])
                 clear_request_and_capture(dout);
             else
-                capture_across_reset(e, $signed(arg), dout);
+                capture_across_reset(e, int'($signed(arg)), dout);
             dout = dout & event_mask(e);
             if (dout != (value & event_mask(e)) && dout != 64'd0)
                 fail($sformatf("event %0d: MBIST_STATUS captured %h while the status cleared, expected %h or zero",
