@@ -10,13 +10,14 @@ RTL_FILES   := $(sort $(wildcard rtl/*.v))
 MODEL_FILES := $(sort $(wildcard models/*.v))
 BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/cells/*.v))
 BENCH_RUNS  := workload partial gaps reconfig errors reset_core reset_tap park mbist mbist_fault tap random
+BENCH_EXTRA := full_load
 
 include flow/flow.mk
 include scripts/netlist_sim/netlist_sim.mk
 include scripts/figures/figures.mk
 include tb/bench_icarus.mk
 
-.PHONY: all model cases cases-check bench bench-negative bench-icarus-runs lint ci signoff signoff-slice signoff-top clean
+.PHONY: all model cases cases-check bench bench-extra bench-negative bench-icarus-runs lint ci signoff signoff-slice signoff-top clean
 
 all: bench
 
@@ -51,9 +52,10 @@ build/bench/Vthp_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	    $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) >build/bench/build.log 2>&1 \
 	    || (tail -40 build/bench/build.log; exit 1)
 
-bench: build/bench/Vthp_tb
+# Runs of the bench: $(call bench_runs,RUNS)
+define bench_runs
 	@pass=0; fail=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 	    extra=""; \
 	    if [ $$run = mbist ]; then extra="+sram_collision=fakeregfile_32x46,fakeregfile_128x64"; fi; \
 	    if [ $$run = mbist_fault ]; then extra="+sram_fault=fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 +sram_coupling=fakeram7_128x64 +fault_mask=1ffffffff"; fi; \
@@ -66,6 +68,16 @@ bench: build/bench/Vthp_tb
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+endef
+
+bench: build/bench/Vthp_tb
+	$(call bench_runs,$(BENCH_RUNS))
+
+# Runs outside the sign-off bench, which allows twelve: full_load starts a
+# stream of 40 full-load packets from each of the 60 grid phases (about
+# 120,000 cycles), too long for the netlist and Icarus runs.
+bench-extra: build/bench/Vthp_tb
+	$(call bench_runs,$(BENCH_EXTRA))
 
 # The bench must fail on a TAP sequence that breaks the protocol.
 bench-negative: build/bench/Vthp_tb
@@ -98,6 +110,7 @@ SIGNOFF_NETLISTS := NETLIST_SIM_SLICE=$(slice_final)/6_final.v NETLIST_SIM_TOP=$
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed; \
 	step() { echo "=== $$*"; "$$@" || { echo "FAIL  $$*"; echo "$$*" >>build/signoff/failed; }; }; \
+	step $(SIGNOFF_MAKE) bench-extra; \
 	step $(SIGNOFF_MAKE) bench-icarus-runs & icarus=$$!; \
 	step $(SIGNOFF_MAKE) slice-abstract; \
 	step signoff run signoff/thp_slice.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) & slice=$$!; \
@@ -135,7 +148,7 @@ signoff-top: top-eco
 # within the machine's cores. Each step's log and time in seconds are kept
 # in build/ci.
 CI_FLOW_STEPS := ci-lock ci-cases ci-flow-slice ci-early-slice ci-early-top
-CI_SIM_STEPS  := ci-bench-top ci-bench-slice ci-mutants
+CI_SIM_STEPS  := ci-bench-top ci-bench-slice ci-mutants ci-bench-extra
 CI_STEPS      := $(CI_FLOW_STEPS) $(CI_SIM_STEPS)
 CI_SIM_J      ?= 6
 
@@ -173,6 +186,8 @@ ci-bench-top:
 
 ci-bench-slice:
 	signoff run signoff/thp_slice.toml --only lock,design,bench --out build/signoff/ci_bench_slice -j $(SIGNOFF_J)
+
+ci-bench-extra: bench-extra
 
 # Coverage joins the mutants from RTL freeze on.
 ci-mutants:

@@ -634,12 +634,17 @@ def run_workload():
     run.wait_parked(flags=1)
     run.flags |= 1
     run.window = (6, 40)
+    return run
 
-    # Full-load streams of data alone from every phase of the 60-cycle grid.
-    # After each reset the first word is taken in grid cycle 0 and its packet
-    # keeps the lane awake, and the first of the 40 packets starts in grid
-    # cycle 120 + phase, late enough to follow an empty slot. Profile 0 is
-    # active after the reset.
+
+def run_full_load():
+    """Full-load streams of data alone from every phase of the 60-cycle grid.
+    After each reset the first word is taken in grid cycle 0 and its packet
+    keeps the lane awake, and the first of the 40 packets starts in grid cycle
+    120 + phase, late enough to follow an empty slot. Profile 0 is active
+    after the reset."""
+    run = Run("full_load", 1212)
+    setup(run, {1: Profile(full_loads(), run.rng)})
     run.configure(0, Profile(full_loads(), run.rng))
     run.wait_cycles(SETTLE)
     for phase in range(60):
@@ -1381,7 +1386,7 @@ def run_tap_negative():
 
 RUNS = [run_workload, run_partial, run_gaps, run_reconfig, run_errors,
         run_reset_core, run_reset_tap, run_park, run_mbist, run_mbist_fault,
-        run_tap, run_random, run_tap_negative]
+        run_tap, run_random, run_tap_negative, run_full_load]
 
 
 def main():

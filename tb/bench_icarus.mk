@@ -8,9 +8,6 @@ BENCH_ICARUS_PENDING ?= tb/icarus_misses
 BENCH_ICARUS_TIMEOUT ?= 1800
 BENCH_ICARUS_RESULTS := $(patsubst %,$(BENCH_ICARUS_DIR)/%.result,$(BENCH_RUNS))
 
-# The workload's sweep of grid phases runs about 120,000 cycles.
-BENCH_ICARUS_TIMEOUT_workload ?= 7200
-
 BENCH_ICARUS_ARGS_mbist       := +sram_collision=fakeregfile_32x46,fakeregfile_128x64
 BENCH_ICARUS_ARGS_mbist_fault := +sram_fault=fakeram7_256x32,fakeregfile_128x64,fakeregfile_32x46,fakeregfile_64x64 \
     +sram_coupling=fakeram7_128x64 +fault_mask=1ffffffff
@@ -36,7 +33,7 @@ $(BENCH_ICARUS_DIR)/thp_tb.vvp: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 $(BENCH_ICARUS_RESULTS): $(BENCH_ICARUS_DIR)/%.result: $(BENCH_ICARUS_DIR)/thp_tb.vvp
 	@rm -f $@; \
 	start=$$(date +%s); \
-	timeout $(or $(BENCH_ICARUS_TIMEOUT_$*),$(BENCH_ICARUS_TIMEOUT)) vvp -N $< +test=$* +cases=$(BENCH_ICARUS_CASES) $(BENCH_ICARUS_ARGS_$*) \
+	timeout $(BENCH_ICARUS_TIMEOUT) vvp -N $< +test=$* +cases=$(BENCH_ICARUS_CASES) $(BENCH_ICARUS_ARGS_$*) \
 	    +period_ns=0.8889 >$(BENCH_ICARUS_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
