@@ -62,9 +62,10 @@ latest covering run, and "not yet run" where none has happened.
        written in that slot's turns. No engine skips a turn (5.2, 5.4).
      - bench run reconfig, compared word for word with the model, with
        back-to-back unaligned coefficient writes to one engine
-     - fails at the back-to-back writes (open: the queue's read port
-       falls short when both slots of an engine are unaligned
-       configuration slots, twelfth pass, section 3)
+     - passes in RTL simulation (thirteenth pass), since the distributor
+       holds a coefficient write that directly follows one to the same
+       engine until the slot after the earlier write's slot is decided
+       (specification 4.1)
    * - DR-4
      - The south channel could not carry both buses
      - Eight 64-bit result ports and the ingress bus needed 610 to 670
