@@ -16,13 +16,13 @@ thp_slice,cell_area_um2,5973.85
 thp_slice,core_area_um2,12688.8
 thp_slice,die_area_um2,12965.3
 thp_slice,excepted_endpoints,0
-thp_slice,exceptions,6
+thp_slice,exceptions,5
 thp_slice,hold_slack_ns,0.000329
 thp_slice,period_ns,0.8888
 thp_slice,power_mw,69.384
 thp_slice,setup_slack_ns,0.003264
 thp_slice,synth_cells,43300
-thp_slice,timed_endpoints,24672
+thp_slice,timed_endpoints,28516
 thp_slice,wire_length_um,203567
 thp_top,bench_full_end_ns,2305.2
 thp_top,bench_full_start_ns,1442.4
