@@ -136,9 +136,11 @@ latest covering run, and "not yet run" where none has happened.
      - Chains end on a slice flop, and the only latch is where a chain enters
        the slice (8.1).
      - ``shift`` timing of the chain ends at both levels and flat
-     - passes: shift and capture setup and hold meet at both levels'
-       sign-off and flat (shift setup +389.5 ps, hold +5.1 ps at SS and
-       +5.0 ps at FF, ``make figures`` of the tenth pass's clean run)
+     - shift passes at both levels' sign-off and flat (setup +435.5 ps,
+       hold +5.1 ps at SS and +3.5 ps at FF, ``make figures`` of the
+       thirteenth pass); capture, which now times ``scan_en``, misses hold
+       from ``scan_en`` at the top (-38.2 ps at SS in sign-off, -66.0 ps
+       flat), open in ``signoff/pending``
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -149,13 +151,12 @@ latest covering run, and "not yet run" where none has happened.
        and 0.4% at workload power), bumps modelled as pads, wider M8 and M9
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
-     - passes: slice 0.228% VDD and 0.226% VSS of 0.4%, top 1.591% VDD
-       and 1.590% VSS of 2.0% (sign-off ``ir``), lane 2.274% VDD and
-       2.270% VSS of 3% at 1.25 times full load (``make figures``), all
-       from the tenth pass's clean run; SRAM power is the specification's
-       estimate. Earlier: the first clean run's top read 2.050% VDD beside
-       the realignment banks (``runs/clean_run.rst``), which the wider east
-       region of the seventh pass cured
+     - passes: slice 0.228% VDD and 0.226% VSS of 0.4% (sign-off ``ir``),
+       top 1.562% VDD and 1.835% VSS of 2.0% (sign-off ``--only power,ir``
+       of the thirteenth pass, one bump array at 50 um shared by both
+       rails), lane 2.238% VDD and 2.576% VSS of 3% at 1.25 times full
+       load (``make figures``), all estimates resting on the SRAM power of
+       the specification
    * - DR-10
      - Little slow-corner margin in the tone loop, and an SLVT cap tighter
        than required

@@ -6,8 +6,8 @@ Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
 partitions in a row and a top level around them, and it holds 33 SRAM
 macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the release run it has
-48,767 placed cells in each slice and 35,989 of the top's own, about
+slice and 14,000 of the top's own). As built in the thirteenth pass it has
+48,767 placed cells in each slice and 36,393 of the top's own, about
 231,000 in all, because the two-engine slice synthesized to 43,300
 cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
 drives the IFFT bus on its east edge. The ports, packets, registers and reset
@@ -16,7 +16,7 @@ behaviour are specified in Redbud-THP Precoder: Interface.
 1. Block Outline
 ================
 
-The physical figures are listed below, as built in the release run.
+The physical figures are listed below, as built in the thirteenth pass.
 
 ========================  ==================================================
 Figure                    Value
@@ -47,9 +47,11 @@ TAP                    ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``,           north
 =========
 
 The power mesh runs on M8 and M9 and is fed from one bump array at a pitch
-of 50 um shared by both rails: 8 x 4 bumps centred on the die, VDD and VSS
-alternating in a checkerboard, 16 of each, which sign-off models as 16 um
-pads on the M9 straps. Static IR drop
+of 50 um shared by both rails: 8 x 4 bumps, VDD and VSS alternating in a
+checkerboard, 16 of each, which sign-off models as 16 um pads on the M9
+straps. The bump centres stand at x = 43.51 + 50i um and y = 28.13 + 50j um
+(i from 0 to 7, j from 0 to 3) from the die's lower left corner, and the
+bump at i = j = 0 is VDD. Static IR drop
 from the bumps is limited to 3% per rail at 1.25 times full-load power, where
 every tone carries 8 bits. The limit is divided into 2.5% for the top grid and
 0.5% inside each slice, which is 2.0% and 0.4% at the workload's own power.
@@ -162,44 +164,44 @@ section 7.
 7. Sign-off Status
 ==================
 
-Release 1.0 is commit 2a05c4f. One ``make signoff`` from a clean clone of
-that commit, with the release bars (``SIGNOFF_FLAGS=--release``), gave
-SIGNOFF PASS at both levels without a stop (run record
-``runs/eleventh_pass.rst``, section 4): the slice with 29 checks and the
-top with 30, among them setup, hold and removal in every mode and corner,
-port skew, clock slew, slew, capacitance and fanout, static IR,
-equivalence, the RTL comparison, DRC, LVS and routing. Setup is 0.0 ps at
-the top (a lockup latch borrowing) and +3.3 ps in the slice, hold +7.7 ps
-and +0.3 ps at FF. The views gathered by ``make views`` come from that
-run. Later commits change only the benches, the SRAM simulation models
-and the documents; no input of the flow.
+The block is not signed off at its current implementation (run record
+``runs/thirteenth_pass.rst``). The slice passes sign-off with the release
+bars (29 checks). The top passes every check but three: hold in capture
+mode from ``scan_en`` misses by 38.2 ps at SS on three flops of the
+ingress branch, 14 leaf pins of the ``scan_en`` tree in region 7 exceed
+the slew limit (334.0 ps against 320 ps), and the sign-off record's hold
+figure follows the first. Setup is 0.0 ps at the top (a lockup latch
+borrowing) and +3.3 ps in the slice, and hold in the functional and shift
+modes +15.8 ps and +0.3 ps at FF. These items stand in
+``signoff/pending``.
 
-Earlier: the tenth pass (``runs/tenth_pass.rst``) passed both levels on
-databases built in parts, which have the same sha1 as the release run's up
-to the top's filled route; the sixth pass (``runs/sixth_pass.rst``) passed
-both levels on stage-built databases of the first outline; one ``make
-signoff`` from a clean checkout (``runs/clean_run.rst``) missed setup at
-the top by 295.9 ps on nets of the realignment region that global routing
-sent round by the channels; the seventh pass moved the slices 4 um apart,
-and the eighth and ninth passes brought the committed flow to that outline
-(``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``).
+Release 1.0 (commit 2a05c4f) passed sign-off at both levels with the
+release bars in one ``make signoff`` from a clean clone
+(``runs/eleventh_pass.rst``), and the views gathered by ``make views`` come
+from that run. It carries three defects that the current RTL mends:
+coefficient rows written from stale bytes after back-to-back unaligned
+coefficient writes to one engine, holds of a full-load data stream at some
+grid phases, and an ``MBIST_STATUS`` that can read done with no fail bit
+while a core reset crosses. It timed ``scan_en`` in no mode, and its IR
+figures rest on a bump map of 32 bumps for each rail.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their
 power is taken from the estimates of the requirements (2.0 mW per
 single-port 128x64, 2.2 per two-port 128x64, 1.0 per 32x46, 1.2 per 64x64
 and 1.5 per 256x32), so every IR and power figure that includes them is an
-estimate. The drop at workload power is 0.228% (VDD) in the slice and
-1.591% (VDD) at the top, and 2.274% (VDD) for the lane at 1.25 times
-full-load power against 3%. Idle standard-cell power of a parked lane is
-1.28% of full load (``make figures`` of the release run).
+estimate. The drop at workload power is 0.228% (VDD) and 0.226% (VSS) in
+the slice and 1.562% (VDD) and 1.835% (VSS) at the top, and 2.238% (VDD)
+and 2.576% (VSS) for the lane at 1.25 times full-load power against 3%.
+Idle standard-cell power of a parked lane is 1.25% of full load (``make
+figures`` of the thirteenth pass).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
-top's port registers are clocked 490.1 ps after the ``clk`` port on
-average at SS once routed (sign-off ``clocks`` of the release run), and the
-slices' registers about
-40 to 50 ps later.
+top's port registers are clocked 446.8 ps after the ``clk`` port on
+average at SS once routed (sign-off ``clocks`` of the thirteenth pass),
+and in the flat timing the slices' port registers are clocked 20 to
+40 ps after the top's (``make figures``).
 
 8. Test Through the TAP
 =======================
@@ -241,7 +243,7 @@ views. A scan test is run as follows:
    written the SRAMs.
 
 The TAP's registers are not in the chains, so ``test_mode`` holds through
-the whole test. In the release run every chain holds 840 to 842 flops:
+the whole test. In the thirteenth pass every chain holds 840 to 842 flops:
 200 or 201 of the top, the lockup latch, and 640 or 641 of its slice. The
 chain order is written by ``make netlist-sim-chains`` from the final
 netlists, one line for each flop.

@@ -990,7 +990,9 @@ The slices bring their supply pins out on M6. The top routes signals to M7
 and carries its mesh on M8 and M9 (straps of 1.9 um at a 5.4 um pitch for
 each rail), fed from one bump array at a 50 um pitch shared by both rails.
 The rails alternate in a checkerboard over the 8 x 4 array, so each rail has
-16 bumps, which sign-off models as 16 um pads on the M9 straps. Static IR drop at
+16 bumps, which sign-off models as 16 um pads on the M9 straps. The rows are
+centred on the die, and the last column stands 19 um inside the east edge,
+over the realignment banks. Static IR drop at
 1.25 times full-load power is at most 3% per rail, shared as 2.5% for the top
 grid and 0.5% inside the slice, because the slice is fed over its whole area
 from directly above. Sign-off computes drop at the workload's power, so the

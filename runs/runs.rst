@@ -54,10 +54,13 @@ slice  release 2a05c4f (ECO)   route  +3.3      0.0       +0.3   --        0 (s)
 top    release 2a05c4f (ECO)   route  0.0       0.0       +7.7   0         0 (s)  4,729.5     35,989
 slice  296d91b, release DBs    route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
 top    296d91b, release DBs    route  0.0       0.0       +7.7   0         0 (s)  4,729.5     35,989
+slice  13th pass, b0a38ed      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    13th pass, b0a38ed      grt    0.0       0.0       --     0         --     --          --
+top    13th pass, b0a38ed ECO  route  0.0       0.0       -38.2  0         0 (s)  4,787.6     36,393
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst`` and ``twelfth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst`` and ``thirteenth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -76,6 +79,12 @@ ran again, SIGNOFF PASS.
 The release rows come from one uninterrupted ``make signoff`` from a clean
 checkout of 2a05c4f with the release bars, SIGNOFF PASS at both levels
 (``eleventh_pass.rst``, section 4).
+The rows of the thirteenth pass come from both levels implemented again
+from an empty build folder on the inputs of b0a38ed and signed off with
+the release bars (``thirteenth_pass.rst``, sections 4 and 5); the top's
+hold is the capture mode's, from ``scan_en``, which that pass began to
+time (func and shift hold +15.8 ps at FF), and its ECO route ended with
+352 router markers that sign-off's ``routing`` check does not count.
 The rows of 296d91b are sign-off runs with the release bars on the
 release run's databases, after commits that change the benches, the
 cases, the SRAM models and the documents only (``twelfth_pass.rst``,

@@ -41,12 +41,12 @@ thp_top,cell_area_um2,4794.01
 thp_top,core_area_um2,84313.5
 thp_top,die_area_um2,85080.6
 thp_top,excepted_endpoints,240
-thp_top,exceptions,12
+thp_top,exceptions,11
 thp_top,hold_slack_ns,0.015239
 thp_top,max_delays_ns,0.8888
 thp_top,period_ns,0.8888
 thp_top,power_mw,372.278
 thp_top,setup_slack_ns,0
 thp_top,synth_cells,24986
-thp_top,timed_endpoints,33577
-thp_top,wire_length_um,364556
+thp_top,timed_endpoints,38563
+thp_top,wire_length_um,366158

@@ -14,93 +14,74 @@ drives `jtag_tdo` to 0 outside the shift states. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: SIGNOFF PASS at both levels; release 1.0 is commit 2a05c4f.
-It carries one known functional defect, found after the release, and is
-not fit for hand-off until that is fixed.**
+**Status: not signed off. At this implementation the slice passes
+sign-off with the release bars (SIGNOFF PASS, 29 checks); the top fails
+on three items listed in `signoff/pending`: capture-mode hold from
+`scan_en` (-38.2 ps at SS, 3 endpoints), slew on 14 leaf pins of the
+`scan_en` tree in region 7 (334.0 ps against 320 ps), and the sign-off
+record's hold figure, which follows the first. The flat timing fails on
+the same `scan_en` paths. The full run also missed the top's IR limit
+with a centred bump array; with the array as committed, a run of
+`signoff --only power,ir` on the same database passes. Release 1.0
+(2a05c4f) is the last implementation signed off at both levels.**
 
-The defect: when both slots of an engine are configuration slots whose
-rows start off a queue row boundary, the first take of the newer slot,
-with bit 0 of its mask set, can find only two of the three queue rows it
-needs, and tone 0's
-coefficient row is then written from stale bytes; symbols on that
-profile come out wrong. The queue's one read port lacks the bandwidth for
-back-to-back unaligned coefficient writes to one engine, and a change of
-the read arbitration alone did not cure it (`runs/twelfth_pass.rst`,
-section 3). The run `config_burst` reproduces it and is a listed miss:
-`make bench-misses` fails on it. It is outside the sign-off bench (which
-allows twelve runs) and outside CI. A fix changes the specification and
-the RTL and needs a new implementation of the top. Branch `config-spacing`
-(1255c4b, not merged) holds the stream before a coefficient write that
-directly follows one to the same engine, until the slot after the
-earlier write's slot is decided. In RTL simulation it passes the twelve
-runs and `config_burst`; in 600 generated cases no take misses, 596
-pass, and 4 stop at the bench's chaining check, which the generator's
-timeline gets wrong there. The slice's sign-off passes with it, but the
-top's implementation stopped in the tree stage on the flow's own check
-of the reset synchronizer's net, so it is not merged
-(`runs/twelfth_pass.rst`, section 4, which also records a first version
-in the slot grid that broke the chaining rule).
+This implementation (thirteenth pass, `runs/thirteenth_pass.rst`) mends
+three defects of release 1.0 (2a05c4f): coefficient rows written from
+stale bytes after back-to-back unaligned coefficient writes to one engine,
+holds of a full-load stream of data alone for queue space at some grid
+phases, and a BIST status that could read "done, no failure" while a core
+reset crossed. It also times `scan_en` at the shift period in capture mode
+at both levels, and feeds both supply rails from one bump array at 50 um
+pitch, 16 bumps for each rail. Both levels were implemented again from an
+empty build folder. The bench runs `reconfig`, `mbist_fault` and the new
+`full_load` fail on the RTL of 2925987 and pass on the mended RTL.
 
 Release 1.0: one uninterrupted `make signoff` from a clean clone of
-2a05c4f, with the release bars applied to both sign-off runs
-(`SIGNOFF_FLAGS=--release`), gave SIGNOFF PASS at `thp_slice` (29 checks)
-and at `thp_top` (30 checks), and its flat timing, scan shift and
-capture, chain lengths, four-state reset, BIST on the final netlists and
-the Icarus runs passed (`runs/eleventh_pass.rst`). Its databases equal
-those of the tenth pass's run (`runs/tenth_pass.rst`) up to the top's
-ECO stage, where the buffer step's route graph was corrected (7fda434).
-The later commits change only the benches, the cases, the SRAM models'
-fault injection and the documents, and no input of the flow; sign-off of
-296d91b with the release bars on the release run's databases passed at
-both levels (`runs/twelfth_pass.rst`, section 2).
-
-Earlier results: the eighth pass (`runs/eighth_pass.rst`) passed both
-levels on stage-built databases; one `make signoff` from a clean checkout
-of af12c7b (`runs/clean_run.rst`) passed the slice and missed the top
-(setup -295.9 ps); the sixth pass (`runs/sixth_pass.rst`) passed both
-levels on stage-built databases of the first outline (12 um between
-slices).
+2a05c4f with the release bars gave SIGNOFF PASS at both levels
+(`runs/eleventh_pass.rst`). It carries the three defects above, times
+`scan_en` in no mode, and had 32 bumps on each rail.
 
 ## Targets
 
-The figures below come from release 1.0's `make signoff` in a clean clone
-of 2a05c4f (`runs/eleventh_pass.rst`): sign-off of both levels with the
-release bars, and `make figures` and `make netlist-sim` of the same run on
-the final netlists. The figures of the tenth pass's run were the same.
+The figures below come from the thirteenth pass's implementation of both
+levels from an empty build folder (`runs/thirteenth_pass.rst`): sign-off
+of both levels with the release bars, `make netlist-sim` and `make
+figures` on its final netlists, and for the top's IR a run of `signoff
+--only power,ir` with the bump array as committed, since the full run used
+a centred array that missed (section 5 of the record).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per symbol, full load | at most 30 | 30 | sign-off `bench` at both levels |
-| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12 | sign-off `bench`; `make bench-icarus-runs` (release run) |
-| Known misses | none | `config_burst` fails (the defect above) | `make bench-misses` |
+| Bench runs on RTL, Verilator / Icarus | all pass | 12 of 12 / 12 of 12, and `full_load` passes | sign-off `bench`; `make bench-icarus-runs`; `make bench-extra` |
 | Gate simulation, synthesized and final netlists | all pass | slice 24 of 24, top 24 of 24 | sign-off `gatesim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | release run: slice 26 of 30 / 17 of 20, top 26 of 30 / 16 of 20; at 296d91b: slice 27 of 30 / 18 of 20, top 27 of 30 / 16 of 20; the survivors are listed in the run records | sign-off `mutants` (release run; 296d91b on its databases) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 27 of 30 / 18 of 20, top 27 of 30 / 16 of 20; the survivors are listed in the run record | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
-| Hold, routed, every corner | no violation | slice +0.3 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 32.9 ps | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 45.1 ps | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | both levels pass in every mode and corner | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.591% VDD, 0.226% / 1.590% VSS (estimates: SRAM power from the specification) | sign-off `ir` |
-| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.274%, VSS 2.270% (estimates) | `make figures` |
-| Idle standard-cell power | at most 15% of full load | 1.28% (1.862 of 145.157 mW) | `make figures` |
-| SLVT share of all placed cells | at most 35% | 13.86% (32,022 of 231,057) | `make figures` |
-| Flat timing, both levels | no violation | every mode and corner passes: func setup 0.0 ps at SS (a lockup latch borrowing), hold +5.0 ps at FF; shift and capture setup +389.5 ps, hold +5.0 ps | `make figures` |
+| Hold, routed, every mode and corner | no violation | slice +0.3 ps (FF); top +15.8 ps (FF) in func and shift, **-38.2 ps at SS in capture** (`scan_en` to 3 flops of the ingress branch) | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 34.9 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 44.0 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | within limits | slice passes; top **fails slew on 14 pins at SS** (worst 334.0 ps of 320 ps, `scan_en` leaves in region 7), capacitance passes | sign-off `electrical` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.562% VDD, 0.226% / 1.835% VSS (estimates: SRAM power from the specification) | sign-off `ir` (top: `--only power,ir`) |
+| Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.238%, VSS 2.576% (estimates) | `make figures-ir` on that run |
+| Bump array | 50 um pitch | one 8 x 4 array at 50 um shared by both rails, 16 bumps each | `make top-bumps` |
+| Idle standard-cell power | at most 15% of full load | 1.25% (1.810 of 145.235 mW) | `make figures` |
+| SLVT share of all placed cells | at most 35% | 13.48% (31,195 of 231,461) | `make figures` |
+| Flat timing, both levels | no violation | func and shift pass in every corner (func setup 0.0 ps at SS, hold +5.0 ps at FF); **capture hold -66.0 ps at SS and -48.1 ps at FF** on the `scan_en` paths | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim` |
-| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift through 24 chains, capture of 8 patterns (0 mismatches), four-state reset with no control output unknown, and BIST through the TAP pass; the BIST fault run passes in sign-off `gatesim` | `make netlist-sim` |
-| DRC, LVS, routing | clean | both levels pass (top: 0 violations of the deck; the ECO route ended with 0 markers) | sign-off `drc`, `lvs`, `routing` |
+| Scan shift, capture, reset and BIST on the final netlists | pass | scan shift through 24 chains, capture of 8 patterns (150,843 bits, 0 mismatches), four-state reset with no control output unknown, and BIST through the TAP pass | `make netlist-sim` |
+| DRC, LVS, routing | clean | both levels pass: no marker in a rule that a stock block keeps (the deck ran on 36 of 152 windows of the slice and 177 of 882 of the top), 0 router violations, opens and shorts | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | both levels pass | sign-off `equiv` |
-| Top hold buffers | brought down by the tree, not margins | 9,381 cells named hold* after the seventh pass's tree (first pass 12,071); most stand on scan inputs | `make top-clock-report` (seventh pass) |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
+| Top cells | ceiling 28,000 | 25,341 synthesized, 36,393 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
-| Channel track use | within the tracks | at most 32.9% (south of slice 3, 242 of 735 tracks), 0.4% through the 4 um gaps, no overflow | `make top-channels` on the tenth pass's global route, which the release run's equals |
-| Top from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (30 checks) with the release bars | `make signoff SIGNOFF_FLAGS=--release` at 2a05c4f |
-| Slice from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (29 checks) with the release bars | `make signoff SIGNOFF_FLAGS=--release` at 2a05c4f |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) with the release bars | `signoff run signoff/thp_slice.toml --release` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed `slack`, `electrical`, `record`, and `ir` with the centred array) | `signoff run signoff/thp_top.toml --release` |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from release 1.0's run; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from release 1.0's run, and has not been run on this implementation; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
@@ -126,6 +107,7 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
+| `make bench-extra` | the run outside the sign-off bench, `full_load`: 40 full-load packets from each of the 60 grid phases, failing on any hold |
 | `make model` | the slot-grid schedule, region sizes and queue need |
 | `make cases` | writes the bench vectors |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views) |
