@@ -117,6 +117,7 @@ and the `signoff` command, which is the project's sign-off.
 | `make figures` | flat timing, utilization, die, SLVT share, idle power and IR figures |
 | `make top-grt` | the top to global route, stopping there when the repair leaves more than 50 ps of setup miss (`scripts/grt_gate.py`; `make grt-gate-check` runs it on its cases) |
 | `make top-congestion-start` | the global router's first route of the top's tree stage, before its rounds, summed by region |
+| `make top-bumps` | the supply bump feed points of the top's sign-off (`signoff/thp_top.bumps.toml`), from its floorplan |
 | `make top-channels` | track use in the top's channels after global routing |
 | `make top-detours` | nets of at most four pins whose global route runs far beyond their pins at the top |
 | `make netlist-sim-bad`, `make -f scripts/figures/figures.mk figures-bad`, `make slice-scan-check`, `make bench-negative` | the project's own checks on bad inputs, each of which must fail |
