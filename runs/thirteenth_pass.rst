@@ -225,7 +225,28 @@ capture hold misses on the same ``scan_en`` paths::
 
 The Icarus runs passed 12 of 12.
 
-6. Not run or left open
+6. Continuous integration
+=========================
+
+CI gains the step ``ci-bench-extra`` (``make bench-extra``). Fresh clones
+ran ``bash .ci/run`` with an empty HOME: at 0a3bb69 9 of 9 steps passed in
+638 s, and at 70f4c2c (the implementation, the record and the documents;
+the later commits change the README alone)::
+
+   pass  ci-lock  1 s
+   pass  ci-cases  11 s
+   pass  ci-bench-top  21 s
+   pass  ci-bench-slice  22 s
+   pass  ci-flow-slice  365 s
+   pass  ci-early-slice  41 s
+   pass  ci-mutants  390 s
+   pass  ci-bench-extra  21 s
+   pass  ci-early-top  104 s
+   9 passed, 0 failed, 0 without a result
+
+in 522 s.
+
+7. Not run or left open
 =======================
 
 - The top is not signed off; a full sign-off run with the east-shifted
