@@ -106,6 +106,10 @@ export THP_ECO_BUFFER_CELL    = BUFx6f_ASAP7_75t_L
 # (eco_buffer.tcl): the limit is 60 ps at TT, and the same parasitics are
 # slower at SS.
 export THP_ECO_CLOCK_SLEW     = 55
+# Delay cells between the scan_en port and its tree (eco_buffer.tcl): none
+# unless a level sets a count.
+export THP_ECO_SCAN_EN_DELAY ?= 0
+export THP_ECO_SCAN_EN_CELL   = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL            = $(THP_ROOT)/flow/common/cts_pre.tcl
 
 # A tree of BUFx12 on M5 keeps insertion near 300 ps at this size. Leaf

@@ -122,7 +122,11 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 912 "eco_buffer: [llength $clock_pins] register clock pins over [format %.1f $clock_limit] ps"
 
-if {![llength $nets] && ![llength $clock_pins]} {
+# Delay cells at the scan enable's port (THP_ECO_SCAN_EN_DELAY of
+# THP_ECO_SCAN_EN_CELL; none at the slice)
+set scan_en_delay $::env(THP_ECO_SCAN_EN_DELAY)
+
+if {![llength $nets] && ![llength $clock_pins] && !$scan_en_delay} {
     # Nothing to repair: the database stays as the swaps left it.
     exit
 }
@@ -132,6 +136,9 @@ if {![llength $nets] && ![llength $clock_pins]} {
 # ============================================================================
 
 if {!$::env(THP_ECO_BUFFER)} {
+    if {$scan_en_delay} {
+        utl::error FLW 932 "eco_buffer: the scan enable's delay cells need new wires, which THP_ECO_BUFFER = 0 does not allow"
+    }
     if {[llength $clock_pins]} {
         utl::error FLW 913 "eco_buffer: register clock pins over the limit need wires moved, which THP_ECO_BUFFER = 0 does not allow: $clock_pins"
     }
@@ -377,6 +384,61 @@ foreach entry $clock_pins {
 }
 
 # ============================================================================
+# Delay at the scan enable's port
+# ============================================================================
+
+# Capture mode times scan_en at the shift period from the port, with its
+# minimum input delay counted from the mean clock arrival at the port
+# registers. The first buffer of its tree stands beside the port and
+# drives SE pins of the ingress branch directly, while that branch's
+# clock comes about 64 ps after the mean at SS: hold missed there by
+# 66.0 ps at SS and 48.1 ps at FF in flat timing of the thirteenth pass
+# (38.2 and 27.1 ps in the top's sign-off on the slice's views). The port
+# therefore drives a chain of delay cells, and the chain's last cell the
+# port's former loads, so that every path from scan_en gains the same
+# delay: six BUFx2 RVT cells turned the flat figures into +69.7 ps at SS
+# and +18.1 ps at FF on that database (setup from scan_en kept 463 ps at
+# SS), and the seventh adds about 11 ps at FF. The chain stands beside
+# the port's first load and is legalized with the other new cells. scan_en
+# is held by case analysis in the functional and shift modes, so they do
+# not see the chain.
+if {$scan_en_delay} {
+    set port [$block findBTerm scan_en]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 933 "eco_buffer: no scan_en port net for the delay cells"
+    }
+    set port_loads [lmap iterm [[$port getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {![llength $port_loads]} {
+        utl::error FLW 934 "eco_buffer: the scan_en port drives no cell"
+    }
+    lassign [thp_xy [lindex $port_loads 0]] px py
+    set delay_cell [get_lib_cells */$::env(THP_ECO_SCAN_EN_CELL)]
+    if {![llength $delay_cell]} {
+        utl::error FLW 935 "eco_buffer: no cell $::env(THP_ECO_SCAN_EN_CELL) for the scan enable's delay"
+    }
+    set load_pins [lmap iterm $port_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    for {set k 1} {$k <= $scan_en_delay} {incr k} {
+        # Each new cell goes between the port's net and the cells that the
+        # one before drives, so the first one inserted ends the chain.
+        insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
+            -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+            -buffer_name scan_en_delay_$k -net_name scan_en_delay_${k}_net
+        set load_pins [lmap iterm [[$port getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        if {[llength $load_pins] != 1} {
+            utl::error FLW 937 "eco_buffer: the scan_en port drives [llength $load_pins] pins after delay cell $k, not the one cell"
+        }
+    }
+    utl::info FLW 936 "eco_buffer: $scan_en_delay cells of $::env(THP_ECO_SCAN_EN_CELL) between scan_en and\
+        [llength $port_loads] loads at ([format %.2f [expr {$px / double($dbu)}]], [format %.2f [expr {$py / double($dbu)}]])"
+}
+
+# ============================================================================
 # Buffers on the nets over the slew limit
 # ============================================================================
 
@@ -500,6 +562,26 @@ foreach net $touched {
     }
 }
 utl::info FLW 967 "eco_buffer: [llength $touched] nets routed again ([llength $clock_nets] clock nets of moved pins)"
+
+# The nets that keep their wires lose their non-default rules. The
+# detailed router reads a net's rule from the database and checks the
+# net's wires against it: the top's tree stage gives its clock roots double
+# spacing, the global router dropped that rule on five region-7 roots to
+# relieve congestion (GRT-0273) while the database kept it, and in the
+# thirteenth pass this stage's route found 471 markers in its first round
+# and 352 after its second, 351 of them metal spacing where clock nets
+# meet the rails, then ripped up nets round them in region 7 and stopped
+# on a pin there without an access point. The
+# wires of these nets stay as the base variant routed them, which
+# sign-off's routing and DRC checks judge on the LEF's rules.
+set unruled 0
+foreach net [$block getNets] {
+    if {[lsearch -exact $touched $net] < 0 && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr unruled
+    }
+}
+utl::info FLW 919 "eco_buffer: $unruled untouched nets lose their non-default rule for this route"
 global_route -end_incremental
 
 foreach inst $locked {
@@ -508,10 +590,20 @@ foreach inst $locked {
 
 # The router can stop on a pin of a net that the stage did not touch, which
 # it then finds without an access point (DRT-1231; the top's ECO stage of
-# the seventh pass, on a region-7 register's scan enable). Taking that net's
-# wire off and routing again in the same session got past the pin but left
-# 260 markers there, so the stage then takes every signal wire off and
-# routes the level again from its guides, as the base variant did.
+# the seventh and thirteenth passes, on a region-7 register's scan enable).
+# The wires of every net on that pin's cell then come off, and the route
+# runs again in the same session, up to three times. Only if it still
+# stops there is every signal wire taken off and the level routed again
+# from its guides, as the base variant did: that route moves wires of
+# nets that the stage never touched (in the thirteenth pass it left 14
+# scan-enable pins of region 7 over the slew limit).
+#
+# Markers left by a route that ends are written to the stage's report and
+# counted by type below; they do not start a new route. In the thirteenth
+# pass this session's route held 352 markers when it met the pin, and the
+# full route ended with 352, 351 of them metal spacing between clock nets
+# and the supply rails; sign-off's routing and DRC checks, which judge the
+# result, found none of them.
 
 # The router's last count of violations in its own log, which it prints
 # after every round
@@ -524,15 +616,37 @@ proc thp_route_markers {log} {
 }
 
 set drc_report $::env(REPORTS_DIR)/eco_buffer_drc.rpt
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-set route_log [utl::teeStringEnd]
-if {$failed && ![regexp {Pin (\S+) does not have access point} "$message $route_log" found pin_name]} {
-    error $message
+set attempt 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {![regexp {Pin (\S+) does not have access point} "$message $route_log" found pin_name]} {
+        error $message
+    }
+    incr attempt
+    if {$attempt > 3} {
+        break
+    }
+    set iterm [thp_find_iterm $pin_name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 938 "eco_buffer: pin $pin_name of the router's message is not in the database"
+    }
+    set cleared 0
+    foreach cell_iterm [[$iterm getInst] getITerms] {
+        set net [$cell_iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    utl::warn FLW 939 "eco_buffer: the route stopped on $pin_name without an access point;\
+        the wires of $cleared nets of its cell come off and the route runs again (attempt $attempt of 3)"
 }
-set markers [expr {$failed ? -1 : [thp_route_markers $route_log]}]
-if {$markers != 0} {
-    set reason [expr {$failed ? "stopped on $pin_name without an access point" : "left $markers markers"}]
+if {$failed} {
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -540,10 +654,25 @@ if {$markers != 0} {
             incr destroyed
         }
     }
-    utl::warn FLW 948 "eco_buffer: the route $reason; $destroyed nets are routed again from their guides"
+    utl::warn FLW 948 "eco_buffer: the route stopped on $pin_name without an access point three times;\
+        $destroyed nets are routed again from their guides"
     utl::teeStringBegin
     detailed_route -output_drc $drc_report -verbose 1
-    set markers [thp_route_markers [utl::teeStringEnd]]
+    set route_log [utl::teeStringEnd]
+}
+set markers [thp_route_markers $route_log]
+if {$markers > 0} {
+    set types {}
+    set report [open $drc_report]
+    while {[gets $report line] >= 0} {
+        if {[regexp {violation type: (.*)$} $line found type]} {
+            dict incr types [string trim $type]
+        }
+    }
+    close $report
+    dict for {type count} $types {
+        utl::warn FLW 918 "eco_buffer: $count router markers of type $type left (eco_buffer_drc.rpt)"
+    }
 }
 utl::info FLW 949 "eco_buffer: route ended with $markers markers"
 

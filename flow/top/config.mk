@@ -29,6 +29,10 @@ export THP_PDN_VIAS = 0
 # sign-off and flat timing was stopped there for memory, at 15 GB).
 export THP_ECO_BUFFER = 1
 
+# Seven RVT buffers between scan_en and its tree at the ECO stage, for hold
+# in capture mode at the flops beside the port (eco_buffer.tcl).
+export THP_ECO_SCAN_EN_DELAY = 7
+
 # ============================================================================
 # Synthesis
 # ============================================================================
