@@ -108,7 +108,7 @@ latest covering run, and "not yet run" where none has happened.
        lane resumes only once the request is cleared (8.2).
      - bench run mbist started from a parked lane, BIST simulation through
        the TAP on the final netlist
-     - passes on the final netlists of the tenth pass's clean run, 33
+     - passes on the final netlists of the fourteenth pass, 33
        macros (``make netlist-sim-mbist``); the fault run, in which exactly
        the faulty macros read fail, passes in sign-off ``gatesim``
    * - DR-7
@@ -120,14 +120,17 @@ latest covering run, and "not yet run" where none has happened.
      - Both reach the slices unregistered, and ``test_mode`` is a static TAP
        register outside the chains (8.1).
      - scan shift simulation through every chain on the final netlist
-     - passes on the final netlists of the tenth pass's clean run, 24
+     - passes on the final netlists of the fourteenth pass, 24
        chains of 840 to 842 flops (``make netlist-sim-scan``), and scan
        capture of 8 patterns with 0 mismatches. The shift simulation shows
        no net's slew: in the ninth pass the top's ``scan_en`` port drove
        all 4,839 enable pins without a buffer, because the flow had been
        timed with its case value since the eighth pass; the resizing step
-       now builds its tree (``runs/ninth_pass.rst``, section 4), and the
-       tenth pass's sign-off ``electrical`` passes on it
+       now builds its tree (``runs/ninth_pass.rst``, section 4). Capture
+       mode now times that tree at the shift period: in the fourteenth
+       pass the top's ``electrical`` and ``slack`` pass on it, with seven
+       delay cells between the port and the tree for hold (+52.2 ps at
+       FF), and the netlist simulations pass on its final netlists
    * - DR-8
      - A lockup latch at each chain end broke the scan-out budget
      - A low-transparent latch launches at 2.5 ns, which leaves 350 ps for
@@ -136,11 +139,10 @@ latest covering run, and "not yet run" where none has happened.
      - Chains end on a slice flop, and the only latch is where a chain enters
        the slice (8.1).
      - ``shift`` timing of the chain ends at both levels and flat
-     - shift passes at both levels' sign-off and flat (setup +435.5 ps,
-       hold +5.1 ps at SS and +3.5 ps at FF, ``make figures`` of the
-       thirteenth pass); capture, which now times ``scan_en``, misses hold
-       from ``scan_en`` at the top (-38.2 ps at SS in sign-off, -66.0 ps
-       flat), open in ``signoff/pending``
+     - shift and capture pass at both levels' sign-off and flat (setup
+       +433.7 ps, hold +5.1 ps at SS and +4.1 ps at FF, ``make figures``
+       of the fourteenth pass), capture with ``scan_en`` timed from its
+       port
    * - DR-9
      - The IR split starved the top
      - The eight realignment banks load the east region at about
@@ -152,9 +154,8 @@ latest covering run, and "not yet run" where none has happened.
        straps over the east region.
      - sign-off ``ir`` at the slice and the top
      - passes: slice 0.228% VDD and 0.226% VSS of 0.4% (sign-off ``ir``),
-       top 1.562% VDD and 1.835% VSS of 2.0% (sign-off ``--only power,ir``
-       of the thirteenth pass, one bump array at 50 um shared by both
-       rails), lane 2.238% VDD and 2.576% VSS of 3% at 1.25 times full
+       top 1.562% VDD and 1.835% VSS of 2.0% (sign-off of the fourteenth
+       pass, one bump array at 50 um shared by both rails), lane 2.238% VDD and 2.576% VSS of 3% at 1.25 times full
        load (``make figures``), all estimates resting on the SRAM power of
        the specification
    * - DR-10

@@ -802,8 +802,11 @@ Chain 6s+j runs from ``scan_in[6s+j]`` through one top segment, a lockup latch
 on the top's clock where it enters slice s, and segment j of slice s, whose
 last flop drives ``scan_out[6s+j]``. ``scan_en`` and ``test_mode`` reach the
 slices unregistered, and ``test_mode`` stays out of the chains. At the top the
-``scan_en`` port drives one buffer beside its pin and a buffer tree below it,
-since the enable must settle at every scan flop within the 5 ns shift cycle. The TAP's
+``scan_en`` port drives a chain of seven delay cells, and the chain one
+buffer beside the pin with a buffer tree below it, since the enable must
+settle at every scan flop within the 5 ns shift cycle; the chain keeps
+capture-mode hold at the flops that the first buffer drives, whose clock
+comes later than the port's reference arrival. The TAP's
 registers, clocked by ``tck``, are not in the chains, and neither are the two
 flops of the reset synchronizer, which have an asynchronous reset.
 

@@ -57,10 +57,14 @@ top    296d91b, release DBs    route  0.0       0.0       +7.7   0         0 (s)
 slice  13th pass, b0a38ed      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
 top    13th pass, b0a38ed      grt    0.0       0.0       --     0         --     --          --
 top    13th pass, b0a38ed ECO  route  0.0       0.0       -38.2  0         0 (s)  4,787.6     36,393
+top    ECO trial on 13th DBs   route  0.0       0.0       +16.0  --        0      --          --
+slice  14th pass, 08fd814      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    14th pass, 08fd814      grt    0.0       0.0       --     0         --     --          --
+top    14th pass, 08fd814 ECO  route  0.0       0.0       +16.0  0         0 (s)  4,788.1     36,400
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst`` and ``thirteenth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst`` and ``fourteenth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -85,6 +89,13 @@ the release bars (``thirteenth_pass.rst``, sections 4 and 5); the top's
 hold is the capture mode's, from ``scan_en``, which that pass began to
 time (func and shift hold +15.8 ps at FF), and its ECO route ended with
 352 router markers that sign-off's ``routing`` check does not count.
+In the fourteenth pass the ECO trial row is the new buffer step run on a
+copy of the thirteenth pass's ECO database and judged by sign-off's
+``slack`` and ``electrical`` only (its DRC column is the router's count);
+the slice's row is its sign-off with the release bars after its ECO stage
+and views were made again with the same result, and the top's rows come
+from the top implemented again from synthesis at 08fd814 and signed off
+with the release bars (``fourteenth_pass.rst``, sections 3 to 5).
 The rows of 296d91b are sign-off runs with the release bars on the
 release run's databases, after commits that change the benches, the
 cases, the SRAM models and the documents only (``twelfth_pass.rst``,

@@ -14,27 +14,27 @@ drives `jtag_tdo` to 0 outside the shift states. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: not signed off. At this implementation the slice passes
-sign-off with the release bars (SIGNOFF PASS, 29 checks); the top fails
-on three items listed in `signoff/pending`: capture-mode hold from
-`scan_en` (-38.2 ps at SS, 3 endpoints), slew on 14 leaf pins of the
-`scan_en` tree in region 7 (334.0 ps against 320 ps), and the sign-off
-record's hold figure, which follows the first. The flat timing fails on
-the same `scan_en` paths. The full run also missed the top's IR limit
-with a centred bump array; with the array as committed, a run of
-`signoff --only power,ir` on the same database passes. Release 1.0
-(2a05c4f) is the last implementation signed off at both levels.**
+**Status: signed off. At this implementation (fourteenth pass,
+`runs/fourteenth_pass.rst`) both levels pass sign-off with the release
+bars: the slice with SIGNOFF PASS (29 checks) and the top with SIGNOFF
+PASS (30 checks). The flat timing, the netlist simulations and `make
+figures` pass as well, and `signoff/pending` is empty.**
 
-This implementation (thirteenth pass, `runs/thirteenth_pass.rst`) mends
-three defects of release 1.0 (2a05c4f): coefficient rows written from
-stale bytes after back-to-back unaligned coefficient writes to one engine,
-holds of a full-load stream of data alone for queue space at some grid
-phases, and a BIST status that could read "done, no failure" while a core
-reset crossed. It also times `scan_en` at the shift period in capture mode
-at both levels, and feeds both supply rails from one bump array at 50 um
-pitch, 16 bumps for each rail. Both levels were implemented again from an
-empty build folder. The bench runs `reconfig`, `mbist_fault` and the new
-`full_load` fail on the RTL of 2925987 and pass on the mended RTL.
+This implementation mends three defects of release 1.0 (2a05c4f):
+coefficient rows written from stale bytes after back-to-back unaligned
+coefficient writes to one engine, holds of a full-load stream of data
+alone for queue space at some grid phases, and a BIST status that could
+read "done, no failure" while a core reset crossed. It also times
+`scan_en` at the shift period in capture mode at both levels, and feeds
+both supply rails from one bump array at 50 um pitch, 16 bumps for each
+rail. The bench runs `reconfig`, `mbist_fault` and the new `full_load`
+fail on the RTL of 2925987 and pass on the mended RTL
+(`runs/thirteenth_pass.rst`). The thirteenth pass implemented both levels
+from an empty build folder; the top then missed capture-mode hold from
+`scan_en` and the slew limit on part of its tree. In the fourteenth pass
+the ECO stage puts seven delay cells between the `scan_en` port and its
+tree, and routes its changes without reworking the base route; the top
+was implemented again from synthesis with it, on the same slice.
 
 Release 1.0: one uninterrupted `make signoff` from a clean clone of
 2a05c4f with the release bars gave SIGNOFF PASS at both levels
@@ -43,12 +43,13 @@ Release 1.0: one uninterrupted `make signoff` from a clean clone of
 
 ## Targets
 
-The figures below come from the thirteenth pass's implementation of both
-levels from an empty build folder (`runs/thirteenth_pass.rst`): sign-off
-of both levels with the release bars, `make netlist-sim` and `make
-figures` on its final netlists, and for the top's IR a run of `signoff
---only power,ir` with the bump array as committed, since the full run used
-a centred array that missed (section 5 of the record).
+The figures below come from the fourteenth pass (`runs/fourteenth_pass.rst`):
+the slice as implemented in the thirteenth pass, whose ECO stage and
+views the fourteenth ran again with the same swaps and sign-off figures,
+and the top implemented again
+from synthesis; sign-off of both levels with the release bars, `make
+netlist-sim` and `make figures` on the final netlists, and `make
+bench-extra` and `make bench-icarus-runs` on the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,30 +59,30 @@ a centred array that missed (section 5 of the record).
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 27 of 30 / 18 of 20, top 27 of 30 / 16 of 20; the survivors are listed in the run record | sign-off `mutants` |
 | Line and branch coverage | 90% | slice 99.2% / 99.2%, top 99.7% / 99.7% | sign-off `coverage` |
 | Setup, routed, every mode and corner | no violation | slice +3.3 ps, top 0.0 ps (a lockup latch borrowing; no endpoint misses) | sign-off `slack` |
-| Hold, routed, every mode and corner | no violation | slice +0.3 ps (FF); top +15.8 ps (FF) in func and shift, **-38.2 ps at SS in capture** (`scan_en` to 3 flops of the ingress branch) | sign-off `slack` |
-| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 34.9 ps | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 44.0 ps | sign-off `clocks` |
-| Slew, capacitance, fanout | within limits | slice passes; top **fails slew on 14 pins at SS** (worst 334.0 ps of 320 ps, `scan_en` leaves in region 7), capacitance passes | sign-off `electrical` |
-| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.562% VDD, 0.226% / 1.835% VSS (estimates: SRAM power from the specification) | sign-off `ir` (top: `--only power,ir`) |
+| Hold, routed, every mode and corner | no violation | slice +0.3 ps (FF); top +16.0 ps (FF), from `scan_en` in capture +52.2 ps at FF and +123.1 ps at SS | sign-off `slack` |
+| Port skew at port registers | 44.4 ps | slice 19.7 ps, top 34.8 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | slice 25.7 ps, top 42.4 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | within limits | both pass: worst slew slice 270.8 ps at SS, top 312.8 ps at FF (300.2 ps at SS) of 320 ps; capacitance within limits | sign-off `electrical` |
+| Static IR at workload power, slice / top | 0.4% / 2.0% | 0.228% / 1.562% VDD, 0.226% / 1.835% VSS (estimates: SRAM power from the specification) | sign-off `ir` |
 | Static IR of the lane at 1.25 x full load | 3% per rail | VDD 2.238%, VSS 2.576% (estimates) | `make figures-ir` on that run |
 | Bump array | 50 um pitch | one 8 x 4 array at 50 um shared by both rails, 16 bumps each | `make top-bumps` |
-| Idle standard-cell power | at most 15% of full load | 1.25% (1.810 of 145.235 mW) | `make figures` |
-| SLVT share of all placed cells | at most 35% | 13.48% (31,195 of 231,461) | `make figures` |
-| Flat timing, both levels | no violation | func and shift pass in every corner (func setup 0.0 ps at SS, hold +5.0 ps at FF); **capture hold -66.0 ps at SS and -48.1 ps at FF** on the `scan_en` paths | `make figures` |
+| Idle standard-cell power | at most 15% of full load | 1.25% (1.810 of 145.243 mW) | `make figures` |
+| SLVT share of all placed cells | at most 35% | 13.48% (31,195 of 231,468) | `make figures` |
+| Flat timing, both levels | no violation | every mode passes in every corner: setup 0.0 ps at SS (func), hold +4.1 ps at FF (shift and capture) | `make figures` |
 | Scan chain lengths | within 2% | 24 chains of 840 to 842 flops (0.24%) | `make netlist-sim` |
 | Scan shift, capture, reset and BIST on the final netlists | pass | scan shift through 24 chains, capture of 8 patterns (150,843 bits, 0 mismatches), four-state reset with no control output unknown, and BIST through the TAP pass | `make netlist-sim` |
 | DRC, LVS, routing | clean | both levels pass: no marker in a rule that a stock block keeps (the deck ran on 36 of 152 windows of the slice and 177 of 882 of the top), 0 router violations, opens and shorts | sign-off `drc`, `lvs`, `routing` |
 | Equivalence with the synthesized netlist | all registers | both levels pass | sign-off `equiv` |
 | Slice cells | ceiling 44,000 | 43,300 synthesized, 48,767 placed | sign-off `size`, `placement` |
-| Top cells | ceiling 28,000 | 25,341 synthesized, 36,393 placed | sign-off `size`, `placement` |
+| Top cells | ceiling 28,000 | 25,341 synthesized, 36,400 placed | sign-off `size`, `placement` |
 | Die | 2:1 rectangle, at most 85,100 um² | 412.51 x 206.25 um (85,081 um²) | sign-off `goals` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) with the release bars | `signoff run signoff/thp_slice.toml --release` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed `slack`, `electrical`, `record`, and `ir` with the centred array) | `signoff run signoff/thp_top.toml --release` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) with the release bars | `signoff run signoff/thp_top.toml --release` |
 
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from release 1.0's run, and has not been run on this implementation; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from the fourteenth pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
 
 ## Layout
 
