@@ -183,9 +183,28 @@ through 24 chains of 840 to 842 flops (spread 0.24%), capture of 8
 patterns (150,843 bits compared, 0 mismatches), the four-state reset
 (``ifft_data`` unknown in 0 of 877 cycles) and BIST through the TAP.
 ``make views`` gathered the hand-off views from the two sign-off runs.
-``make bench-extra`` passed ``full_load``.
+``make bench-extra`` passed ``full_load``, and ``make bench-icarus-runs``
+passed 12 of 12.
 
-7. Not run or left open
+7. Continuous integration
+=========================
+
+A fresh clone of 64c2bb4 ran ``bash .ci/run`` with an empty HOME::
+
+   pass  ci-lock  1 s
+   pass  ci-cases  13 s
+   pass  ci-bench-top  21 s
+   pass  ci-bench-slice  20 s
+   pass  ci-flow-slice  322 s
+   pass  ci-early-slice  39 s
+   pass  ci-mutants  348 s
+   pass  ci-bench-extra  19 s
+   pass  ci-early-top  100 s
+   9 passed, 0 failed, 0 without a result
+
+in 475 s.
+
+8. Not run or left open
 =======================
 
 - ``make signoff`` did not run as one target: the stages ran by hand in
