@@ -29,12 +29,9 @@ read "done, no failure" while a core reset crossed. It also times
 both supply rails from one bump array at 50 um pitch, 16 bumps for each
 rail. The bench runs `reconfig`, `mbist_fault` and the new `full_load`
 fail on the RTL of 2925987 and pass on the mended RTL
-(`runs/thirteenth_pass.rst`). The thirteenth pass implemented both levels
-from an empty build folder; the top then missed capture-mode hold from
-`scan_en` and the slew limit on part of its tree. In the fourteenth pass
-the ECO stage puts seven delay cells between the `scan_en` port and its
-tree, and routes its changes without reworking the base route; the top
-was implemented again from synthesis with it, on the same slice.
+(`runs/thirteenth_pass.rst`). At the top, the ECO stage puts seven delay
+cells between the `scan_en` port and its tree for hold in capture mode,
+and routes its changes without reworking the base route.
 
 Release 1.0: one uninterrupted `make signoff` from a clean clone of
 2a05c4f with the release bars gave SIGNOFF PASS at both levels
