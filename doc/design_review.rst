@@ -64,8 +64,8 @@ latest covering run, and "not yet run" where none has happened.
        back-to-back unaligned coefficient writes to one engine
      - passes in RTL simulation (thirteenth pass), since the distributor
        holds a coefficient write that directly follows one to the same
-       engine until the slot after the earlier write's slot is decided
-       (specification 4.1)
+       engine so that one or two empty slots separate them (specification
+       4.1)
    * - DR-4
      - The south channel could not carry both buses
      - Eight 64-bit result ports and the ingress bus needed 610 to 670

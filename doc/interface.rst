@@ -108,9 +108,10 @@ packet, and the next word taken opens the next one. ``in_cfg`` is read on the
 first word of a packet only. ``in_valid`` may fall again before its word is
 taken.
 
-The lane takes words into a short word queue ahead of the distributor, so a
-hold for queue space can last a few cycles with ``in_ready`` at 1, and a slot
-can then come later than the rule of section 3.2 gives from the port.
+The lane takes words into a short word queue ahead of the distributor. A
+hold for queue space shows at ``in_ready`` only once the word queue is full,
+so it can go on with ``in_ready`` at 1, and a slot can then come later than
+the rule of section 3.2 gives from the port.
 
 At full load a data packet is 30 words, and packets that follow each other
 with no gap in the stream are taken at one word per cycle, which gives one
@@ -230,10 +231,14 @@ slot. A bit-allocation write with a body also holds the split of a symbol that
 directly follows it for three cycles.
 
 A coefficient write whose last slot-taking predecessor in the stream is a
-coefficient write to the same engine is held, with every word behind it,
-until the slot after the earlier write's slot has been decided. That slot is
-left empty, so at full load the later write costs one more output symbol,
-and ``in_ready`` can fall while the write is held.
+coefficient write to the same engine is held, with every word behind it, so
+that its mask reaches the slices 8 cycles after the start of the slot after
+the earlier write's slot (section 4.1 of the specification), and its rows one
+per cycle after the mask. That slot is left empty. So is the next one when
+the later write carries 15 or more rows, or 14 rows after an earlier write in
+an even-numbered slot. At full load the later write therefore costs one more
+output symbol if it carries up to 13 rows and two if it carries 15 or more.
+``in_ready`` can fall while the write is held.
 
 2.6 Errors
 ----------
@@ -306,10 +311,11 @@ after the word that completes it is taken, and every later item 6 cycles
 after the word that completes it and at least one cycle after the item
 before it. The items that a short packet lacks follow as zeros, one per
 cycle, after those that its ``in_last`` word completes. A switch and a
-dropped packet never reach the distributor. After a bit-allocation write
-with a body, the first item of the next symbol reaches the slices no earlier
-than 13 cycles after the write's last word is taken, and a write without a
-body holds nothing.
+dropped packet never reach the distributor. When the words of a
+bit-allocation write with a body are taken one per cycle, the first item of
+the next symbol reaches the slices no earlier than 13 cycles after the
+write's last word is taken. When ``in_ready`` falls during the write, that
+hold can be shorter. A write without a body holds nothing.
 
 The inter-symbol term of a tone uses the value that the same tone sent in
 the previous slot. It is zero in the first slot after a core reset or a BIST
@@ -491,13 +497,16 @@ that it clears the BIST request (section 8).
 6. Parking
 ==========
 
-The lane is quiet when no packet is open, the distributor holds no pending
-symbol or write, no slice is busy, and the last data slot has left the IFFT
-bus. A configuration slot counts until engine 7 has taken its turns. After 16
-quiet cycles with ``in_valid`` at 0, the lane parks. ``in_ready`` falls, and
-one cycle later every root clock gate closes except the always-on branch.
-``LANE_STATUS`` bit 2 reads 1 while the lane is parked. After a core reset the
-quiet cycles count from three cycles before ``in_ready`` rises.
+The lane parks once it has been quiet for 16 cycles with ``in_valid`` at 0.
+It is quiet when no packet is open, the distributor holds no pending symbol
+or write, no slice is busy, and the realignment holds no data slot. A lane
+whose last content is data slot n parks in grid cycle 30n + 529, and one
+whose last content is configuration slot n parks in grid cycle G(n) + 522.
+G(n), the cycle in which slot n starts, is 60 (n div 2) + 31 (n mod 2)
+(section 4.1 of the specification). After a core reset the quiet cycles
+count from three cycles before ``in_ready`` rises. When the lane parks,
+``in_ready`` falls, and one cycle later every root clock gate closes except
+the always-on branch. ``LANE_STATUS`` bit 2 reads 1 while the lane is parked.
 
 ``in_valid`` at 1 wakes the lane. The gates open, and ``in_ready`` rises two
 cycles after the first cycle with ``in_valid`` at 1, in a cycle in which they

@@ -250,10 +250,12 @@ The difference is the bit-allocation lookup. The items that a short packet
 lacks follow as zeros, one per cycle, after those that its ``in_last`` word
 completes. A switch and a dropped packet are not passed to the distributor. A
 bit-allocation write holds every later lookup until its last body word has
-reached the single-port memory, five cycles after that word is taken, because
-a later symbol may read that word. The next symbol's first item is therefore
-at the slices no earlier than 13 cycles after the write's last word is taken,
-while a write without a body holds nothing.
+reached the single-port memory, because a later symbol may read that word.
+When the write's words are taken one per cycle, that word reaches the memory
+five cycles after it is taken, and the next symbol's first item is at the
+slices no earlier than 13 cycles after the write's last word is taken. When
+``in_ready`` falls during the write, both can come sooner. A write without a
+body holds nothing.
 
 At full load every configuration word costs one input cycle, and every
 coefficient write costs one output symbol, since its slot carries no symbol.
@@ -264,9 +266,12 @@ Two coefficient writes to the same engine never take adjacent slots, because
 the engine's input queue cannot read the rows of two adjacent configuration
 slots in time. When the last slot-taking packet before a coefficient write
 is a coefficient write to the same engine, the distributor holds the later
-write, and the stream behind it, until the slot after the earlier write's
-slot has been decided. That slot is then empty, so at full load the later
-write costs one more output symbol.
+write, and the stream behind it, so that its mask reaches the slices 8 cycles
+after G(n+1), where n is the earlier write's slot. Its rows follow the mask
+one per cycle, and by the slot rule above a write of up to 13 rows takes slot
+n+2 and one of 15 or more rows takes slot n+3. A write of 14 rows takes slot
+n+2 when n is odd and n+3 when n is even. At full load the later write
+therefore costs one or two output symbols beyond its own slot.
 
 The distributor splits one group in every cycle while the bits are there,
 with no idle cycle at a symbol boundary, so symbols that follow each other
@@ -462,9 +467,9 @@ cycles before its push, and a row is returned four cycles after its read, so
 at full load engine 7's count runs about 30 fields above the queue's content
 (section 4.7).
 
-The ingress word queue takes words on while the distributor holds, and
-``in_ready`` falls only once it is full. A hold for queue space can therefore
-last a few cycles with ``in_ready`` at 1, and a slot can then come later than
+The ingress word queue takes words on while the distributor holds. A hold
+for queue space therefore shows at ``in_ready`` only once that queue is full,
+so it can go on with ``in_ready`` at 1, and a slot can then come later than
 the rule of section 4.1 gives from the port.
 
 5.3 Slice Ports
@@ -616,18 +621,18 @@ its own gate (section 7.6).
 7.3 Parking
 -----------
 
-The lane is quiet when no packet is open, the distributor holds no pending
-symbol or write, no slice reports ``busy``, and the last data slot has left
-the IFFT bus. A configuration slot counts until engine 7 has taken its turns.
-After 16 quiet cycles with ``in_valid`` low, the lane parks: ``in_ready``
-falls, and one cycle later every root gate closes except the always-on branch.
-A lane whose last content is configuration slot n therefore parks in cycle
-G(n) + 522. After a core reset the quiet cycles count from three cycles before
-``in_ready`` rises. ``in_valid`` at 1 wakes the lane: the gates open, and
-``in_ready`` rises two cycles after the first cycle with ``in_valid`` at 1, in
-a cycle in which they are open. No word is accepted while its branch has no
-clock. The grid stops with the lane, for one cycle fewer than the cycles with
-``in_ready`` low, and resumes where it stood.
+The lane parks once it has been quiet for 16 cycles with ``in_valid`` low. It
+is quiet when no packet is open, the distributor holds no pending symbol or
+write, no slice reports ``busy``, and the realignment holds no data slot. A
+lane whose last content is data slot n parks in cycle 30n + 529, and one whose
+last content is configuration slot n parks in cycle G(n) + 522. When the lane
+parks, ``in_ready`` falls, and one cycle later every root gate closes except
+the always-on branch. After a core reset the quiet cycles count from three
+cycles before ``in_ready`` rises. ``in_valid`` at 1 wakes the lane: the gates
+open, and ``in_ready`` rises two cycles after the first cycle with
+``in_valid`` at 1, in a cycle in which they are open. No word is accepted
+while its branch has no clock. The grid stops with the lane, for one cycle
+fewer than the cycles with ``in_ready`` low, and resumes where it stood.
 
 7.4 Resets
 ----------
