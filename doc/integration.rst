@@ -4,19 +4,19 @@ Redbud-THP Precoder: Integration
 
 Redbud-THP is the Tomlinson-Harashima precoder of one transmit lane, and the
 chip holds one copy per lane. It is a hard macro in ASAP7 with four slice
-partitions in a row and a top level around them, and it holds 33 SRAM
-macros. It was first estimated at about 102,000 placed cells (22,000 a
-slice and 14,000 of the top's own). As built in the fourteenth pass it has
-48,767 placed cells in each slice and 36,400 of the top's own, about
-231,000 in all, because the two-engine slice synthesized to 43,300
-cells with scan, and clock tree, hold and timing repair added the rest. It takes the framer stream on its west edge and
-drives the IFFT bus on its east edge. The ports, packets, registers and reset
-behaviour are specified in Redbud-THP Precoder: Interface.
+partitions in a row and a top level around them, and it holds 33 SRAM macros.
+It was first estimated at about 102,000 placed cells (22,000 a slice and
+14,000 of the top's own). As signed off it has 48,767 placed cells in each
+slice and 36,400 of the top's own, about 231,000 in all, because the
+two-engine slice synthesized to 43,300 cells with scan, and clock tree, hold
+and timing repair added the rest. It takes the framer stream on its west edge
+and drives the IFFT bus on its east edge. The ports, packets, registers and
+reset behaviour are specified in Redbud-THP Precoder: Interface.
 
 1. Block Outline
 ================
 
-The physical figures are listed below, as built in the fourteenth pass.
+The physical figures of the signed-off implementation are listed below.
 
 ========================  ==================================================
 Figure                    Value
@@ -164,23 +164,15 @@ section 7.
 7. Sign-off Status
 ==================
 
-The block is signed off at its current implementation (run record
-``runs/fourteenth_pass.rst``): both levels pass sign-off with the release
-bars, the slice with 29 checks and the top with 30. Setup is 0.0 ps at
-the top (a lockup latch borrowing) and +3.3 ps in the slice, and hold
-+16.0 ps and +0.3 ps at FF. In capture mode ``scan_en`` is timed at the
-shift period from its port: at the top its worst hold is +52.2 ps at FF
-and its worst setup +452.1 ps at SS, with seven delay cells between the
-port and its tree. ``signoff/pending`` is empty.
-
-Release 1.0 (commit 2a05c4f) passed sign-off at both levels with the
-release bars in one ``make signoff`` from a clean clone
-(``runs/eleventh_pass.rst``). It carries three defects that the current RTL mends:
-coefficient rows written from stale bytes after back-to-back unaligned
-coefficient writes to one engine, holds of a full-load data stream at some
-grid phases, and an ``MBIST_STATUS`` that can read done with no fail bit
-while a core reset crosses. It timed ``scan_en`` in no mode, and its IR
-figures rest on a bump map of 32 bumps for each rail.
+The block is signed off. One ``make signoff`` with the release bars from a
+clean clone (run record ``runs/fifteenth_pass.rst``) gave SIGNOFF PASS at
+the slice with 29 checks and at the top with 30, and the project's own
+checks of the same run passed. Setup is 0.0 ps at the top (a lockup latch
+borrowing) and +3.3 ps in the slice, and hold +16.0 ps and +0.3 ps at FF.
+In capture mode ``scan_en`` is timed at the shift period from its port: at
+the top its worst hold is +52.2 ps at FF and its worst setup +452.1 ps at
+SS, with seven delay cells between the port and its tree.
+``signoff/pending`` is empty.
 
 The kit's SRAMs are abstract macros without a usable simulation model, so
 the project simulates its own models with one cycle of read latency. Their
@@ -191,12 +183,12 @@ estimate. The drop at workload power is 0.228% (VDD) and 0.226% (VSS) in
 the slice and 1.562% (VDD) and 1.835% (VSS) at the top, and 2.238% (VDD)
 and 2.576% (VSS) for the lane at 1.25 times full-load power against 3%.
 Idle standard-cell power of a parked lane is 1.25% of full load (``make
-figures`` of the fourteenth pass).
+figures``).
 
 Clock latency at the pins, for the chip's tree: the slice's own latency
 from its ``clk`` pin is given in the specification, section 7.6, and the
 top's port registers are clocked 446.9 ps after the ``clk`` port on
-average at SS once routed (sign-off ``clocks`` of the fourteenth pass),
+average at SS once routed (sign-off ``clocks``),
 and in the flat timing the slices' port registers are clocked 20 to
 40 ps after the top's (``make figures``).
 
@@ -240,7 +232,7 @@ views. A scan test is run as follows:
    written the SRAMs.
 
 The TAP's registers are not in the chains, so ``test_mode`` holds through
-the whole test. In the fourteenth pass every chain holds 840 to 842 flops:
+the whole test. Every chain holds 840 to 842 flops:
 200 or 201 of the top, the lockup latch, and 640 or 641 of its slice. The
 chain order is written by ``make netlist-sim-chains`` from the final
 netlists, one line for each flop.

@@ -61,10 +61,13 @@ top    ECO trial on 13th DBs   route  0.0       0.0       +16.0  --        0    
 slice  14th pass, 08fd814      route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
 top    14th pass, 08fd814      grt    0.0       0.0       --     0         --     --          --
 top    14th pass, 08fd814 ECO  route  0.0       0.0       +16.0  0         0 (s)  4,788.1     36,400
+slice  15th, clean 4a9bb15     route  +3.3      0.0       +0.3   --        0 (s)  5,973.8     48,767
+top    15th, clean 4a9bb15     grt    0.0       0.0       --     0         --     --          --
+top    15th, 4a9bb15 ECO       route  0.0       0.0       +16.0  0         0 (s)  4,788.1     36,400
 =====  ======================  =====  ========  ========  =====  ========  =====  ==========  ========
 
 The records of the runs are ``loop_trial.rst``, ``trial_synthesis.rst``,
-``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst`` and ``fourteenth_pass.rst``, with the sign-off excerpts in
+``trial_place.rst``, ``first_pass.rst``, ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_run.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``, ``fourteenth_pass.rst`` and ``fifteenth_pass.rst``, with the sign-off excerpts in
 ``signoff_excerpt.rst`` (first pass), ``signoff_fifth.rst`` and ``signoff_sixth.rst``. The pictures ``slice_place.png`` and
 ``top_place.png`` are of the last placed runs, ``slice_route.png`` and
 ``top_route.png`` of the routed ones. Round 2 of the slice was judged by
@@ -96,6 +99,9 @@ the slice's row is its sign-off with the release bars after its ECO stage
 and views were made again with the same result, and the top's rows come
 from the top implemented again from synthesis at 08fd814 and signed off
 with the release bars (``fourteenth_pass.rst``, sections 3 to 5).
+The rows of the fifteenth pass come from one ``make signoff`` with the
+release bars in a clean clone of 4a9bb15, SIGNOFF PASS at both levels
+(``fifteenth_pass.rst``).
 The rows of 296d91b are sign-off runs with the release bars on the
 release run's databases, after commits that change the benches, the
 cases, the SRAM models and the documents only (``twelfth_pass.rst``,

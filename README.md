@@ -14,38 +14,15 @@ drives `jtag_tdo` to 0 outside the shift states. There are 33 SRAM macros.
 
 ![Routed top level](runs/top_route.png)
 
-**Status: signed off. At this implementation (fourteenth pass,
-`runs/fourteenth_pass.rst`) both levels pass sign-off with the release
-bars: the slice with SIGNOFF PASS (29 checks) and the top with SIGNOFF
-PASS (30 checks). The flat timing, the netlist simulations and `make
-figures` pass as well, and `signoff/pending` is empty.**
-
-This implementation mends three defects of release 1.0 (2a05c4f):
-coefficient rows written from stale bytes after back-to-back unaligned
-coefficient writes to one engine, holds of a full-load stream of data
-alone for queue space at some grid phases, and a BIST status that could
-read "done, no failure" while a core reset crossed. It also times
-`scan_en` at the shift period in capture mode at both levels, and feeds
-both supply rails from one bump array at 50 um pitch, 16 bumps for each
-rail. The bench runs `reconfig`, `mbist_fault` and the new `full_load`
-fail on the RTL of 2925987 and pass on the mended RTL
-(`runs/thirteenth_pass.rst`). At the top, the ECO stage puts seven delay
-cells between the `scan_en` port and its tree for hold in capture mode,
-and routes its changes without reworking the base route.
-
-Release 1.0: one uninterrupted `make signoff` from a clean clone of
-2a05c4f with the release bars gave SIGNOFF PASS at both levels
-(`runs/eleventh_pass.rst`). It carries the three defects above, times
-`scan_en` in no mode, and had 32 bumps on each rail.
+**Status: signed off.** One `make signoff` from a clean clone of 4a9bb15,
+with the release bars, gave SIGNOFF PASS at the slice (29 checks) and at
+the top (30 checks), and the project's own checks of the same run passed
+(`runs/fifteenth_pass.rst`). `signoff/pending` is empty.
 
 ## Targets
 
-The figures below come from the fourteenth pass (`runs/fourteenth_pass.rst`):
-the slice as implemented in the thirteenth pass, whose ECO stage and
-views the fourteenth ran again with the same swaps and sign-off figures,
-and the top implemented again
-from synthesis; sign-off of both levels with the release bars, `make
-netlist-sim` and `make figures` on the final netlists, and `make
+The figures below come from that run: sign-off of both levels, `make
+netlist-sim` and `make figures` on its final netlists, and `make
 bench-extra` and `make bench-icarus-runs` on the RTL.
 
 | Target | Limit | Measured | Run |
@@ -79,7 +56,9 @@ bench-extra` and `make bench-icarus-runs` on the RTL.
 The hand-off views (`make views`) are the top's GDS, the slice's GDS, LEF
 and Liberty at three corners, each level's netlist, SPEF at each corner
 and SDC for each mode, and the chain order; the TAP instructions are
-listed in the interface document. `make views` gathered them from the fourteenth pass's sign-off runs; ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same.
+listed in the interface document. `make views` gathered them from that
+run's sign-off. ASAP7 has one set of extraction rules, so the three SPEF
+files of a level are the same.
 
 ## Layout
 
