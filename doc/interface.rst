@@ -231,14 +231,13 @@ slot. A bit-allocation write with a body also holds the split of a symbol that
 directly follows it for three cycles.
 
 A coefficient write whose last slot-taking predecessor in the stream is a
-coefficient write to the same engine is held, with every word behind it, so
-that its mask reaches the slices 8 cycles after the start of the slot after
-the earlier write's slot (section 4.1 of the specification), and its rows one
-per cycle after the mask. That slot is left empty. So is the next one when
-the later write carries 15 or more rows, or 14 rows after an earlier write in
-an even-numbered slot. At full load the later write therefore costs one more
-output symbol if it carries up to 13 rows and two if it carries 15 or more.
-``in_ready`` can fall while the write is held.
+coefficient write to the same engine, in slot n, is held, with every word
+behind it, until slot n+1 is decided, two cycles before that slot starts
+(section 4.1 of the specification). Slot n+1 is left empty. At full load,
+with a symbol directly behind it, the later write then costs one more output
+symbol if it carries up to 13 rows and two if it carries 15 or more. With 14
+rows it costs one if n is odd and two if n is even. ``in_ready`` can fall
+while the write is held.
 
 2.6 Errors
 ----------

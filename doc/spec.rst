@@ -265,13 +265,25 @@ directly follows it for three cycles.
 Two coefficient writes to the same engine never take adjacent slots, because
 the engine's input queue cannot read the rows of two adjacent configuration
 slots in time. When the last slot-taking packet before a coefficient write
-is a coefficient write to the same engine, the distributor holds the later
-write, and the stream behind it, so that its mask reaches the slices 8 cycles
-after G(n+1), where n is the earlier write's slot. Its rows follow the mask
-one per cycle, and by the slot rule above a write of up to 13 rows takes slot
-n+2 and one of 15 or more rows takes slot n+3. A write of 14 rows takes slot
-n+2 when n is odd and n+3 when n is even. At full load the later write
-therefore costs one or two output symbols beyond its own slot.
+is a coefficient write to the same engine, in slot n, the distributor holds
+the later write, and the stream behind it, until slot n+1 is decided, two
+cycles before G(n+1). Slot n+1 is then empty. The slots that the later write
+and a symbol directly behind it take depend on the later write's row count
+and on the parity of n, as listed below.
+
+============  ==================  ==================
+Rows          Slots, n odd        Slots, n even
+              (write, symbol)     (write, symbol)
+============  ==================  ==================
+1 to 13       n+2, n+3            n+2, n+3
+14            n+2, n+3            n+2, n+4
+15            n+2, n+4            n+2, n+4
+16            n+2, n+4            n+3, n+4
+17 to 30      n+3, n+4            n+3, n+4
+============  ==================  ==================
+
+At full load the later write therefore costs one output symbol beyond its
+own slot if it carries up to 13 rows and two if it carries 15 or more.
 
 The distributor splits one group in every cycle while the bits are there,
 with no idle cycle at a symbol boundary, so symbols that follow each other

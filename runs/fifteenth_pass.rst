@@ -147,7 +147,30 @@ views from its sign-off (54 s), and ``make -f flow/flow.mk pictures``
 drew both routed pictures again, with the same sha1 as the committed
 ``slice_route.png`` and ``top_route.png``.
 
-4. Not run or left open
+4. Held coefficient writes
+==========================
+
+The slots around a coefficient write held behind one to the same engine
+(specification, section 4.1) were measured on the RTL of 4a9bb15 with a
+scratch copy of the testbench that prints each slot token of the
+distributor with its kind and parity, and with scratch cases written by
+the case generator's own classes: full loadings, six or seven data packets back to
+back, a one-row write to engine 0 of an inactive profile, a write of 1 to
+30 rows to the same engine, and four data packets. All 60 runs ended with
+``BENCH PASS``. With the earlier write in slot n, slot n+1 was empty in
+every run, and::
+
+   rows       n odd: write, next symbol     n even: write, next symbol
+   1 to 13    n+2, n+3                      n+2, n+3
+   14         n+2, n+3                      n+2, n+4
+   15 to 16   n+2, n+4                      15: n+2, n+4; 16: n+3, n+4
+   17 to 30   n+3, n+4                      n+3, n+4
+
+The monitor and the cases are not committed. A clean clone of f5cfba3
+then ran ``bash .ci/run`` with an empty HOME: 9 of 9 steps passed in
+748 s.
+
+5. Not run or left open
 =======================
 
 - The scan enable's delay at the top is still a fixed count of seven
