@@ -166,7 +166,14 @@ every run, and::
    15 to 16   n+2, n+4                      15: n+2, n+4; 16: n+3, n+4
    17 to 30   n+3, n+4                      n+3, n+4
 
-The monitor and the cases are not committed. A clean clone of f5cfba3
+The same monitor, with a print of each fall of ``in_ready``, timed the
+park after six or seven full-load data packets, with and without a
+one-row coefficient write behind them (four runs, each ``BENCH PASS``).
+Counted from the slot token's cycle, G(n), the lane parked 529 cycles
+after a last data slot with n even and 528 with n odd, which is 30n + 529
+in both cases, and 522 cycles after a last configuration slot of either
+parity, as the specification's section 7.3 gives. The monitor and the
+cases are not committed. A clean clone of f5cfba3
 then ran ``bash .ci/run`` with an empty HOME: 9 of 9 steps passed in
 748 s.
 
