@@ -306,15 +306,17 @@ follows from the cycle in which its last item reaches the slices
 
 An item is a tone group of a data packet, or the mask or a row of a
 coefficient write. The first item of a packet reaches the slices 9 cycles
-after the word that completes it is taken, and every later item 6 cycles
-after the word that completes it and at least one cycle after the item
-before it. The items that a short packet lacks follow as zeros, one per
-cycle, after those that its ``in_last`` word completes. A switch and a
-dropped packet never reach the distributor. When the words of a
-bit-allocation write with a body are taken one per cycle, the first item of
-the next symbol reaches the slices no earlier than 13 cycles after the
-write's last word is taken. When ``in_ready`` falls during the write, that
-hold can be shorter. A write without a body holds nothing.
+after the word that completes it is taken, and every later item 6 cycles after
+the word that completes it and at least one cycle after the item before it.
+After a data packet that runs past its computed length, the next packet's
+first item reaches the slices at least one more cycle after that packet's last
+item for each extra word. The items that a short packet lacks follow as zeros,
+one per cycle, after those that its ``in_last`` word completes. A switch and a
+dropped packet never reach the distributor. When the words of a bit-allocation
+write with a body are taken one per cycle, the first item of the next symbol
+reaches the slices no earlier than 13 cycles after the write's last word is
+taken. When ``in_ready`` falls during the write, that hold can be shorter. A
+write without a body holds nothing.
 
 The inter-symbol term of a tone uses the value that the same tone sent in
 the previous slot. It is zero in the first slot after a core reset or a BIST

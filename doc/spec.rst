@@ -246,16 +246,19 @@ slot.
 Counted from the port, the first item of a packet is at the slices 9 cycles
 after the word that completes it is taken, and every later item 6 cycles after
 the word that completes it and at least one cycle after the item before it.
-The difference is the bit-allocation lookup. The items that a short packet
-lacks follow as zeros, one per cycle, after those that its ``in_last`` word
-completes. A switch and a dropped packet are not passed to the distributor. A
-bit-allocation write holds every later lookup until its last body word has
-reached the single-port memory, because a later symbol may read that word.
-When the write's words are taken one per cycle, that word reaches the memory
-five cycles after it is taken, and the next symbol's first item is at the
-slices no earlier than 13 cycles after the write's last word is taken. When
-``in_ready`` falls during the write, both can come sooner. A write without a
-body holds nothing.
+The difference is the bit-allocation lookup. After a data packet that runs
+past its computed length, the first item of the next packet is at the slices
+at least one more cycle after that packet's last item for each extra word,
+because the extra words are dropped one per cycle once its last group is
+split. The items that a short packet lacks follow as zeros, one per cycle,
+after those that its ``in_last`` word completes. A switch and a dropped packet
+are not passed to the distributor. A bit-allocation write holds every later
+lookup until its last body word has reached the single-port memory, because a
+later symbol may read that word. When the write's words are taken one per
+cycle, that word reaches the memory five cycles after it is taken, and the
+next symbol's first item is at the slices no earlier than 13 cycles after the
+write's last word is taken. When ``in_ready`` falls during the write, both can
+come sooner. A write without a body holds nothing.
 
 At full load every configuration word costs one input cycle, and every
 coefficient write costs one output symbol, since its slot carries no symbol.

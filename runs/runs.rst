@@ -106,3 +106,5 @@ The rows of 296d91b are sign-off runs with the release bars on the
 release run's databases, after commits that change the benches, the
 cases, the SRAM models and the documents only (``twelfth_pass.rst``,
 section 2); the flow was not run again.
+``long_packet.rst`` records three RTL runs that timed the items behind a
+long data packet, for which no flow was run.
